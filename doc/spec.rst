@@ -1,0 +1,338 @@
+Limestone-BIRA specification
+============================
+
+Limestone-BIRA is the built-in redundancy analyzer of the SRAM compiler test
+die, in IHP SG13G2 at 117.5 MHz. It is built as one hardened engine partition,
+``bira_engine``, placed four times (one per quadrant), and a top level,
+``bira_top``, that holds bank sequencing and status, an AXI4-Lite slave, the
+result collector with its solution store, and the fuse-image formatter. What
+is seen at the ports is in the interface page; this page gives the structure,
+pipelines, clocking, budgets and floorplan.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Memories
+   * - partition
+     - ``bira_engine``
+     - ``u_eng0`` to ``u_eng3``
+     - ``u_rowcnt`` (2P 256x16), ``u_log0`` and ``u_log1`` (1P 512x32)
+   * - top
+     - ``bira_top``
+     - the assembled block
+     - ``u_store`` (1P 512x32), ``u_stage`` (1P 256x32)
+
+The matrix dimension is the engine parameter ``MATRIX_N``, 32 by default and
+legal from 24 to 40. The top instantiates the engine without an override.
+
+Every memory sits behind a wrapper whose read data goes straight into a
+register at the macro, every clock gate behind ``bira_clock_gate`` and every
+synchronizer behind ``bira_sync``.
+
+Clocks and modes
+----------------
+
+- ``clk`` is the main clock, 8.51 ns. The engines and most of the top run on
+  it.
+- ``axi_clk`` is ``clk`` gated by ``u_clkrst.u_axi_gate`` with the port strobe
+  ``axi_clk_en``. It is a generated clock of 17.02 ns on the gate's output and
+  shares the clk root. Paths between the two clocks are timed as ordinary
+  synchronous paths.
+- Mode ``func`` has ``scan_en`` = 0 and ``test_mode`` = 0. Mode ``shift`` has
+  ``scan_en`` = 1 and ``test_mode`` = 1, and ``clk`` at 40 ns. Every clock
+  gate takes ``scan_en`` as its test enable, so the axi_clk registers shift on
+  ``clk``.
+- Uncertainty is 0.255 ns for setup and 0.05 ns for hold in both modes. The
+  corners are slow_1p08V_125C for setup, typ_1p20V_25C, and fast_1p32V_m40C
+  for hold.
+
+Resets
+------
+
+Both resets are synchronized on assertion and on release. ``rst_n`` passes a
+``bira_sync`` on ``clk`` and ``s_axi_aresetn`` one on ``axi_clk``; their
+outputs drive the asynchronous reset pins of their domains, timed by recovery
+and removal. Because assertion is synchronous too, a reset of one domain
+changes all of that domain's registers at one edge of the shared clock, and
+the other domain samples either the old or the reset values, never a mix.
+With ``test_mode`` = 1 the synchronizers are bypassed and the reset port
+drives the domain directly, so the tester holds both resets inactive during
+shift.
+
+The engines get the clk-domain reset on their ``rst_n`` input, which goes
+straight to their reset pins and is the one engine input that is not
+registered.
+
+Engine
+------
+
+The engine takes one fail record per cycle from its quadrant, logs the fails
+of the open bank into one of two fail logs, and analyzes a closed bank from
+the other log while the next bank streams.
+
+Engine ports
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Face (R0)
+     - Meaning
+   * - ``fail_valid``, ``fail_data``
+     - in
+     - 1, 34
+     - west, south end
+     - fail record, as at the top's port
+   * - ``abort``
+     - out
+     - 1
+     - west, south end
+     - abort state after the record taken four edges earlier
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - east, north end
+     - clock and clk-domain reset
+   * - ``cfg_spare_rows``, ``cfg_spare_cols``
+     - in
+     - 3, 3
+     - east, north end
+     - ``S_r`` and ``S_c`` of the quadrant
+   * - ``cfg_thr_rows``, ``cfg_thr_cols``
+     - in
+     - 4, 4
+     - east, north end
+     - ``T_r`` and ``T_c`` of the quadrant
+   * - ``res_valid``, ``res_ready``, ``res_data``
+     - out, in, out
+     - 1, 1, 8
+     - east, north end
+     - result beats
+   * - ``stat_busy``
+     - out
+     - 1
+     - east, north end
+     - a closed bank waits or is analyzed
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - east, north end
+     - scan controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2, 2
+     - east, north end
+     - scan chains
+
+Every input except ``rst_n`` goes first into a register, and every output
+comes from a register, so the budgets are wire budgets.
+
+A result is 11 beats on ``res_data``, each transferred in a cycle with
+``res_valid`` and ``res_ready`` high. ``res_valid`` stays high from the first
+beat to the last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Contents
+   * - 0
+     - [2:0] status, [7:3] bank
+   * - 1
+     - [3:0] row enables, [7:4] column enables
+   * - 2 to 6
+     - the 40-bit field {row 3, row 2, row 1, row 0}, least significant byte
+       first
+   * - 7 to 10
+     - columns 0 to 3
+
+Rows and columns are in ascending order, as in the solution store.
+
+Front end
+~~~~~~~~~
+
+``u_front`` takes a record in every cycle. The record's stages count from the
+edge ``e`` at which the engine's input register takes it:
+
+- S1 (cycle after ``e``): port A of ``u_rowcnt`` reads the counter word
+  ``row[9:2]``, and the row and column are compared with the duplicate table.
+- S2 (edge ``e+2``): the word is in the register at the macro.
+- S3 (cycle ending at ``e+3``): the row count is taken from the word or from
+  a write still in flight, the column count from its flops, and the record is
+  dropped, found a duplicate, or logged. At edge ``e+3`` port B writes the
+  whole word back, the column counter, the duplicate table and the fail log
+  are written, and the abort state is updated.
+- The abort output register takes the abort state at ``e+4``.
+
+The row counters are four 4-bit counters to a word of ``u_rowcnt``. Each word
+has a valid flop; a word that is not valid reads as zero, and the whole word
+is written back, so a counter of an earlier bank never returns. All valid
+flops and all 256 column counters clear at the S3 edge of the record that
+closes a bank. A write at ``e+3`` is forwarded to the records one and two
+cycles behind. The record two behind would read port A at the edge at which
+port B writes its word, which the macro leaves undefined, so that read is
+suppressed and the forwarded word is used.
+
+The duplicate table holds the row and column of every fail logged in the open
+bank, up to 120 entries, which is the largest log limit. Because an entry is
+written at S3 and compared at S1, the two records ahead are compared at S3 as
+well.
+
+Every record carries a generation bit that flips at each bank boundary.
+Forwarding of counter words and duplicate-table entries is allowed only within
+one generation. A record that opens a bank by its bank number sees all counts
+as zero and an empty table.
+
+Must-repair rows and columns found while streaming are kept in lists of five
+entries, so one more than the spares can be seen and raise the abort.
+
+Fail logs and bank control
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_log`` holds ``u_log0`` and ``u_log1``. A log entry is [9:0] row,
+[17:10] column and [26:18] BIST step. ``u_ctrl`` keeps for each log whether it
+is free, filling, waiting or analyzed, and for the open bank its number, the
+configuration taken at its first record, the logged count and the must-repair
+lists. A bank that opens with no free log is overrun: its records are ignored
+and a bit for its bank number is set in an overrun mask, which ``u_result``
+reports and clears. An aborted bank is handed to the analysis like any other,
+which reports it aborted without analyzing it.
+
+Analysis interface
+~~~~~~~~~~~~~~~~~~
+
+``u_ctrl`` starts the analysis of a waiting bank when the analysis is idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir (from ctrl)
+     - Width
+     - Meaning
+   * - ``ana_start``
+     - out
+     - 1
+     - one-cycle pulse; the fields below are valid with it
+   * - ``ana_bank``
+     - out
+     - 5
+     - bank number
+   * - ``ana_aborted``
+     - out
+     - 1
+     - the bank was aborted; report it without analysis
+   * - ``ana_count``
+     - out
+     - 7
+     - logged entries, 0 to 120, at log addresses 0 to count - 1
+   * - ``ana_spare_rows``, ``ana_spare_cols``
+     - out
+     - 3, 3
+     - spares taken at the bank's first record
+   * - ``ana_mr_row_en``, ``ana_mr_rows``
+     - out
+     - 4, 40
+     - streaming must-repair rows, entry k in bits 10k+9:10k
+   * - ``ana_mr_col_en``, ``ana_mr_cols``
+     - out
+     - 4, 32
+     - streaming must-repair columns, entry k in bits 8k+7:8k
+   * - ``ana_busy``
+     - in
+     - 1
+     - from ``ana_start`` until the result's last beat is taken
+   * - ``ana_log_release``
+     - in
+     - 1
+     - one-cycle pulse once the analysis reads the log no more
+   * - ``log_rd_en``, ``log_rd_addr``
+     - in
+     - 1, 9
+     - read of the log under analysis
+   * - ``log_rd_data``
+     - out
+     - 32
+     - entry, valid two cycles after ``log_rd_en``
+   * - ``ovr_valid``, ``ovr_bank``
+     - out
+     - 1, 5
+     - the lowest bank number in the overrun mask
+   * - ``ovr_taken``
+     - in
+     - 1
+     - ``u_result`` reported it; clear its bit
+
+Analysis units
+~~~~~~~~~~~~~~
+
+- ``u_reduce`` runs the must-repair passes. Each pass reads every log entry
+  once, skips entries in a must-repair line, and counts the rest by line in
+  the tag tables of ``u_compact``. At the end of a pass every row whose count
+  exceeds the remaining spare columns, and every column whose count exceeds
+  the remaining spare rows, becomes must-repair.
+- ``u_compact`` holds a row tag table and a column tag table of 64 entries
+  each, with a 3-bit saturating count per entry, and the ``MATRIX_N`` x
+  ``MATRIX_N`` fail matrix. The first ``MATRIX_N`` tags of each table index
+  the matrix, which every pass fills as it counts. When a pass adds no
+  must-repair line, its matrix is the compacted one, unless a table went past
+  ``MATRIX_N`` entries, which makes the bank unrepairable. 64 entries suffice
+  because a repairable bank's surviving fails lie in at most
+  ``S_c + S_r x (T_r + 1)`` = 64 columns and as many rows; a table that
+  overflows also proves the bank unrepairable.
+- ``u_match`` finds a maximum matching by breadth-first search for augmenting
+  paths, one level per cycle, with all unmatched rows as the first frontier.
+  A level ANDs the frontier rows with the matrix, ORs per column, masks the
+  visited columns, and either finds an unmatched column or moves to the rows
+  matched to the new columns. The matching is two pointer arrays, and a
+  parent pointer per column lets the path be flipped one edge per cycle. The
+  search stops once the matching is larger than the remaining spares.
+- ``u_cover`` forms the row-heavy and the column-heavy cover by the same
+  level-per-cycle reach, from the unmatched rows and from the unmatched
+  columns, and checks each against the remaining spares.
+- ``u_result`` merges the must-repair lines and the chosen cover, sorts rows
+  and columns in ascending order, and sends the beats.
+
+Cycle budgets
+~~~~~~~~~~~~~
+
+With spares 4 and 4 and thresholds 14 the log holds at most 120 entries. A
+pass takes about 125 cycles and there are at most 9 passes (each adds at least
+one of at most 8 lines, and the last adds none), so reduction and compaction
+take at most about 1,130 cycles. Matching takes at most 9 augmentations of at
+most 2 x 9 levels and 9 flips each, about 250 cycles, the covers about 40,
+the result 11 beats, and the collector and store a few cycles. The sum is
+about 1,450 cycles against the 2,000-cycle bound.
+
+Top
+---
+
+- ``u_clkrst`` holds the axi_clk gate, the two reset synchronizers and their
+  test bypass.
+- ``u_ingress<q>`` holds the top's fail-stream and abort stages of quadrant
+  q. The abort latency is 9 cycles in every quadrant: quadrant 3, whose
+  engine is farthest from the south edge, has two input and two output
+  stages, and the others one input and three output stages.
+- ``u_axi`` is the AXI4-Lite slave and register file on axi_clk. It reaches
+  clk-domain state (status, bank table, store window, fuse start) through a
+  four-phase request and acknowledge, which the clk domain answers with
+  SLVERR while it is in reset.
+- ``u_seq`` follows each quadrant's stream after its first stage, keeps the
+  open bank and the 128-entry bank status table, and writes the status of
+  each result that the collector stores.
+- ``u_coll`` takes the four engines' result ports in round-robin order, a
+  whole result at a time, and writes four words into ``u_store`` at
+  ``{quadrant, bank, word}``. The store's one port serves, in this order of
+  priority, the collector, the formatter and AXI reads.
+- ``u_fmt`` reads the store, builds the fuse words with their CRC-8, stages up
+  to 256 words in ``u_stage``, and sends them on the fuse port, then fills
+  the next 256.
