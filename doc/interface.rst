@@ -331,7 +331,9 @@ Fuse image
 
 Software starts the formatter through ``FUSE_CTRL``. It reads the store in
 address order and writes one fuse word for each repaired line of each bank
-whose status is repaired, rows before columns, in the store's order. After the
+whose entry in the bank status table is repaired, rows before columns, in the
+store's order. The status table, not the store, decides, because a reset
+clears the table and leaves the store as it was. After the
 last line it writes one end word. Words go to the programmer at ``fuse_addr``
 0, 1, 2 and on.
 
