@@ -37,9 +37,9 @@ property of the bank rather than a level with a latency. The BIST step is
 carried through but not analyzed. The AXI register checks (SLVERR on an
 illegal ``QCFG`` set) and reset behaviour are outside the model.
 
-Note that the formatter reads every bank of the store, and the store is not
-cleared by a reset. The model assumes that a bank which was not tested in the
-run holds no repaired result, so the testbench must start from such a store.
+The formatter takes only banks whose entry in the bank status table is
+repaired, and a reset clears that table, so banks that were not tested in a
+run never reach the fuse image, whatever the store holds.
 
 Exhaustive optimum
 ------------------
