@@ -217,8 +217,8 @@ log limit
 
     ``S_r x (T_r + 1) + S_c x (T_c + 1)``
 
-which is the most that a repairable bank can log. That record is not logged,
-and no later record of the bank is.
+which is the most that a repairable bank can log. No record of the bank after
+it is logged.
 
 The abort line has a fixed latency of 9 cycles from the port, in every
 quadrant: the value of ``q<q>_abort`` that is sampled at the ninth rising edge
@@ -362,6 +362,11 @@ check code in bits 7:0 and zeros elsewhere.
 
 The check code is the CRC-8 with generator x^8 + x^2 + x + 1 over bits 31:8
 of the word, most significant bit first, with a start value of 0.
+
+Software should start the formatter only when ``STATUS`` shows every engine
+idle. A bank whose result is written while the formatter reads that bank's
+words can appear with a mix of its old and new words, and the order of the
+two is free.
 
 The image holds at most 511 line words. If there are more, the formatter stops
 after 511, sends the end word with a count of 511 and sets the overflow flag.

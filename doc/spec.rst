@@ -177,7 +177,8 @@ The row counters are four 4-bit counters to a word of ``u_rowcnt``. Each word
 has a valid flop; a word that is not valid reads as zero, and the whole word
 is written back, so a counter of an earlier bank never returns. All valid
 flops and all 256 column counters clear at the S3 edge of the record that
-closes a bank. A write at ``e+3`` is forwarded to the records one and two
+opens a bank. A count grows only while it is at most its threshold, and
+thresholds stop at 14, so the counters need no saturation. A write at ``e+3`` is forwarded to the records one and two
 cycles behind. The record two behind would read port A at the edge at which
 port B writes its word, which the macro leaves undefined, so that read is
 suppressed and the forwarded word is used.
@@ -187,13 +188,16 @@ bank, up to 120 entries, which is the largest log limit. Because an entry is
 written at S3 and compared at S1, the two records ahead are compared at S3 as
 well.
 
-Every record carries a generation bit that flips at each bank boundary.
-Forwarding of counter words and duplicate-table entries is allowed only within
-one generation. A record that opens a bank by its bank number sees all counts
-as zero and an empty table.
+Every record carries a flag that marks it as the first of a bank. Forwarding
+of counter words and duplicate-table entries never passes such a record, so
+it stays within one bank. A record that opens a bank, by its bank number or
+after a last record, sees all counts as zero and an empty table. The table
+is emptied by resetting its entry count, not its entries. The configuration
+is taken at the S3 edge of the bank's first record.
 
-Must-repair rows and columns found while streaming are kept in lists of five
-entries, so one more than the spares can be seen and raise the abort.
+Must-repair rows and columns found while streaming are kept in lists of four
+entries with a count. A fifth line of one kind, or one more than the spares,
+raises the abort as it is found.
 
 Fail logs and bank control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -203,8 +207,9 @@ Fail logs and bank control
 is free, filling, waiting or analyzed, and for the open bank its number, the
 configuration taken at its first record, the logged count and the must-repair
 lists. A bank that opens with no free log is overrun: its records are ignored
-and a bit for its bank number is set in an overrun mask, which ``u_result``
-reports and clears. An aborted bank is handed to the analysis like any other,
+and, when it closes, a bit for its bank number is set in an overrun mask,
+which ``u_result`` reports and clears. When both logs wait, the bank that
+closed first is analyzed first. An aborted bank is handed to the analysis like any other,
 which reports it aborted without analyzing it.
 
 Analysis interface
@@ -297,8 +302,10 @@ Analysis units
   parent pointer per column lets the path be flipped one edge per cycle. The
   search stops once the matching is larger than the remaining spares.
 - ``u_cover`` forms the row-heavy and the column-heavy cover by the same
-  level-per-cycle reach, from the unmatched rows and from the unmatched
-  columns, and checks each against the remaining spares.
+  level-per-cycle reach, and checks each against the remaining spares. The
+  reach from the unmatched rows is the last search of ``u_match``, which
+  fails exactly when the matching is maximum, so ``u_cover`` searches only
+  from the unmatched columns.
 - ``u_result`` merges the must-repair lines and the chosen cover, sorts rows
   and columns in ascending order, and sends the beats.
 
