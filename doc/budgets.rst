@@ -1,0 +1,260 @@
+Engine port budgets
+===================
+
+``bira_engine`` is hardened once and placed four times in ``bira_top``:
+``u_eng0`` mirrored (MX) in the northwest, and ``u_eng1``, ``u_eng2`` and
+``u_eng3`` in R0. One abstract serves all four placements, so the engine has
+one set of port budgets, and the top has to meet the complement of that set at
+each placement. Every engine input except ``rst_n`` and the scan controls
+goes straight into a register, and every output comes from a register, so a
+boundary path is a register, a wire on each side of the pin, and a register.
+Those budgets are wire budgets.
+
+Budget rule
+-----------
+
+All port delays count from the mean clock arrival at the engine's registers,
+as the sign-off helper gives it (``at_mean_arrival clk``). Before clock tree
+synthesis that is the ideal clock edge. The clock uncertainty of 0.255 ns is
+charged to the engine side.
+
+- A registered port gets half of the period outside the engine: 4.255 ns in
+  mode ``func`` (8.51 ns) and 20 ns in mode ``shift`` (40 ns). Inside, an
+  input must reach its register, setup included, within 4.0 ns, and an output
+  must reach its pin within 4.0 ns.
+- A through port gets 65% of the period outside: 5.53 ns in ``func`` and 26 ns
+  in ``shift``. Inside, 2.72 ns remain in ``func``. These are ``rst_n``,
+  ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``, which the top can
+  connect to its own ports with no register between (the reset through the
+  test bypass of its synchronizer, the scan controls directly, and the chain
+  ends if the engine's chain is the first or the last part of a top chain).
+  The top's own port budget of 40% (3.40 ns) then leaves 2.13 ns for the top's
+  wire.
+- The minimum input and output delay is 0 for every port in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Face (R0)
+     - Class
+     - Max delay func / shift (ns)
+     - Path inside the engine
+   * - ``fail_valid``, ``fail_data``
+     - in
+     - 1, 34
+     - west, south end
+     - registered
+     - 4.255 / 20
+     - input register of ``u_front``
+   * - ``abort``
+     - out
+     - 1
+     - west, south end
+     - registered
+     - 4.255 / 20
+     - abort output register
+   * - ``cfg_spare_rows``, ``cfg_spare_cols``, ``cfg_thr_rows``,
+       ``cfg_thr_cols``
+     - in
+     - 3, 3, 4, 4
+     - east, north end
+     - registered
+     - 4.255 / 20
+     - configuration input registers
+   * - ``res_ready``
+     - in
+     - 1
+     - east, north end
+     - registered
+     - 4.255 / 20
+     - input register of ``u_result``
+   * - ``res_valid``, ``res_data``, ``stat_busy``
+     - out
+     - 1, 8, 1
+     - east, north end
+     - registered
+     - 4.255 / 20
+     - output registers
+   * - ``rst_n``
+     - in
+     - 1
+     - east, north end
+     - through
+     - 5.53 / 26
+     - reset tree to every reset pin, recovery and removal
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - east, north end
+     - through
+     - 5.53 / 26
+     - scan enable tree to every scan register and clock gate
+   * - ``scan_in``
+     - in
+     - 2
+     - east, north end
+     - through
+     - 5.53 / 26
+     - first register of each chain
+   * - ``scan_out``
+     - out
+     - 2
+     - east, north end
+     - through
+     - 5.53 / 26
+     - last register of each chain
+
+``scan_en`` is held at 0 in mode ``func`` and at 1 in mode ``shift`` by case
+analysis. The layout constraints leave it free, and then time it with this
+budget.
+
+Derivation
+----------
+
+We measured the parts of a boundary path at the slow corner
+(slow_1p08V_125C) with the 5% late derate, on a register, a chain of repeated
+wire and a register. The wire takes the platform's averaged signal RC
+(2.07 ohm and 0.173 fF per um), which is pessimistic for the Metal4 and Metal5
+tracks that long boundary nets will use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Slow corner
+   * - register clock to output (``sg13g2_dfrbpq_1``)
+     - 0.27 ns
+   * - register setup
+     - 0.20 to 0.25 ns
+   * - wire repeated by ``sg13g2_buf_8`` every 250 um
+     - 0.64 ns per mm
+   * - wire repeated by ``sg13g2_buf_4`` every 250 um
+     - 0.91 ns per mm
+
+The outline is not fixed yet. The first floorplan of the specification has
+engines of about 1,100 um on a side, but the first synthesis points to about
+1,450 um (2.1 mm2 at 52%), so we take that, with 40 um channels and the same
+arrangement. Each entry is the longest single register-to-register hop
+outside the engine, with the top's own pipeline stages in place. We take
+0.65 ns per mm and add the launch register, or the setup of the capturing
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Longest hop outside
+     - Length
+     - Estimate
+     - Budget
+   * - ``u_eng0`` (northwest, MX)
+     - top-side pins at the channel crossing to the strip (results)
+     - 1.7 mm
+     - 1.4 ns
+     - 4.255 ns
+   * - ``u_eng1`` (southwest, R0)
+     - configuration registers in the AXI corridor to the top-side pins at
+       the crossing
+     - 3.0 mm
+     - 2.3 ns
+     - 4.255 ns
+   * - ``u_eng2`` (south-centre, R0)
+     - top-side pins to the strip
+     - 0.3 mm
+     - 0.5 ns
+     - 4.255 ns
+   * - ``u_eng3`` (north-centre, R0)
+     - quadrant 3's channel stage to the quadrant-side pins at the crossing
+     - 0.75 mm
+     - 0.8 ns
+     - 4.255 ns
+   * - every placement
+     - top port ``rst_n`` (through the test bypass) or ``scan_en`` to the
+       engine pin at the crossing, after the top's port budget of 3.40 ns
+     - 2.5 mm
+     - 5.3 ns
+     - 5.53 ns
+
+Inside the engine, the port registers must be placed within about 200 um of
+their pins, which gives 0.27 + 0.13 + 0.25 = 0.65 ns against 4.0 ns. This
+holds for the first and last register of each scan chain too, against
+2.72 ns, so the chains must start and end at the top-side pins. The reset and
+scan enable trees are the long paths inside: about 8,200 sinks at a fan-out
+of 8 need five levels of buffers across the 1.45 mm core, about 1.8 ns plus a
+recovery or setup time of 0.2 to 0.25 ns, against 2.72 ns.
+
+On registered ports both sides keep about 2 ns or more. We split the period
+evenly rather than give the top more, for these reasons:
+
+- The margin covers the offset between the top's clock tree and the engine's
+  own tree, which flat timing sees and the budgets do not.
+- Hold buffers on the boundary nets, which both levels may add, cost setup
+  time on the same nets.
+- The same split holds in mode ``shift``, where only scan paths are timed.
+
+The through ports are tight on both sides, with about 0.25 ns outside and
+0.7 ns inside. In sign-off mode ``func`` only ``scan_out``, and ``rst_n`` from
+the synchronizer, are timed at the functional period, because the scan
+controls are constant there. The layout constraints time all of them at
+8.51 ns, which is stricter than sign-off needs. If the top cannot meet the
+chain ends, it adds a register to its own segment of each chain next to the
+engine pins.
+
+The minimum delays of 0 mean that each side repairs its own hold. The engine
+must meet hold at its input registers for data that changes at its mean clock
+arrival, and the top must keep its launch registers no earlier than that
+arrival, less their clock-to-output time at the fast corner (about 0.1 ns).
+
+Clock latency target
+--------------------
+
+The top's clock tree is balanced to the engine's clock latency, which we set
+as a target before the engine is laid out:
+
+- The mean clock arrival at the engine's registers is 1.4 ns after the edge
+  at its ``clk`` pin, at the slow corner. Registers behind the engine's own
+  clock gates count in the mean.
+- Every port register of the engine is within 0.15 ns of that mean.
+- The top delivers ``clk`` to each engine pin 1.4 ns before it reaches the top
+  registers that exchange data with that engine.
+
+The target comes from the tree that the engine needs: an input buffer and
+about 0.75 mm of repeated trunk to the middle of the core (0.5 ns), five
+levels of ``sg13g2_buf_8`` at a fan-out of 8 for about 8,200 registers
+(0.15 ns each), and one ``sg13g2_slgcp_1`` on gated branches (0.18 ns). Once the engine is routed,
+the latencies in its timing views replace this target at each corner, and the
+top is balanced to those.
+
+Constraint files and modes
+--------------------------
+
+Each level has one constraint file (``constraints/bira_engine.sdc`` and
+``constraints/bira_top.sdc``), and the mode is chosen by the variable
+``SIGNOFF_MODE``:
+
+- ``func``: ``clk`` at 8.51 ns, ``axi_clk`` on the gate output of
+  ``u_clkrst.u_axi_gate``, ``scan_en`` and ``test_mode`` held at 0.
+- ``shift``: ``clk`` at 40 ns, ``scan_en`` and ``test_mode`` held at 1, no
+  ``axi_clk`` because the open gate passes ``clk``, and every port at 40% of
+  the period at the top.
+- unset, for synthesis and layout: the clocks of ``func`` with ``scan_en``
+  and ``test_mode`` left free.
+
+We chose one file per level because the port lists and budgets then stand
+once, and because the flow needs the third set anyway. With the scan controls
+free, shift paths and the test bypass of the reset synchronizers are timed and
+hold-repaired at the functional period, which covers the slower shift clock.
+After clock tree synthesis the flow sources the same file again with
+``clock_tree_built`` set, and every port delay then takes the register nearest
+the mean arrival as its reference pin. Timing views are written with
+``timing_view`` set to 1, which leaves out the port drivers.
+
+``axi_clk`` is defined as the high phase of every second ``clk`` period
+(edges 1, 2 and 5 of ``clk``), which is the pulse that the gate passes. Paths
+between ``clk`` and ``axi_clk`` are timed as ordinary paths. Neither level has
+a false path or a multicycle path. The only exceptions are the case analysis
+of the scan controls and the generated clock, each with its reason in the
+file.
