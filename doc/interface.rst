@@ -184,7 +184,7 @@ When the bank closes, the engine of its quadrant analyzes it:
    remaining spare rows, becomes must-repair, all of them together. Passes
    repeat until one adds nothing. More must-repair rows than spare rows, or
    columns than spare columns, makes the bank unrepairable.
-2. **Compaction.** More than ``MATRIX_N`` (32) distinct rows or columns among
+2. **Compaction.** More than ``MATRIX_N`` (24) distinct rows or columns among
    the surviving fails makes the bank unrepairable.
 3. **Matching.** A maximum matching of the surviving fails, as edges between
    their rows and columns, is found. A matching larger than the remaining

@@ -25,7 +25,7 @@ We model one quadrant as a stream of records and one bank at a time:
   and every later record of the bank are not logged.
 - Must-repair reduction with simultaneous marking in each pass, to a fixed
   point. A tag table past 64 entries and a compaction past ``MATRIX_N``
-  (default 32) make the bank unrepairable.
+  (default 24) make the bank unrepairable.
 - A maximum matching by breadth-first augmenting paths from all unmatched rows,
   then the row-heavy and column-heavy König covers, with the row-heavy cover
   chosen when both fit.

@@ -28,7 +28,7 @@ Levels
      - the assembled block
      - ``u_store`` (1P 512x32), ``u_stage`` (1P 256x32)
 
-The matrix dimension is the engine parameter ``MATRIX_N``, 32 by default and
+The matrix dimension is the engine parameter ``MATRIX_N``, 24 by default and
 legal from 24 to 40. The top instantiates the engine without an override.
 
 Every memory sits behind a wrapper whose read data goes straight into a

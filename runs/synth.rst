@@ -179,7 +179,7 @@ We built the engine at every legal ``MATRIX_N`` to find the value nearest
 No legal value comes near 17,000, because about 26,000 cells do not depend on
 ``MATRIX_N``. The nearest is 24, which saves 3,900 cells and 72,000 um2
 against 32. It still holds every repairable bank, which has at most 20
-distinct lines after reduction with 4 and 4 spares. We recommend 24.
+distinct lines after reduction with 4 and 4 spares. We set 24 as the RTL default, since it is the value nearest the estimate.
 Counts move by up to 2% between neighbouring values (31 came out above 32),
 as the mapping changes from build to build.
 

@@ -1,6 +1,6 @@
 // Redundancy analysis engine of one quadrant.
 module bira_engine #(
-  parameter int MATRIX_N = 32
+  parameter int MATRIX_N = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,
