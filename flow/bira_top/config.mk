@@ -1,0 +1,34 @@
+export DESIGN_NAME = bira_top
+export DESIGN_NICKNAME = bira_top
+
+SRAM_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/platform.mk
+
+# Engine views, from the engine's placed layout
+ENGINE_VIEWS ?= $(DESIGN_FLOW_DIR)/../build/flow/bira_engine/results/ihp-sg13g2/bira_engine/base
+export ADDITIONAL_LEFS += $(ENGINE_VIEWS)/bira_engine.lef
+export ADDITIONAL_SLOW_LIBS += $(ENGINE_VIEWS)/bira_engine_slow.lib
+export ADDITIONAL_FAST_LIBS += $(ENGINE_VIEWS)/bira_engine_fast.lib
+
+# Floorplan
+export DIE_ASPECT_RATIO = 1.3        # width over height
+export KEEPOUT_WIDTH = 0.25          # share of the die width, northeast corner
+export KEEPOUT_HEIGHT = 0.30         # share of the die height
+export ENGINE_CHANNEL = 40
+export ENGINE_EDGE = 20
+export CORE_MARGIN = 10
+export MACRO_PLACE_HALO = 10 10
+export POST_FLOORPLAN_TCL = $(DESIGN_FLOW_DIR)/bira_top/floorplan_post.tcl
+
+# Pins and layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+# Scan
+export SCAN_CHAINS = 8
+
+# Placement
+export PLACE_DENSITY = 0.50
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_FLOW_DIR)/common/placed_timing.tcl

@@ -1,0 +1,47 @@
+source $::env(DESIGN_FLOW_DIR)/common/macro_util.tcl
+
+lassign [core_box] core_left core_bottom core_right core_top
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set die [[ord::get_db_block] getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set edge $::env(ENGINE_EDGE)
+set channel $::env(ENGINE_CHANNEL)
+
+# ENGINE GRID
+# Quadrant 1 southwest and 2 south-centre, quadrant 0 northwest and 3
+# north-centre. The northwest engine is mirrored so that both western
+# engines face their quadrant pins to the west edge and their top-side pins
+# to the horizontal channel.
+set engines [instances_of bira_engine]
+if {[llength $engines] != 4} {
+  error "expected four engines, found [llength $engines]"
+}
+lassign [master_size [lindex $engines 0]] engine_width engine_height
+set west $edge
+set centre [expr {$edge + $engine_width + $channel}]
+set south $edge
+set north [expr {$edge + $engine_height + $channel}]
+set slots [dict create \
+  0 [list $west $north MX] \
+  1 [list $west $south R0] \
+  2 [list $centre $south R0] \
+  3 [list $centre $north R0]]
+foreach engine $engines {
+  regexp {(\d+)$} [$engine getName] -> quadrant
+  place_fixed $engine {*}[dict get $slots $quadrant]
+}
+
+# MEMORIES
+# Both sit in the strip east of the grid. The solution store is flush with
+# the south edge, and the staging memory with the east edge under the
+# keep-out, each with its pins turned north towards its logic.
+set strip_left [expr {$centre + $engine_width + $channel}]
+set keepout_bottom [expr {$die_height * (1.0 - $::env(KEEPOUT_HEIGHT))}]
+foreach store [instances_of RM_IHPSG13_1P_512x32*] {
+  place_fixed $store [expr {$strip_left + 100}] $core_bottom MX
+}
+foreach stage [instances_of RM_IHPSG13_1P_256x32*] {
+  lassign [master_size $stage] width height
+  place_fixed $stage [expr {$core_right - $width}] [expr {$keepout_bottom - 200 - $height}] MX
+}

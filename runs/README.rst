@@ -1,0 +1,70 @@
+Runs
+====
+
+Placement runs are read at the slow corner for setup and at the fast corner
+for hold, with 5% on-chip variation and 0.255 ns of setup uncertainty, from
+placement parasitics with ideal clocks. The top's figures rest on the
+engine's abstract and timing views from its placement, so they are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Placement overflow
+     - DRC count
+     - Area (um2)
+   * - :doc:`place_engine_first`
+     - bira_engine
+     - detailed placement
+     - -2.16
+     - -1334.10
+     - -0.17
+     - 0.0998
+     - not routed
+     - 1,124,781 (55%)
+   * - :doc:`place_engine_first`
+     - bira_engine
+     - placement repair
+     - 0.58
+     - 0.00
+     - 0.04
+     - 0.0998
+     - not routed
+     - 1,126,913 (55%)
+   * - :doc:`place_engine_first`
+     - bira_top
+     - placement repair
+     - -0.03
+     - -0.07
+     - 0.04
+     - 0.0991
+     - not routed
+     - 8,649,012 (63%)
+   * - :doc:`place_second`
+     - bira_engine
+     - placement repair
+     - 0.64
+     - 0.00
+     - 0.05
+     - 0.0992
+     - not routed
+     - 1,036,015 (55%)
+   * - :doc:`place_second`
+     - bira_top
+     - placement repair
+     - 0.54
+     - 0.00
+     - 0.03
+     - 0.0989
+     - not routed
+     - 7,960,012 (69%)
+
+The first runs were made on the RTL with ``MATRIX_N`` = 32 before it was
+committed; the second on commit ``fdf5b0b`` with the flow settings of the
+commit that adds this table.
