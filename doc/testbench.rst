@@ -1,0 +1,293 @@
+Limestone-BIRA testbench
+========================
+
+The top-level testbench ``bira_tb`` checks ``bira_top`` at its ports against
+the interface page, and nothing else. It places the design once as ``dut``,
+drives the four fail streams as the quadrants' BIST controllers would, runs an
+AXI4-Lite master on its own 58.75 MHz clock and plays the fuse programmer. A
+scoreboard model, written from the interface page, predicts every abort level,
+bank status, store word and fuse word.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/bira_tb.sv``
+     - bench top: clocks, resets, pins, monitors, AXI master, stream drivers, result checks
+   * - ``tb/bira_tb_tests.svh``
+     - the runs, included into ``bira_tb``
+   * - ``tb/bira_tb_pkg.sv``
+     - record and register helpers, CRC-8, the analysis, the scoreboard model and the random generator
+   * - ``tb/sg13g2_slgcp_1.sv``
+     - bench model of the kit's clock-gate cell
+   * - ``tb/bira_tb.f``
+     - file list for our own runs, with the kit's cell and SRAM models
+
+Structure
+---------
+
+We keep the bench at the ports. Every record that the design takes is fed to
+the model at the edge that samples it, so the model sees exactly the traffic
+that the design sees, including what a reactive BIST controller sent after an
+abort. The model then gives, for each quadrant and cycle, the abort state
+after that cycle's record, and for each closed bank its status and repair.
+
+The model follows the interface page step by step:
+
+- a bank opens with its first record and closes with ``last`` or with a record
+  of another bank number, and records in the two cycles after ``rst_n`` rises
+  are ignored;
+- a fail is dropped when its row or column is past its threshold, a repeated
+  cell is a duplicate, and counts are over distinct cells;
+- the abort rises for the record that would pass the log limit or give more
+  must-repair lines of one kind than spares, and that record is not logged;
+- the analysis runs must-repair reduction to a fixed point, compaction to
+  ``MATRIX_N`` = 32, a maximum matching by augmenting paths, then the
+  row-heavy cover and, failing that, the column-heavy cover;
+- the store words, the fuse line words, the end word and their CRC-8 follow
+  the field tables of the interface page.
+
+The configuration that the model gives a bank is the last ``QCFG<q>`` value
+that the bench wrote with an OKAY response. The bench keeps every such write
+at least 10 cycles away from a bank opening on that quadrant, because the
+interface page does not fix the cycle in which a write reaches the engine.
+
+Result checks
+~~~~~~~~~~~~~
+
+A polling process reads ``BANKSTAT`` for the oldest closed bank of each
+quadrant until its status is no longer in test, checks the status, and then
+reads and checks the bank's four ``STORE`` words. The analysis latency is
+taken from the edge that sampled the bank's closing record to the cycle in
+which that read response arrives, so it is an upper bound of the store write.
+It is held to 2,000 cycles for a bank whose quadrant had no other bank waiting
+for a result when it closed. At the end of a run the whole bank table is read
+and compared, and most runs start the formatter and compare the fuse image.
+
+A bank may only open while a log is known to be free. The drivers therefore
+wait before a new bank until every bank before the previous one has shown its
+final status. Runs that want an overrun say so to the model for the banks
+concerned, and any other bank that opens with two logs possibly taken is an
+error in the bench.
+
+Checks in every cycle
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Check
+   * - ``q<q>_abort``
+     - equals the model's abort state after the record sampled 9 edges earlier, and 0 for 9 edges after a ``rst_n`` reset acted
+   * - ``fuse_valid``, ``fuse_data``, ``fuse_addr``
+     - low while ``rst_n`` is in effect, held while ``fuse_ready`` is low, never high without a started image, each word equal to the expected one at the expected address
+   * - ``s_axi_*``
+     - ready and valid low while ``s_axi_aresetn`` is in effect, ``awready`` equal to ``wready``, responses held until taken, no response without a request
+   * - ``axi_clk_en``
+     - alternates
+
+Clocks and pins
+~~~~~~~~~~~~~~~
+
+``clk`` takes its period from ``+period_ns``. The divider's start phase is the
+run option ``+phase``, and ``axi_clk_en`` is high in the ``clk`` cycle before
+each rising edge of the master's clock. Both start phases are run (R8).
+
+Inputs reach the pins 1 ns after the clock edge, and outputs are sampled at
+the falling edge of ``clk``. We do this because Verilator evaluates the gated
+AXI clock after the bench's nonblocking updates of the same edge, so a drive
+at the edge itself reaches the AXI slave a cycle early.
+
+Abort and the BIST controller
+-----------------------------
+
+A reactive driver follows the controller's rules of the interface page. An
+abort sampled at edge *t* refers to the record sent at edge *t* - 9, and it
+is ignored unless that record belongs to the running bank. On an abort that
+refers to the running bank, the driver sends a bare end marker and goes on
+with the next bank in the following cycle. The abort latency is measured from
+the edge that samples the raising record to the first edge that samples the
+abort high, asserted to be at most 11 and, through the check in every cycle,
+exactly 9.
+
+Resets
+------
+
+Every run starts with both resets at their minimum length together (4 cycles
+of ``clk`` and 4 of ``axi_clk``) from whatever state the design powers up in.
+The resets run also covers:
+
+- ``rst_n`` alone in mid-traffic, after which the AXI registers still hold
+  their values;
+- records in the two cycles after ``rst_n`` rises (ignored) and in the first
+  cycle after the reset ends (taken and analyzed), with an AXI read of
+  ``BANKSTAT`` at the same time;
+- reads of ``STATUS``, ``BANKSTAT``, ``STORE``, ``QSTATE`` and ``FUSE_STATUS``
+  and a write of ``FUSE_CTRL`` while ``rst_n`` is in effect (SLVERR and 0);
+- ``s_axi_aresetn`` alone in mid-traffic while a bank streams with a
+  non-default configuration, and a read of ``QCFG<q>`` in the first AXI cycle
+  after the reset ends;
+- both resets together in mid-traffic;
+- a ``BANKSTAT`` read cut by ``rst_n`` at every cycle of the transfer, and by
+  ``s_axi_aresetn`` or both resets at every fourth cycle, with the read
+  required to complete (for ``rst_n`` alone) with the old value, 0, or SLVERR
+  and 0, and the next read correct;
+- ``s_axi_aresetn`` alone at 11 offsets around the first record of a bank,
+  whose result must match either the old or the reset configuration.
+
+Runs
+----
+
+Each run is one plusargs entry. ``+seed`` selects the stimulus of the
+bench's own generator, so both simulators draw the same traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Covers
+   * - ``+test=registers +phase=0``
+     - reset values, unmapped and read-only addresses, QCFG ranges and partial strobes with SLVERR, a strobe-less write, address ahead of data, write and read of one address in one cycle
+   * - ``+test=directed +phase=1``
+     - worked bank cases on all four quadrants at once
+   * - ``+test=abort +phase=0``
+     - abort by must-repair lines and by the log limit on every quadrant, the controller's rules, abort then last record, abort then another bank
+   * - ``+test=overrun +phase=1``
+     - three and four banks inside one analysis, a short bank that waits, ``STATUS`` busy
+   * - ``+test=resets +phase=0``
+     - the reset cases above
+   * - ``+test=random +seed=1 +phase=1``, ``+test=random +seed=2 +phase=0``
+     - 16 random banks per quadrant with gaps, random legal and illegal configuration writes, ``QSTATE`` reads, fuse image
+   * - ``+test=fuse +phase=1``
+     - 68 banks with 8 repaired lines each, an overflowing image, a stalled programmer, a start while busy, a second image at full speed
+   * - ``+test=workload +phase=0``
+     - three banks of 2,100 records per quadrant, one record per cycle on all four streams, every result checked
+   * - ``+test=cases``
+     - replay of the case files generated from the reference model
+
+Review cases
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Case
+     - Run
+   * - R1
+     - rows of one counter word at distances 1, 2 and 3, A-B-A over three rows, a march-style failure of two rows with columns fastest
+     - directed (quadrant 2), random (kind 7)
+   * - R2
+     - a bank whose first record hits the word and column of the previous bank's last record, closed by ``last`` and by the bank number
+     - directed (quadrant 1)
+   * - R3
+     - last record inside a must-repair row and column, bare end marker on a must-repair row
+     - directed (quadrant 2)
+   * - R4
+     - a result that arrives while the next bank streams, checked per bank
+     - directed (quadrant 3), overrun, workload
+   * - R5
+     - abort then last record, abort then another bank, next bank at once and after the fall
+     - abort
+   * - R6
+     - ``T_r`` = ``S_c`` with a row failure, ``T_c`` = ``S_r`` with a column failure, both thresholds at 14, writes out of range
+     - directed (quadrant 0), registers
+   * - R7
+     - five isolated fails with 4 and 4 spares, reported unrepairable
+     - directed (quadrant 0)
+   * - R8
+     - both start phases of the divider, ``axi_clk_en`` alternation in every cycle
+     - every run
+   * - R9
+     - scan shift through every chain, not covered here
+     - layout-level scan shift simulation
+   * - R10, R11
+     - outline and channel congestion, not covered here
+     - synthesis and placement runs
+   * - R12
+     - a configuration write during an analysis changes only the next bank
+     - directed (quadrant 3)
+   * - R13
+     - banks shorter than the analysis before them, three and four banks inside one analysis
+     - overrun
+   * - Second review 1
+     - five stuck cells in five BIST steps, repaired by rows 0 to 3
+     - directed (quadrant 0)
+   * - Second review 2
+     - the abort of a finished bank, including one raised by its last record, does not stop the next bank
+     - abort (quadrant 2)
+   * - Second review 3
+     - row 1 left at count 4, then a bank that fails row 0 and row 1 once each
+     - directed (quadrant 1)
+   * - Second review 4
+     - ``s_axi_aresetn`` alone as a bank opens, and ``rst_n`` alone with the AXI registers kept
+     - resets
+   * - Second review 5
+     - ``S_c`` = 2 and ``T_r`` = 2, then ``S_c`` = 4 alone refused with SLVERR
+     - registers
+
+Case files
+----------
+
+The replay run reads the files listed in ``case_files`` in
+``tb/bira_tb_tests.svh``. It writes each file's configuration words over AXI,
+sends each quadrant's records with their gaps, waits until every bank shows
+its final status, then compares ``BANKSTAT`` and ``STORE`` with the file and
+the fuse image with the file's fuse words. The bench model's own result for
+each listed bank must also match the file. The run does not react to aborts.
+With no file listed, or a file that cannot be read, the run fails.
+``+case=PATH`` replays one file instead of the list.
+
+Assumptions
+-----------
+
+These points are not fixed by the interface page, and the bench takes them as
+follows:
+
+- An analysis reads every logged fail at least once through one log port, so
+  a bank with 40 or more logged fails is still being analyzed 10 cycles after
+  it closes. The overrun run relies on this to make its overruns certain.
+- The formatter writes lines for the banks whose status in the bank table is
+  repaired. Store words of banks not tested since reset are never read.
+- Reserved bits of ``QCFG<q>`` (3, 7 and 31 to 16) are not judged, and writes
+  that set them are judged on the four fields alone.
+- A bare end marker with no bank open opens and closes a clean bank.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Limit
+   * - ``abort_cycles``
+     - 9 in every run with an abort
+     - 11
+   * - ``analysis_cycles``
+     - 372 at most (workload)
+     - 2,000
+   * - ``fail_records_per_cycle``
+     - 4.00 (25,200 records in 6,300 cycles, no stall)
+     - 4
+   * - longest latency of a bank that waited for another
+     - about 1,050 cycles (overrun)
+     - not held
+
+The analysis figure includes the polling delay. A ``BANKSTAT`` or ``STORE``
+read takes about 80 cycles of ``clk`` through the clock-domain bridge, so the
+figure is up to about 160 cycles above the true store write.
+
+The nine runs other than the replay take 20 seconds together in Verilator with
+the bench's clock-gate model and 42 seconds with the kit's cell model, whose
+latch primitive is evaluated in every active region. The 40-second budget
+therefore needs the bench's model. The simulator (Poppy) runs all of them in
+about 8 seconds, also from a random two-state start of the design.
+``BANK_MIN_CYCLES`` is not yet given in the specification, so the latency of a
+bank that waited is printed and not held to the bound.

@@ -1,0 +1,38 @@
+include = "signoff/bira_engine.limits.toml"
+design = "designs/bira_engine.json"
+
+[files]
+synth = "build/synth/bira_engine/netlist.v"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bira_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bira_engine.sdc"]
+
+# Written engine budget: through ports may be wired straight to top ports
+[[timing.port]]
+name = ["rst_n", "scan_*", "test_mode"]
+input_pct = [0.0, 65.0]
+output_pct = [0.0, 65.0]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in layout; the RTL ties scan_out low"

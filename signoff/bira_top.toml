@@ -1,0 +1,33 @@
+include = "signoff/bira_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/bira_top/netlist.v"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "bira_engine"
+lef = "build/flow/bira_engine/results/ihp-sg13g2/bira_engine/base/bira_engine.lef"
+lib = { slow = "build/flow/bira_engine/results/ihp-sg13g2/bira_engine/base/bira_engine_slow.lib", typical = "build/flow/bira_engine/results/ihp-sg13g2/bira_engine/base/bira_engine_typ.lib", fast = "build/flow/bira_engine/results/ihp-sg13g2/bira_engine/base/bira_engine_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bira_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bira_top.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's scan segments are stitched in layout in front of each engine chain"
