@@ -140,7 +140,7 @@ after a few comment lines that say what the file covers. The kind is in bits
      - expected ``STORE`` word
    * - 0x4
      - [57:56] quadrant, [52:48] bank, [2:0] code
-     - expected ``BANKSTAT`` status, for all 128 banks
+     - expected ``BANKSTAT`` status of a bank tested in the file
    * - 0x5
      - [48:40] fuse address, [31:0] word
      - expected fuse word, in order
@@ -150,12 +150,28 @@ after a few comment lines that say what the file covers. The kind is in bits
 
 Each quadrant's records are sent in file order, all four streams starting
 together after the configuration. The expected words are read once every bank
-is done. On one quadrant, the first record of each bank comes at least 2,100
-cycles after that of the previous bank, so no bank is overrun and the result
-does not depend on timing. A bank marked "at once" starts in the cycle after
-the previous bank's last record, with the idle cycles placed after its
-predecessor's first record. The testbench must not react to the abort in
-these runs.
+is done. No bank may be overrun, so that the result does not depend on timing.
+For every bank of a quadrant the generator keeps upper bounds, in cycles of
+the stream, on when the engine is done with it:
+
+- The bank closes 5 cycles after its closing record, and its analysis starts
+  10 cycles later, or when the previous analysis has sent its result if that
+  is later.
+- The log is released 9 x (n + 13) + 20 cycles after the start, where n is the
+  number of logged fails, because there are at most 9 passes of n reads.
+- The result is in the store 400 cycles after the release.
+- The testbench has read the final status 420 cycles after the result, or
+  420 cycles after its read of the previous bank if that is later. This
+  covers one round of its status polls over the four quadrants.
+
+A bank opens no earlier than 50 cycles after the bank two before it has
+released its log, and no earlier than the testbench has read that bank's final
+status. The second condition is stricter, and it is needed because the
+testbench flags any bank that opens while two earlier banks of its quadrant
+may still hold a log. A bank marked "at once" starts in the cycle after the
+previous bank's last record, and the idle cycles that it needs are placed
+after its predecessor's first record. The testbench must not react to the
+abort in these runs. The self-test checks these bounds on every stored file.
 
 .. list-table::
    :header-rows: 1
@@ -226,23 +242,25 @@ these runs.
      - 0
      - 12
    * - ``fuse_limit``
-     - 128 banks with 4 rows and 4 columns each, 1,024 lines cut to 511
-     - 128
-     - 128
+     - 64 banks with 4 rows and 4 columns each, 512 lines cut to 511
+     - 64
+     - 64
      - 0
      - 0
      - 511
    * - ``random_mixed``
-     - 40 random banks on each quadrant, four configurations
-     - 160
-     - 103
-     - 42
-     - 5
-     - 138
+     - 9 random banks on each quadrant, four configurations
+     - 36
+     - 23
+     - 11
+     - 0
+     - 48
 
-The ten files hold 249 kB. Of the banks in them, 29 are rejected by the
+The ten files hold 148 kB. Of the banks in them, 11 are rejected by the
 required analysis although the optimum repairs them (4 in ``r7_isolated``, 1
-in ``s1_repeated_cells`` and 24 in ``random_mixed``).
+in ``s1_repeated_cells`` and 6 in ``random_mixed``). Banks that a file does not
+test have no status word in it, since the testbench's other runs compare the
+whole bank status table.
 
 Not covered by case files
 ~~~~~~~~~~~~~~~~~~~~~~~~~

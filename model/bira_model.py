@@ -498,7 +498,8 @@ def expected_words(outcome):
         for index, value in enumerate(store_words):
             words.append(KIND_STORE << 60 | q << 56 | bank << 48 | index << 44 | value)
     for (q, bank), code in sorted(outcome.status.items()):
-        words.append(KIND_STATUS << 60 | q << 56 | bank << 48 | code)
+        if code != NOT_TESTED:
+            words.append(KIND_STATUS << 60 | q << 56 | bank << 48 | code)
     for address, value in enumerate(outcome.fuse):
         words.append(KIND_FUSE << 60 | address << 40 | value)
     return words
@@ -552,16 +553,23 @@ def read_case(path):
     return Case(configs, streams, expected)
 
 
-def bank_starts(stream):
+def bank_times(stream):
+    # A bank closed by a bank change closes with the next bank's first record.
     time = -1
-    starts = []
+    times = []
     current = None
     for gap, record in stream:
         time += 1 + gap
-        if current is None or record.bank != current:
-            starts.append(time)
-        current = None if record.last else record.bank
-    return starts
+        if current is not None and record.bank != current:
+            times[-1][1] = time
+            current = None
+        if current is None:
+            times.append([time, None])
+            current = record.bank
+        if record.last:
+            times[-1][1] = time
+            current = None
+    return [tuple(pair) for pair in times]
 
 
 # COMMAND LINE

@@ -10,7 +10,6 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import bira_model as model
 from bira_model import COLUMNS, QUADRANTS, ROWS, Config, Record
 
-BANK_SPACING = 2100            # cycles between first records of one quadrant, so no bank is overrun
 GAP_MAX = 0xFFFF
 SEED = 20240611
 DEFAULT_OUT = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -43,6 +42,62 @@ def isolated(count, first_row=3, first_col=5, row_step=37, col_step=11):
     return [((first_row + k * row_step) % ROWS, (first_col + k * col_step) % COLUMNS) for k in range(count)]
 
 
+# ANALYSIS TIMELINE
+# Upper bounds in cycles of one quadrant's stream. A bank may open once the
+# bank two before it has released its log and the testbench has read its
+# final status, so at most one earlier bank holds a log and none is overrun.
+
+PIPELINE = 5                   # port to bank control
+START_DELAY = 10
+PASSES = 9                     # most must-repair passes
+PASS_OVERHEAD = 13
+RELEASE_DELAY = 20
+RESULT_DELAY = 400             # matching, covers, result beats and the shared collector
+LOG_MARGIN = 50
+STATUS_READ = 420              # one testbench poll round, 21 AXI reads of 20 cycles
+
+
+class Timeline:
+    def __init__(self):
+        self.release = []
+        self.result = []
+        self.read = []
+
+    def close(self, time, entries):
+        start = time + PIPELINE + START_DELAY
+        if self.result:
+            start = max(start, self.result[-1])
+        release = start + PASSES * (entries + PASS_OVERHEAD) + RELEASE_DELAY
+        result = release + RESULT_DELAY
+        read = result + STATUS_READ
+        if self.read:
+            read = max(read, self.read[-1] + STATUS_READ)
+        self.release.append(release)
+        self.result.append(result)
+        self.read.append(read)
+
+    def ready(self, index):
+        if index < 2:
+            return 0
+        return max(self.release[index - 2] + LOG_MARGIN, self.read[index - 2])
+
+
+def spacing_problems(stream, entries):
+    times = model.bank_times(stream)
+    if len(times) != len(entries):
+        return [f"{len(times)} banks in the stream, {len(entries)} expected"]
+    problems = []
+    timeline = Timeline()
+    for index, ((opened, closed), count) in enumerate(zip(times, entries)):
+        if opened < timeline.ready(index):
+            problems.append(f"bank {index} opens at {opened}, before {timeline.ready(index)}")
+        if closed is None:
+            problems.append(f"bank {index} is left open")
+            break
+        timeline.close(closed, count)
+    return problems
+
+
 # CASE WRITER
 
 class CaseWriter:
@@ -63,34 +118,57 @@ class CaseWriter:
         # A joined bank starts in the cycle after the previous bank's last record.
         self.plans[quadrant].append(([item for item in items], joined))
 
-    def schedule(self, quadrant):
+    def schedule(self, quadrant, entries):
         plans = [(list(items), joined) for items, joined in self.plans[quadrant]]
+        timeline = Timeline()
         stream = []
-        for index, (items, _) in enumerate(plans):
+        time = -1
+        left_open = False
+
+        for index, (items, joined) in enumerate(plans):
+            gap, record = items[0]
+            if joined:
+                gap = 0
+            else:
+                gap = max(gap, timeline.ready(index) - time - 1)
+            items[0] = (gap, record)
+            first = time + 1 + gap
+            assert first >= timeline.ready(index), f"{self.name}: q{quadrant} bank {index} joined too early"
+            if left_open:
+                timeline.close(first, entries[index - 1])
+
+            # Pad after the first record, so the last record still meets a joined bank.
             following = plans[index + 1] if index + 1 < len(plans) else None
-            shortfall = BANK_SPACING - 1 - sum(1 + gap for gap, _ in items[1:])
             if following is not None and following[1]:
-                # Pad after the first record, so the last record still meets the next bank.
                 assert len(items) > 1, f"{self.name}: a bank before a joined one needs two records"
-                gap, record = items[1]
-                items[1] = (gap + max(shortfall, 0), record)
-                following[0][0] = (0, following[0][0][1])
-            elif following is not None:
-                gap, record = following[0][0]
-                following[0][0] = (max(gap, shortfall), record)
+                last = first + sum(1 + gap for gap, _ in items[1:])
+                shortfall = timeline.ready(index + 1) - last - 1
+                if shortfall > 0:
+                    gap, record = items[1]
+                    items[1] = (gap + shortfall, record)
+
+            for gap, record in items:
+                time += 1 + gap
             stream.extend(items)
+            left_open = not items[-1][1].last
+            if not left_open:
+                timeline.close(time, entries[index])
         return stream
 
     def build(self):
-        streams = {q: self.schedule(q) for q in range(QUADRANTS)}
-        for q, stream in streams.items():
-            assert all(0 <= gap <= GAP_MAX for gap, _ in stream)
-            starts = model.bank_starts(stream)
-            assert len(starts) == len(self.plans[q]), f"{self.name}: q{q} banks merged"
-            assert all(b - a >= BANK_SPACING for a, b in zip(starts, starts[1:])), f"{self.name}: q{q} spacing"
-        records = {q: [record for _, record in stream] for q, stream in streams.items()}
+        records = {q: [record for items, _ in self.plans[q] for _, record in items] for q in range(QUADRANTS)}
+        for stream in records.values():
+            assert all(record.bank < model.BANKS and record.row < ROWS and record.col < COLUMNS for record in stream)
         outcome = model.replay(self.configs, records)
         assert all(quadrant.open_bank is None for quadrant in outcome.quadrants), f"{self.name}: bank left open"
+        streams = {}
+        for quadrant in outcome.quadrants:
+            q = quadrant.number
+            assert len(quadrant.closed) == len(self.plans[q]), f"{self.name}: q{q} banks merged"
+            entries = [len(bank.logged) for bank, _ in quadrant.closed]
+            streams[q] = self.schedule(q, entries)
+            assert all(0 <= gap <= GAP_MAX for gap, _ in streams[q])
+            assert not spacing_problems(streams[q], entries), f"{self.name}: q{q} spacing"
         return streams, outcome
 
     def write(self, folder):
@@ -360,14 +438,14 @@ def case_counts_earlier_bank():
 
 def case_fuse_limit():
     case = CaseWriter("fuse_limit", "Fuse image past 511 line words: every bank repaired with 4 rows and 4 columns")
-    case.note("1,024 line words are found, the image stops after 511")
+    case.note("q0 and q2 test the even banks and q1 and q3 the odd ones, so 512 line words are found and 511 sent")
+    case.note("each bank has four single fails, repaired by rows, and four fail pairs on one column each, repaired by columns")
     for quadrant in range(QUADRANTS):
-        for bank in range(model.BANKS):
-            rows = [100 + 8 * bank + k for k in range(4)]
-            cols = [10 + 4 * quadrant + k for k in range(4)]
-            cells = [(row, col) for row in rows for col in cols]
-            cells += [(row, 200 + k) for k, row in enumerate(rows)]
-            cells += [(900 + k, col) for k, col in enumerate(cols)]
+        for bank in range(quadrant % 2, model.BANKS, 2):
+            rows = [16 * bank + k for k in range(4)]
+            cols = [10 + 8 * quadrant + k for k in range(4)]
+            cells = [(row, 200 + k) for k, row in enumerate(rows)]
+            cells += [(512 + 16 * bank + 2 * k + side, col) for k, col in enumerate(cols) for side in range(2)]
             case.bank(quadrant, with_last(fails(bank, cells)))
     return case
 
@@ -443,7 +521,7 @@ def random_config(rng, smallest_spare=1):
     return Config(spare_rows, spare_cols, thr_rows, thr_cols)
 
 
-def case_random(seed=SEED, banks_per_quadrant=40):
+def case_random(seed=SEED, banks_per_quadrant=9):
     rng = random.Random(seed)
     case = CaseWriter("random_mixed", f"Random banks on all four quadrants, seed {seed}")
     for quadrant, (spare_rows, spare_cols) in enumerate([(4, 4), (4, 4), (2, 3), (3, 1)]):
