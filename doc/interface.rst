@@ -285,7 +285,11 @@ Bank status
      - in test
      - the bank is open or waits for its result
 
-A bank tested again overwrites its earlier status and result.
+A bank tested again overwrites its earlier status and result. Each test
+writes in test when it opens and its code when its result is stored, so while
+a retest is open or waits for its result, the status can show the earlier
+test's code. The status and store words of a bank are final 64 cycles after
+``STATUS`` shows its quadrant's engine idle with no test of that bank open.
 
 Solution store
 --------------

@@ -633,6 +633,21 @@ module bira_tb;
     return text;
   endfunction
 
+  function automatic void mark_retest(int q, int bank);
+    if (model.open[q] && model.current[q].bank == bank) model.current[q].retest = 1;
+    foreach (model.closed[q][i]) begin
+      if (model.closed[q][i].bank == bank) model.closed[q][i].retest = 1;
+    end
+  endfunction
+
+  function automatic bit superseded(int q, bira_bank b);
+    if (model.open[q] && model.current[q].bank == b.bank) return 1;
+    for (int i = 1; i < model.closed[q].size(); i++) begin
+      if (model.closed[q][i].bank == b.bank) return 1;
+    end
+    return 0;
+  endfunction
+
   // Reads the oldest closed bank of quadrant q until its final status shows,
   // then its four store words.
   task automatic check_bank(int q);
@@ -657,7 +672,29 @@ module bira_tb;
       return;
     end
     status = int'(data[4 * (index % 8) +: 4]);
+
     if (status == STATUS_IN_TEST) return;
+
+    // A later test of the same bank overwrites this one's status and words,
+    // and both results may land before either is read, so only the last test
+    // of a bank is compared.
+    if (superseded(q, b)) begin
+      model.closed[q].pop_front();
+      model.observed_final(q, b);
+      mark_retest(q, b.bank);
+      return;
+    end
+
+    // After a retest the earlier result may still be the one shown, so the
+    // quadrant's engine must be idle before the status is taken as final.
+    if (b.retest) begin
+      axi_read_raw(ADDR_STATUS, data, resp, done);
+      if (!done || resp !== RESP_OKAY || data[q]) return;
+      idle(64);
+      axi_read_raw(ADDR_BANKSTAT + 12'(4 * (index / 8)), data, resp, done);
+      if (!done || resp !== RESP_OKAY || model.closed[q].size() == 0 || model.closed[q][0] != b) return;
+      status = int'(data[4 * (index % 8) +: 4]);
+    end
     expected = b.result();
     if (b.alt_valid) begin
       other = result_with(b, b.alt_cfg);

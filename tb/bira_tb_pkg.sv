@@ -389,6 +389,7 @@ package bira_tb_pkg;
     int          open_cycle;
     int          close_cycle;
     bit          engine_idle;    // no earlier bank of the quadrant was waiting at the close
+    bit          retest;         // follows a test of the same bank whose result was still pending
     int          raise_cycle;    // edge that sampled the record raising the abort
     bit          alt_valid;      // the configuration may be either cfg or alt_cfg
     config_t     alt_cfg;
