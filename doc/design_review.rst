@@ -30,9 +30,9 @@ First review
      - Forward the words written by the records one and two cycles ahead,
        suppress the port-A read that meets a port-B write of the same word,
        and write the whole word back.
-     - ``test=front``: same-word records at distances 1, 2 and 3, alternating
-       rows of one word, a march-style row failure; case file
-       ``r1_forwarding`` in ``test=cases``
+     - ``test=directed`` (quadrant 2) and ``test=random``: same-word records
+       at distances 1, 2 and 3, A-B-A over three rows, a march-style row
+       failure; case file ``r1_forwarding`` in ``test=cases``
    * - R2
      - Counts leak across a bank boundary when the last record of bank N
        writes its word after the valid bits were cleared, and the column
@@ -41,25 +41,27 @@ First review
      - A generation bit travels with each record and limits forwarding to one
        bank; the valid bits and column counters clear at the write stage of
        the closing record.
-     - ``test=front``: back-to-back banks whose first record hits the word
-       and column of the previous bank's last record; case file
-       ``r2_bank_boundary``
+     - ``test=directed`` (quadrant 1): back-to-back banks whose first record
+       hits the word and column of the previous bank's last record, closed by
+       ``last`` and by the bank number; case file ``r2_bank_boundary``
    * - R3
      - A dropped record lost its last flag, so a bank whose last record falls
        in a must-repair line never closed.
      - high
      - Dropping stops only logging and counting; the flags and the bank
        number always reach the bank control.
-     - ``test=front``: last record in a must-repair row and column, bare end
-       marker on a must-repair line; case file ``r3_dropped_last``
+     - ``test=directed`` (quadrant 2): last record in a must-repair row and
+       column, bare end marker on a must-repair line; case file
+       ``r3_dropped_last``
    * - R4
      - Results carried no bank number, so a result that arrives while the
        next bank streams was filed under the wrong bank.
      - high
      - The bank number travels with the log and opens every result; the
        collector and the status table address by it.
-     - ``test=workload`` and ``test=random``: every bank checked in the store
-       and the status table while the next bank streams
+     - ``test=directed`` (quadrant 3), ``test=overrun`` and ``test=workload``:
+       every bank checked in the store and the status table while the next
+       bank streams
    * - R5
      - The abort did not fall when a bank was closed by a bank-number change,
        and stayed high into the next bank after a last record.
@@ -68,7 +70,7 @@ First review
        latency after the closing record; the controller ignores it for 9
        cycles after a last record.
      - ``test=abort``: abort then last record, abort then bank change, next
-       bank started at once and after the fall
+       bank started at once and after the fall; case file ``r5_abort_close``
    * - R6
      - With ``T_r`` below ``S_c`` a must-repair row escaped the reduction;
        with ``T_r`` = 15 a 4-bit counter never exceeds it.
@@ -76,9 +78,9 @@ First review
      - The reduction starts from the streaming must-repair lists; ``T_r`` is
        legal from ``S_c`` to 14 and ``T_c`` from ``S_r`` to 14, and other
        writes get SLVERR.
-     - ``test=axi``: out-of-range writes; ``test=front`` and case file
-       ``r6_thresholds``: thresholds at both ends with row and column
-       failures
+     - ``test=registers``: out-of-range writes; ``test=directed`` (quadrant 0)
+       and case file ``r6_thresholds``: thresholds at both ends with row and
+       column failures
    * - R7
      - The König covers were labelled the wrong way round, and checking only
        the two extremes rejects banks that a cover between them repairs (five
@@ -87,16 +89,16 @@ First review
      - Labels corrected; the required analysis is kept, the interface states
        its limit, and the model counts the banks that it rejects and the
        optimum repairs.
-     - model self-test against the exhaustive optimum; case file
-       ``r7_isolated``
+     - model self-test against the exhaustive optimum; ``test=directed``
+       (quadrant 0); case file ``r7_isolated``
    * - R8
      - The AXI master got neither ``axi_clk`` nor its phase, so outputs missed
        its edge on half of power-ups.
      - high
      - ``axi_clk_en`` gives the phase of the 58.75 MHz clock, and the clock
        gate in ``u_clkrst`` passes the ``clk`` pulse after each strobe.
-     - ``test=axi`` with both divider phases; an assertion that
-       ``axi_clk_en`` alternates in every run
+     - every run, with both divider phases (``phase=0`` and ``phase=1``) and
+       an assertion that ``axi_clk_en`` alternates
    * - R9
      - A registered engine reset or a synchronizer without bypass shifts scan
        data onto the reset nets in shift mode.
@@ -128,16 +130,16 @@ First review
      - medium
      - The configuration is taken at the bank's first record and travels with
        its log.
-     - ``test=random``: configuration writes while banks stream and are
-       analyzed
+     - ``test=directed`` (quadrant 3): a configuration write during an
+       analysis changes only the next bank
    * - R13
      - A bank that ends while the previous one is analyzed can miss the
        2,000-cycle bound, and a third bank inside one analysis has no log.
      - medium
      - The interface gives the shortest bank for which the bound holds and
        the overrun status for a bank with no free log.
-     - ``test=overrun``: banks shorter than the worst analysis, three banks
-       inside one analysis
+     - ``test=overrun``: banks shorter than the analysis before them, three
+       and four banks inside one analysis
 
 Second review
 -------------
@@ -159,14 +161,14 @@ Second review
      - Counts are over distinct cells. A duplicate table of the cells logged
        in the open bank (120 entries, the largest log limit) drops repeats,
        and covers the two records in flight ahead of each record.
-     - ``test=front``; case file ``s1_repeated_cells``
+     - ``test=directed`` (quadrant 0); case file ``s1_repeated_cells``
    * - S2
      - An abort raised by the last record of a bank, or in its last cycles,
        was read by the controller as an abort of the next bank.
      - high
      - The abort has a fixed 9-cycle latency and belongs to the open bank;
        the controller ignores it for 9 cycles after each last record.
-     - ``test=abort``
+     - ``test=abort`` (quadrant 2)
    * - S3
      - With a bit-masked write of one counter, a word first touched by bank B
        kept bank A's counts in its other three counters; a one-bit generation
@@ -175,7 +177,7 @@ Second review
      - Whole words are read, forwarded and written; a word's valid bit is
        cleared for every word when a bank closes, and an invalid word reads
        as zero.
-     - ``test=front``; case file ``s3_stale_counts``
+     - ``test=directed`` (quadrant 1); case file ``s3_stale_counts``
    * - S4
      - Asynchronous assertion of one reset changed registers that the other
        domain samples at an arbitrary time, so a bank could start with a mix
@@ -183,8 +185,8 @@ Second review
      - high
      - Both resets are synchronized on assertion as well as release, so every
        register of a domain changes at one timed clock edge.
-     - ``test=reset``: each reset alone in mid-traffic, at its minimum
-       length, in each cycle of a clock-crossing transfer
+     - ``test=resets``: each reset alone in mid-traffic and as a bank opens,
+       at its minimum length, in each cycle of a clock-crossing transfer
    * - S5
      - Raising ``S_c`` could leave ``T_r`` below its legal minimum, and the
        RTL, model and software could disagree on which write is refused.
@@ -192,4 +194,4 @@ Second review
      - ``S_r``, ``S_c``, ``T_r`` and ``T_c`` share one register, and each
        write is checked as the complete set that it would leave, after the
        byte strobes.
-     - ``test=axi``
+     - ``test=registers``
