@@ -46,30 +46,49 @@ eq_space := $(eq_empty) $(eq_empty)
 eq_comma := ,
 EQ_LIBS = $(subst $(eq_space),$(eq_comma)$(eq_space),$(strip $(SYNTH_LIBS:%='%')))
 
-.PHONY: eq-engine eq-top
+.PHONY: eq-engine eq-engine-placed eq-top
+
+# Unless MATRIX_N is a power of two, the matching and the cover read past the
+# end of their tables, where the reference holds x and synthesis any value.
+# The engine's jobs therefore let an x of the reference take the netlist's
+# value.
 eq-engine: $(ENGINE_NETLIST)
-	$(call equivalence,bira_engine,$(ENGINE_NETLIST),$(RTL_COMMON) $(RTL_ENGINE),$(if $(MATRIX_N),-G MATRIX_N=$(MATRIX_N)))
+	$(call equivalence,bira_engine,bira_engine,$(ENGINE_NETLIST),$(RTL_COMMON) $(RTL_ENGINE),$(if $(MATRIX_N),-G MATRIX_N=$(MATRIX_N)),golden_x: dont_care)
+
+# The placed engine has its scan chains stitched, so scan_en and test_mode are
+# held low, and scan_out, which the RTL ties low, is taken off both sides.
+# Keep the synthesis stages as hints. Without them the search gave no answer
+# after 7 minutes on the repaired netlist.
+eq-engine-placed: $(ENGINE_NETLIST)
+	@test -f $(ENGINE_RESULTS)/3_place.def || { echo "eq-engine-placed: no placed layout, run layout-engine first"; exit 1; }
+	LEVEL=bira_engine NETLIST=$(ENGINE_RESULTS)/3_place.v $(OPENROAD) -exit -no_splash scripts/placed_netlist.tcl \
+	  > $(ENGINE_RESULTS)/3_place.v.log 2>&1 || { tail -n 20 $(ENGINE_RESULTS)/3_place.v.log; exit 1; }
+	$(call equivalence,bira_engine_placed,bira_engine,$(ENGINE_RESULTS)/3_place.v,$(RTL_COMMON) $(RTL_ENGINE),$(if $(MATRIX_N),-G MATRIX_N=$(MATRIX_N)) --remove-port scan_out,golden_x: dont_care|constants: {scan_en: 0$(eq_comma) test_mode: 0},$(dir $(ENGINE_NETLIST))stages,scan_out)
 
 # The top has two clocks (clk and the gated axi_clk), and eqcheck's rule
 # against new pulses on clocks and resets then stops at registers behind the
 # AXI clock gates, so the top's job turns the rule off, as the checker advises
 # for several clocks. Glitches on those nets are left to timing there.
 eq-top: $(TOP_NETLIST)
-	$(call equivalence,bira_top,$(TOP_NETLIST),$(RTL_COMMON) $(RTL_ENGINE) $(RTL_TOP),--blackbox bira_engine,control_rule: off)
+	$(call equivalence,bira_top,bira_top,$(TOP_NETLIST),$(RTL_COMMON) $(RTL_ENGINE) $(RTL_TOP),--blackbox bira_engine,golden_x: free|control_rule: off)
 
-# $(call equivalence,TOP,NETLIST,SOURCES,REFERENCE_OPTIONS,EXTRA_JOB_LINE)
+# $(call equivalence,FOLDER,TOP,NETLIST,SOURCES,REFERENCE_OPTIONS,JOB_LINES,STAGES,REMOVED_PORTS)
+# Job lines are separated by |. The stages default to those beside the netlist.
+# A removed port becomes a wire in the copy of the netlist, as in the reference.
 define equivalence
 	rm -rf $(EQ_ROOT)/$(1)
 	mkdir -p $(EQ_ROOT)/$(1)/in
-	$(GATESYN) ref --top $(1) $(SYNTH_LIBS:%=--lib %) $(4) \
-	  --findings $(EQ_ROOT)/$(1)/in/findings.txt -o $(EQ_ROOT)/$(1)/in/reference.v $(3) \
+	$(GATESYN) ref --top $(2) $(SYNTH_LIBS:%=--lib %) $(5) \
+	  --findings $(EQ_ROOT)/$(1)/in/findings.txt -o $(EQ_ROOT)/$(1)/in/reference.v $(4) \
 	  > $(EQ_ROOT)/$(1)/reference.log 2>&1 || { tail -n 20 $(EQ_ROOT)/$(1)/reference.log; exit 1; }
-	cp $(2) $(EQ_ROOT)/$(1)/in/netlist.v
-	cp -r $(dir $(2))stages $(EQ_ROOT)/$(1)/in/stages
-	sed -e 's|@TOP@|$(1)|g' -e "s|@LIBS@|$(EQ_LIBS)|" tools/eqcheck/job.yaml > $(EQ_ROOT)/$(1)/job.yaml
-	$(if $(5),echo '$(5)' >> $(EQ_ROOT)/$(1)/job.yaml)
-	cd $(EQ_ROOT)/$(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
-	  status=$$?; tail -n 5 eqcheck.log; echo "eqcheck $(1): exit $$status"; exit $$status
+	cp $(3) $(EQ_ROOT)/$(1)/in/netlist.v
+	$(foreach port,$(8),perl -0pi -e 's/,\s*$(port)(?=\s*[,\x29])//; s/^(\s*)output(\s+\[\d+:\d+\])?\s+$(port);/$$1wire$$2 $(port);/m' $(EQ_ROOT)/$(1)/in/netlist.v;)
+	cp -r $(or $(7),$(dir $(3))stages) $(EQ_ROOT)/$(1)/in/stages
+	sed -e 's|@TOP@|$(2)|g' -e "s|@LIBS@|$(EQ_LIBS)|" tools/eqcheck/job.yaml > $(EQ_ROOT)/$(1)/job.yaml
+	$(if $(6),printf '%s\n' '$(subst |,' ',$(6))' >> $(EQ_ROOT)/$(1)/job.yaml)
+	cd $(EQ_ROOT)/$(1) && start=$$(date +%s) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -n 5 eqcheck.log; \
+	  echo "eqcheck $(1): exit $$status in $$(( $$(date +%s) - start )) s"; exit $$status
 endef
 
 # SIMULATION
