@@ -54,3 +54,47 @@ pnr-engine-abstract:
 pnr-top:
 	$(call pnr_inputs,bira_top,$(TOP_NETLIST),$(TOP_SDC))
 	$(call pnr_flow,bira_top,$(TOP_NETLIST),$(TOP_SDC),$(PNR_PLACE_STEPS),ENGINE_VIEWS=$(CURDIR)/$(ENGINE_RESULTS))
+
+# ROUTING
+# The routed stages run as a variant of their own, so that the placement above
+# stays as CI leaves it. The clock tree starts from the repaired placement,
+# which the flow would otherwise skip. The thread count is fixed because the
+# router's result depends on it.
+ROUTE_VARIANT = route
+ROUTE_THREADS = 4
+ENGINE_ROUTED = $(PNR_BUILD)/bira_engine/results/ihp-sg13g2/bira_engine/$(ROUTE_VARIANT)
+engine_route = $(call pnr_flow,bira_engine,$(ENGINE_NETLIST),$(ENGINE_SDC),$(1),FLOW_VARIANT=$(ROUTE_VARIANT) NUM_CORES=$(ROUTE_THREADS) $(2))
+
+.PHONY: pnr-engine-route pnr-engine-cts pnr-engine-grt pnr-engine-drt pnr-engine-final pnr-engine-views
+
+pnr-engine-route:
+	$(MAKE) --no-print-directory pnr-engine-cts
+	$(MAKE) --no-print-directory pnr-engine-grt
+	$(MAKE) --no-print-directory pnr-engine-drt
+	$(MAKE) --no-print-directory pnr-engine-final
+
+pnr-engine-cts:
+	mkdir -p $(ENGINE_ROUTED)
+	cp $(ENGINE_RESULTS)/3_6_place_repair_timing.odb $(ENGINE_ROUTED)/3_place.odb
+	cp $(ENGINE_RESULTS)/3_place.sdc $(ENGINE_ROUTED)/3_place.sdc
+	$(call engine_route,do-4_1_cts do-4_cts)
+
+pnr-engine-grt:
+	$(call engine_route,do-5_1_grt)
+
+pnr-engine-drt:
+	$(call engine_route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# The DEF for sign-off and the GDS both come from the final database.
+pnr-engine-final:
+	$(call engine_route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+
+# Views of the routed engine, one session per corner, from its extracted
+# parasitics and constraints without port drivers.
+pnr-engine-views:
+	sed '/set_driving_cell/d' $(ENGINE_ROUTED)/6_final.sdc > $(ENGINE_ROUTED)/6_views.sdc
+	ln -sf 6_final.odb $(ENGINE_ROUTED)/6_views.odb
+	ln -sf 6_final.spef $(ENGINE_ROUTED)/6_views.spef
+	$(call engine_route,do-generate_abstract,ABSTRACT_SOURCE=6_views CORNERS=slow)
+	$(call engine_route,do-generate_abstract,ABSTRACT_SOURCE=6_views CORNERS=fast)
+	$(call engine_route,do-generate_abstract,ABSTRACT_SOURCE=6_views CORNERS=typ)
