@@ -64,7 +64,26 @@ estimates.
      - 0.0989
      - not routed
      - 7,960,012 (69%)
+   * - :doc:`route_engine_first`
+     - bira_engine
+     - global route
+     - 0.34
+     - 0.00
+     - 0.10
+     - 0.0992
+     - not routed
+     - 1,060,627 (56%)
+   * - :doc:`route_engine_first`
+     - bira_engine
+     - GDS and sign-off
+     - 0.31
+     - 0.00
+     - 0.045
+     - 0.0992
+     - 0
+     - 1,060,627 (56%)
 
 The first runs were made on the RTL with ``MATRIX_N`` = 32 before it was
 committed; the second on commit ``fdf5b0b`` with the flow settings of the
-commit that adds this table.
+commit that adds this table. The first route starts from the database of
+the second placement.

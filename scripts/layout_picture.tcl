@@ -1,4 +1,4 @@
-# Run from the project's root: LEVEL=bira_top PICTURE=runs/x.png openroad -exit -no_splash scripts/layout_picture.tcl
+# Run from the project's root: LEVEL=bira_top PICTURE=runs/x.png [RESOLUTION=um_per_pixel] openroad -exit -no_splash scripts/layout_picture.tcl
 set level $::env(LEVEL)
 set results build/flow/$level/results/ihp-sg13g2/$level/base
 set platform /opt/orfs/flow/platforms/ihp-sg13g2
@@ -14,4 +14,5 @@ if {$level eq "bira_top"} {
 }
 read_def $results/3_place.def
 
-save_image -resolution 2.0 $::env(PICTURE)
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 2.0}]
+save_image -resolution $resolution $::env(PICTURE)

@@ -1,8 +1,12 @@
 include = "signoff/bira_engine.limits.toml"
 design = "designs/bira_engine.json"
 
+patience = 2
+
 [files]
 synth = "build/synth/bira_engine/netlist.v"
+def = "build/flow/bira_engine/results/ihp-sg13g2/bira_engine/route/6_final.def"
+gds = "build/flow/bira_engine/results/ihp-sg13g2/bira_engine/route/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

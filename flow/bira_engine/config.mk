@@ -22,3 +22,6 @@ export SCAN_CHAINS = 2
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_FLOW_DIR)/common/placed_timing.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/common/port_diodes.tcl

@@ -32,3 +32,27 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_FLOW_DIR)/common/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_FLOW_DIR)/common/placed_checks.tcl
 export OR_SEED = 1
+
+# Clock tree
+# The library's fanout limit of 8 binds the tree too. CTS_ARGS replaces the
+# flow's own tree options, so the cluster size is repeated there. The skew
+# bound keeps the port registers near the mean arrival that the budgets count
+# from. No buffer distance is given, because with one the tree came out twice
+# as deep.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_FLOW_DIR)/common/cts_timing.tcl
+export LAYOUT_SDC = $(SDC_FILE)
+
+# Hold repair keeps 0.1 ns in hand, because sign-off reads hold up to
+# 0.06 ns worse than the estimate at global routing.
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/common/grt_timing.tcl
+export PRE_DETAIL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/common/grid_vias.tcl
+
+# Fill
+# Decap cells break rule M1.b, so only plain fill is placed.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export POST_FINAL_REPORT_TCL = $(DESIGN_FLOW_DIR)/common/final_timing.tcl
