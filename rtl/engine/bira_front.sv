@@ -366,10 +366,14 @@ module bira_front (
   assign col_next = col_count + 4'd1;
   assign col_load = clear_all ? 4'd0 : col_next;
 
+  // Constant slices only. Synthesis turns a variable slice on the left into a
+  // select that starts below bit 0, which the simulator reads as all zeros.
   always_comb begin
     word_new = word_now;
-    if (rec_accept) begin
-      word_new[4*s3_row[1:0] +: 4] = row_next;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (rec_accept && s3_row[1:0] == 2'(slot)) begin
+        word_new[4*slot +: 4] = row_next;
+      end
     end
   end
 
