@@ -44,3 +44,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in layout; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the engine keeps the scan controls of its abstract; test_mode only selects the reset bypass, which sits in the top, so nothing inside the engine reads it"

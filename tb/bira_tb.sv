@@ -288,7 +288,9 @@ module bira_tb;
     axi_port[1] = axi_port[0];
     axi_port[0] = pin_s_axi_aresetn;
     in_reset = !axi_port[2];
-    if (!axi_port[1]) axi_checking = 1;
+    // Checking starts once the reset has taken effect, since the outputs
+    // before that hold whatever state the block powered up in.
+    if (!axi_port[2]) axi_checking = 1;
     if (axi_checking) begin
       if (in_reset) begin
         if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
