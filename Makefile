@@ -6,7 +6,7 @@ include tools/pnr.mk
 SIGNOFF ?= signoff
 PYTHON ?= python3
 OPENROAD ?= openroad
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
 
 .PHONY: test ci model-test function-engine function-top layout-engine layout-top early check-floorplan
 
