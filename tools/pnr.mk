@@ -98,3 +98,40 @@ pnr-engine-views:
 	$(call engine_route,do-generate_abstract,ABSTRACT_SOURCE=6_views CORNERS=slow)
 	$(call engine_route,do-generate_abstract,ABSTRACT_SOURCE=6_views CORNERS=fast)
 	$(call engine_route,do-generate_abstract,ABSTRACT_SOURCE=6_views CORNERS=typ)
+
+# TOP ON THE ROUTED ENGINE
+# The top is placed again as a variant of its own on the routed engine's
+# views, so that the placement on the placed views, which CI checks, stays as
+# it is. The flow copies the unrepaired placement to 3_place, so the repaired
+# one is put in its place before the clock tree.
+TOP_ROUTED = $(PNR_BUILD)/bira_top/results/ihp-sg13g2/bira_top/$(ROUTE_VARIANT)
+top_route = $(call pnr_flow,bira_top,$(TOP_NETLIST),$(TOP_SDC),$(1),FLOW_VARIANT=$(ROUTE_VARIANT) NUM_CORES=$(ROUTE_THREADS) ENGINE_VIEWS=$(CURDIR)/$(ENGINE_ROUTED) $(2))
+
+.PHONY: pnr-top-place-route pnr-top-route pnr-top-cts pnr-top-grt pnr-top-drt pnr-top-final
+
+pnr-top-place-route:
+	@test -f $(ENGINE_ROUTED)/bira_engine_slow.lib || { echo "pnr-top-place-route: no routed engine views, run pnr-engine-route pnr-engine-views first"; exit 1; }
+	mkdir -p $(TOP_ROUTED)
+	cp $(TOP_NETLIST) $(TOP_ROUTED)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_ROUTED)/1_2_yosys.sdc
+	$(call top_route,$(PNR_PLACE_STEPS))
+	cp $(TOP_ROUTED)/3_6_place_repair_timing.odb $(TOP_ROUTED)/3_place.odb
+
+pnr-top-route:
+	$(MAKE) --no-print-directory pnr-top-place-route
+	$(MAKE) --no-print-directory pnr-top-cts
+	$(MAKE) --no-print-directory pnr-top-grt
+	$(MAKE) --no-print-directory pnr-top-drt
+	$(MAKE) --no-print-directory pnr-top-final
+
+pnr-top-cts:
+	$(call top_route,do-4_1_cts do-4_cts)
+
+pnr-top-grt:
+	$(call top_route,do-5_1_grt)
+
+pnr-top-drt:
+	$(call top_route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+pnr-top-final:
+	$(call top_route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
