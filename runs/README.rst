@@ -82,8 +82,18 @@ estimates.
      - 0.0992
      - 0
      - 1,060,627 (56%)
+   * - :doc:`route_top_first`
+     - bira_top
+     - global route (failed on overflow)
+     - 0.56
+     - 0.00
+     - -0.11
+     - 0.0996
+     - not routed
+     - 7,968,594 (69%)
 
 The first runs were made on the RTL with ``MATRIX_N`` = 32 before it was
 committed; the second on commit ``fdf5b0b`` with the flow settings of the
 commit that adds this table. The first route starts from the database of
-the second placement.
+the second placement. The first route of the top is placed on the routed
+engine's views, and its hold figure is read before repair.

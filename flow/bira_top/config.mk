@@ -4,11 +4,12 @@ export DESIGN_NICKNAME = bira_top
 SRAM_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/platform.mk
 
-# Engine views, from the engine's placed layout
+# Engine views, from the engine's placed layout unless the routed one is named
 ENGINE_VIEWS ?= $(DESIGN_FLOW_DIR)/../build/flow/bira_engine/results/ihp-sg13g2/bira_engine/base
 export ADDITIONAL_LEFS += $(ENGINE_VIEWS)/bira_engine.lef
 export ADDITIONAL_SLOW_LIBS += $(ENGINE_VIEWS)/bira_engine_slow.lib
 export ADDITIONAL_FAST_LIBS += $(ENGINE_VIEWS)/bira_engine_fast.lib
+export ADDITIONAL_GDS += $(wildcard $(ENGINE_VIEWS)/6_final.gds)
 
 # Floorplan
 export DIE_ASPECT_RATIO = 1.3        # width over height
@@ -32,3 +33,6 @@ export SCAN_CHAINS = 8
 # Placement
 export PLACE_DENSITY = 0.50
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_FLOW_DIR)/common/placed_timing.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/bira_top/edge_diodes.tcl

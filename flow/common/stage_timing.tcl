@@ -1,7 +1,7 @@
 # STAGE TIMING
 # Setup is read at the slow corner and hold at the fast one, as after
-# placement. The memories' clock pins are listed beside the mean register
-# arrival, which leaves them out.
+# placement. The clock pins of memories and hardened blocks are listed beside
+# the mean register arrival, which leaves them out.
 proc report_stage_timing { stage } {
   source /opt/signoff/sdc.tcl
   set ::clock_tree_built 1
@@ -24,6 +24,20 @@ proc report_stage_timing { stage } {
       with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
       if {[regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
         puts $channel [format "memory clock %s %s %.3f" [get_full_name $pin] $corner [expr {($early + $late) / 2}]]
+      }
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set cell [get_cells [$inst getName]]
+    if {![[$inst getMaster] isBlock] || [get_property $cell is_memory]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+      foreach corner {slow fast} {
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+        if {[regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+          puts $channel [format "block clock %s %s %.3f" [get_full_name $pin] $corner [expr {($early + $late) / 2}]]
+        }
       }
     }
   }
