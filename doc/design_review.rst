@@ -122,8 +122,11 @@ First review
      - Quadrant-side pins on the engine's west face and top-side pins on its
        east face; only ``u_eng0`` and ``u_eng1`` use the horizontal channel;
        the top side has 33 signals.
-     - top global-route congestion map and signal count per channel (after
-       global route; not run yet)
+     - run record "First route of the top": still failing. The east half of
+       the horizontal channel carries 167 nets against 128 usable tracks,
+       because quadrant 3's input stages, the record fields to the sequencer
+       and the clock tree share it with the 66 top-side signals. Open, and
+       the channel plan needs a new review.
    * - R12
      - An AXI write to the configuration during an analysis changed the
        previous bank's result.

@@ -22,7 +22,7 @@ all.
 Not signed off. The engine has been routed to GDS and run through the whole
 sign-off once: every layout, timing and deck check passed, and it is open on
 the testbench's mutant score and the run record. The top is placed but not
-yet routed. The figures below name the run record or testbench run and the
+yet routed: its global route overflows in the horizontal channel. The figures below name the run record or testbench run and the
 commit that made them.
 
 | Target | Specification | Measured | Run, commit |
@@ -63,7 +63,10 @@ Open (each miss stands in `signoff/pending` with its figure):
 - Mutant scores at both levels (16 of 30 and 10 to 13 of 20 caught, against
   85% and 70%): the testbench does not yet fill the large tables or watch
   every output.
-- The top's clock tree, routing, GDS, decks and IR drop, flat timing of the
+- The top's routing: global routing overflows where the channels cross
+  (167 nets against 128 usable tracks in the horizontal channel's east
+  half), so review fault R11 is open and the channel plan goes back to
+  review. Then the top's GDS, decks and IR drop, flat timing of the
   assembled block, and the scan shift simulation through every chain.
 - Coverage, which joins CI at RTL freeze.
 - The engine's proofs let an x of the RTL take any value, because the 5-bit
