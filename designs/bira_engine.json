@@ -63,6 +63,8 @@
       "+test=random +seed=2 +phase=0",
       "+test=fuse +phase=1",
       "+test=workload +phase=0",
+      "+test=tables +seed=3 +phase=1",
+      "+test=tables +seed=4 +phase=0",
       "+test=cases"
     ],
     "defines": [

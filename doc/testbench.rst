@@ -46,7 +46,7 @@ The model follows the interface page step by step:
 - the abort rises for the record that would pass the log limit or give more
   must-repair lines of one kind than spares, and that record is not logged;
 - the analysis runs must-repair reduction to a fixed point, compaction to
-  ``MATRIX_N`` = 32, a maximum matching by augmenting paths, then the
+  ``MATRIX_N`` = 24, a maximum matching by augmenting paths, then the
   row-heavy cover and, failing that, the column-heavy cover;
 - the store words, the fuse line words, the end word and their CRC-8 follow
   the field tables of the interface page.
@@ -73,6 +73,13 @@ wait before a new bank until every bank before the previous one has shown its
 final status. Runs that want an overrun say so to the model for the banks
 concerned, and any other bank that opens with two logs possibly taken is an
 error in the bench.
+
+The counter sweep and the busy resets send too many banks to poll one by
+one. For these the model writes each bank's expected status into its bank
+table as the bank closes, the drivers wait for ``STATUS`` to show every
+engine idle before the next pair of banks, and the whole table is compared
+at the end. The sweep's banks are built so that a counter fault moves the
+abort level, which is checked in every cycle.
 
 Checks in every cycle
 ~~~~~~~~~~~~~~~~~~~~~
@@ -102,6 +109,46 @@ Inputs reach the pins 1 ns after the clock edge, and outputs are sampled at
 the falling edge of ``clk``. We do this because Verilator evaluates the gated
 AXI clock after the bench's nonblocking updates of the same edge, so a drive
 at the edge itself reaches the AXI slave a cycle early.
+
+Large tables and counters
+-------------------------
+
+A fault in one entry of a large table, or in one of many counters, only shows
+when a bank reaches that entry. The tables runs therefore fill each table of
+every engine, with random addresses and order drawn from ``+seed``:
+
+- **Duplicate table.** 120 distinct cells at thresholds 14 fill the log to
+  its limit, with repeats one to three records apart. Every cell is then
+  sent again, and one new cell must raise the abort. A missed or false
+  duplicate moves the abort by at least one record.
+- **Tag tables.** Up to four rows and four columns of 9 to 13 fails each
+  are must-repair only in the reduction. The other cells of these lines lie
+  in lines of one cell up to as many cells as there are spares, which the
+  repair must leave out. With mostly single cells the row and column tables
+  fill up to 57 entries. Further banks have exactly the spares in
+  reduction-only lines, or one line more, and two banks per quadrant put a
+  group bank (below) behind one or two such lines of each kind, so that the
+  first pass sees up to 40 tags that the second must not reuse.
+- **Matrix, matching and covers.** Row groups, column groups and single cells
+  are sized so that the maximum matching equals the remaining spares or
+  passes them by one, with random spares from 1 to 4. Two banks per quadrant
+  fill 20 or 21 rows or columns of the matrix, some banks add a staircase
+  that needs augmenting paths of three edges or more. Half of the banks keep
+  their cells within 48 addresses and half keep their group lines within 8,
+  so that the sorting compares close values.
+- **Counters at high counts.** At a threshold from 7 to 14, four rows in the
+  four slots of their counter words pass the threshold, one further fail in
+  each is dropped, and a fifth row raises the abort. The same is done with
+  columns.
+- **Counter sweep.** At thresholds 4, each bank has four rows and four
+  columns of five fails, a dropped sixth fail in each, and a new cell that
+  passes the log limit of 40. 64 banks per quadrant reach every column
+  counter and every row-counter word of every engine.
+
+While the sweep runs, the bench reads back store words of banks written
+earlier, which no later bank may change, and at the end it reads every
+``QCFG<q>``, ``FUSE_STATUS`` and ``FUSE_CTRL``, which the traffic must leave
+as they were.
 
 Abort and the BIST controller
 -----------------------------
@@ -138,7 +185,17 @@ The resets run also covers:
   required to complete (for ``rst_n`` alone) with the old value, 0, or SLVERR
   and 0, and the next read correct;
 - ``s_axi_aresetn`` alone at 11 offsets around the first record of a bank,
-  whose result must match either the old or the reset configuration.
+  whose result must match either the old or the reset configuration;
+- ``rst_n`` while every quadrant has a bank in analysis and another open, and
+  the formatter holds a word for a stalled programmer, followed by reads of
+  ``STATUS``, ``FUSE_STATUS``, ``FUSE_CTRL``, every ``QSTATE`` and the bank
+  table, which must all read as after reset, and by no fuse word;
+- the same reset followed at once by records on all four quadrants, two
+  ignored and then a bank from the first cycle that is taken;
+- a ``STATUS`` read issued while ``rst_n`` is in effect, with every engine
+  busy as the reset began, and the reset lengthened one cycle at a time so
+  that the read is answered in each of the first cycles after it ends. The
+  read must return SLVERR or 0.
 
 Runs
 ----
@@ -158,7 +215,8 @@ bench's own generator, so both simulators draw the same traffic.
    * - ``+test=abort +phase=0``
      - abort by must-repair lines and by the log limit on every quadrant, the controller's rules, abort then last record, abort then another bank
    * - ``+test=overrun +phase=1``
-     - three and four banks inside one analysis, a short bank that waits, ``STATUS`` busy
+     - three and four banks inside one analysis, a short bank that waits, an overrun on every quadrant after
+       earlier results, ``STATUS`` busy during analysis and idle after it
    * - ``+test=resets +phase=0``
      - the reset cases above
    * - ``+test=random +seed=1 +phase=1``, ``+test=random +seed=2 +phase=0``
@@ -167,6 +225,8 @@ bench's own generator, so both simulators draw the same traffic.
      - 68 banks with 8 repaired lines each, an overflowing image, a stalled programmer, a start while busy, a second image at full speed
    * - ``+test=workload +phase=0``
      - three banks of 2,100 records per quadrant, one record per cycle on all four streams, every result checked
+   * - ``+test=tables +seed=3 +phase=1``, ``+test=tables +seed=4 +phase=0``
+     - the large tables and counters above, store words and registers held through traffic
    * - ``+test=cases``
      - replay of the case files generated from the reference model
 
@@ -249,9 +309,11 @@ Assumptions
 These points are not fixed by the interface page, and the bench takes them as
 follows:
 
-- An analysis reads every logged fail at least once through one log port, so
-  a bank with 40 or more logged fails is still being analyzed 10 cycles after
-  it closes. The overrun run relies on this to make its overruns certain.
+- An analysis reads every logged fail at least once through one log port,
+  at most one a cycle, so a bank with N logged fails is still being analyzed
+  N cycles after it closes. The overrun run relies on this to make its
+  overruns certain, and a ``STATUS`` read answered within N cycles of the
+  close must show the engine busy.
 - The formatter writes lines for the banks whose status in the bank table is
   repaired. Store words of banks not tested since reset are never read.
 - Reserved bits of ``QCFG<q>`` (3, 7 and 31 to 16) are not judged, and writes
@@ -277,17 +339,19 @@ Figures
      - 4.00 (25,200 records in 6,300 cycles, no stall)
      - 4
    * - longest latency of a bank that waited for another
-     - about 1,050 cycles (overrun)
+     - about 1,640 cycles (overrun)
      - not held
 
 The analysis figure includes the polling delay. A ``BANKSTAT`` or ``STORE``
 read takes about 80 cycles of ``clk`` through the clock-domain bridge, so the
 figure is up to about 160 cycles above the true store write.
 
-The nine runs other than the replay take 20 seconds together in Verilator with
-the bench's clock-gate model and 42 seconds with the kit's cell model, whose
-latch primitive is evaluated in every active region. The 40-second budget
-therefore needs the bench's model. The simulator (Poppy) runs all of them in
-about 8 seconds, also from a random two-state start of the design.
+The eleven runs other than the replay take 18 seconds together in Verilator
+with the bench's clock-gate model, and the replay 11 seconds, 29 seconds in
+all against the 40-second budget. The kit's cell model, whose latch primitive
+is evaluated in every active region, took the earlier nine runs from 20 to 42
+seconds, so the budget needs the bench's model. The other simulator has not
+been rerun since the tables runs were added.
+
 ``BANK_MIN_CYCLES`` is not yet given in the specification, so the latency of a
 bank that waited is printed and not held to the bound.

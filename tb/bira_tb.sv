@@ -862,6 +862,7 @@ module bira_tb;
       "random":    test_random();
       "fuse":      test_fuse();
       "workload":  test_workload();
+      "tables":    test_tables();
       "cases":     test_cases();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase

@@ -9,7 +9,7 @@ package bira_tb_pkg;
   localparam int STATUS_OVERRUN      = 5;
   localparam int STATUS_IN_TEST      = 6;
 
-  localparam int MATRIX_N       = 32;
+  localparam int MATRIX_N       = 24;
   localparam int ABORT_LATENCY  = 9;
   localparam int ABORT_BOUND    = 11;
   localparam int ANALYSIS_BOUND = 2000;
@@ -578,6 +578,7 @@ package bira_tb_pkg;
     result_t  stored[128];
     bit       stored_valid[128];
     int       overrun_expected[4];  // banks that the test knows will open with both logs taken
+    bit       unpolled[4];          // closed banks go straight to the table, checked only at the end
     int       errors;
 
     function new();
@@ -585,6 +586,7 @@ package bira_tb_pkg;
         qcfg[q] = unpack_qcfg(QCFG_RESET);
         open[q] = 0;
         overrun_expected[q] = 0;
+        unpolled[q] = 0;
       end
       for (int i = 0; i < 128; i++) begin
         status[i] = STATUS_NOT_TESTED;
@@ -609,9 +611,18 @@ package bira_tb_pkg;
 
     function void close_bank(int q, int cycle);
       bira_bank b;
+      result_t  res;
       b = current[q];
       b.close_cycle = cycle;
       b.engine_idle = (pending[q].size() == 0);
+      if (unpolled[q]) begin
+        res = b.result();
+        status[q * 32 + b.bank] = res.status;
+        stored[q * 32 + b.bank] = res;
+        stored_valid[q * 32 + b.bank] = 1;
+        open[q] = 0;
+        return;
+      end
       if (!b.overrun) pending[q].push_back(b);
       closed[q].push_back(b);
       open[q] = 0;

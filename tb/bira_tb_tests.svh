@@ -531,15 +531,28 @@
         records.delete();
         full_bank(1, 14, records);
         stream_bank(1, records, 0, 0, stream_rng[1], stopped);
+        expect_busy(1, 120);
         send_cells(1, 2, '{1, 2, 3, 4, 5}, '{1, 1, 1, 9, 9}, 2, 1);
         wait_done(1);
         expect_result(1, 2, STATUS_REPAIRED, no_lines, '{1, 9});
+
+        // An overrun after the engine has sent results
+        records.delete();
+        full_bank(3, 14, records);
+        stream_bank(1, records, 0, 0, stream_rng[1], stopped);
+        model.overrun_expected[1] = 1;
+        send_cells(1, 4, '{1}, '{2}, 1, 1);
+        send_cells(1, 5, '{3}, '{4}, 1, 1);
+        wait_done(1);
+        if (model.overrun_expected[1] != 0) fail("overrun bank was not opened as planned");
+        expect_result(1, 5, STATUS_OVERRUN);
       end
       begin
         // The same at thresholds 4
         records.delete();
         full_bank(7, 4, records);
         stream_bank(2, records, 0, 0, stream_rng[2], stopped);
+        expect_busy(2, 40);
         model.overrun_expected[2] = 1;
         send_cells(2, 8, '{1}, '{2}, 1, 1);
         send_cells(2, 9, '{3}, '{4}, 1, 1);
@@ -557,12 +570,53 @@
           stream_bank(3, records, 0, 0, stream_rng[3], stopped);
         end
         wait_done(3);
+        records.delete();
+        full_bank(24, 4, records);
+        stream_bank(3, records, 0, 0, stream_rng[3], stopped);
+        model.overrun_expected[3] = 1;
+        send_cells(3, 25, '{5}, '{6}, 1, 1);
+        send_cells(3, 26, '{7, 8}, '{9, 9}, 1, 1);
+        wait_done(3);
+        if (model.overrun_expected[3] != 0) fail("overrun bank was not opened as planned");
+        expect_result(3, 26, STATUS_OVERRUN);
+        axi_expect(ADDR_STATUS, 32'h0, 32'h8);
       end
+    join
+    drain();
+    fork
+      overrun_burst(0);
+      overrun_burst(1);
+      overrun_burst(2);
+      overrun_burst(3);
     join
     drain();
     axi_expect(ADDR_STATUS, 32'h0, 32'hF);
     check_bank_table();
     check_fuse_image();
+  endtask
+
+  // A long analysis, a bank that waits and three overruns, whose results
+  // meet the start of the waiting bank's analysis.
+  task automatic overrun_burst(int q);
+    logic [33:0] records[$];
+    bit stopped;
+    configure(q, 4, 4, 14, 14);
+    full_bank(27, 14, records);
+    stream_bank(q, records, 0, 0, stream_rng[q], stopped);
+    expect_busy(q, 120);
+    model.overrun_expected[q] = 3;
+    send_cells(q, 28, '{1, 2, 3}, '{1, 2, 3}, 1, 1);
+    send_cells(q, 29, '{4, 5, 6}, '{4, 5, 6}, 1, 1);
+    send_cells(q, 30, '{7}, '{7}, 1, 0);
+    send_cells(q, 31, '{8}, '{8}, 1, 1);
+    wait_done(q);
+    if (model.overrun_expected[q] != 0) fail($sformatf("q%0d: overrun banks were not opened as planned", q));
+    expect_result(q, 28, STATUS_REPAIRED, '{1, 2, 3});
+    expect_result(q, 29, STATUS_OVERRUN);
+    expect_result(q, 31, STATUS_OVERRUN);
+    send_cells(q, 27, '{9, 10}, '{9, 11}, 1, 1);
+    wait_done(q);
+    configure(q, 4, 4, 4, 4);
   endtask
 
   // RANDOM TRAFFIC
@@ -927,6 +981,576 @@
       wait_done(2);
     end
     drain();
+    check_bank_table();
+
+    // rst_n from a busy state: banks open and analyzed, an image stalled
+    busy_reset(0);
+    busy_reset(1);
+
+    // STATUS answered in each of the first cycles after rst_n ends, with
+    // every engine busy as the reset began
+    for (int q = 0; q < 4; q++) model.unpolled[q] = 1;
+    for (int length = 4; length < 4 + read_cycles + 6; length++) begin
+      fork
+        busy_stream(0, 0);
+        busy_stream(1, 0);
+        busy_stream(2, 0);
+        busy_stream(3, 0);
+      join
+      idle(6);
+      fork
+        pulse_rst(length);
+        begin
+          idle(2);
+          axi_read_raw(ADDR_STATUS, data, resp, done);
+        end
+      join
+      if (done && (data & 32'hF) !== 32'h0)
+        fail($sformatf("STATUS %08h (%b) read as a reset of %0d cycles ends", data, resp, length));
+      idle(2);
+    end
+    for (int q = 0; q < 4; q++) model.unpolled[q] = 0;
+    idle(8);
+    check_bank_table();
+  endtask
+
+  // Forty fails that close a bank, so that the engine is busy at the close,
+  // and with open set a record that leaves the next bank open.
+  task automatic busy_stream(int q, bit open);
+    logic [33:0] records[$];
+    bit stopped;
+    full_bank(q + 8, 4, records);
+    stream_bank(q, records, 0, 0, stream_rng[q], stopped);
+    if (open) send(q, make_record(q + 12, 5, 5, 0, 1, 0));
+  endtask
+
+  // Two ignored records, then a bank from the first cycle that is taken.
+  task automatic first_bank(int q);
+    send(q, make_record(q + 8, 5, 5, 0, 1, 0));
+    send(q, make_record(q + 12, 5, 5, 0, 1, 1));
+    send_cells(q, 3, '{5, 5, 7 + q}, '{5, 9, 5}, 1, 1);
+  endtask
+
+  // With first_records the reset is followed at once by records on every
+  // quadrant, else by reads of every register that the reset clears.
+  task automatic busy_reset(bit first_records);
+    bit overflow;
+    for (int q = 0; q < 4; q++) model.unpolled[q] = 1;
+    fork
+      busy_stream(0, 1);
+      busy_stream(1, 1);
+      busy_stream(2, 1);
+      busy_stream(3, 1);
+      begin
+        model.fuse_image(fuse_expected, overflow);
+        fuse_index = 0;
+        fuse_ready_percent = 0;
+        fuse_active = 1;
+        axi_write(ADDR_FUSE_CTRL, 32'h1);
+      end
+    join
+    idle(6);
+    pulse_rst(4);
+    fuse_active = 0;
+    fuse_ready_percent = 70;
+    for (int q = 0; q < 4; q++) model.unpolled[q] = 0;
+    if (first_records) begin
+      fork
+        first_bank(0);
+        first_bank(1);
+        first_bank(2);
+        first_bank(3);
+      join
+      drain();
+      return;
+    end
+    idle(4);
+    axi_expect(ADDR_STATUS, 32'h0, 32'hF);
+    axi_expect(ADDR_FUSE_STATUS, 32'h0, 32'h01FF_0007);
+    axi_expect(ADDR_FUSE_CTRL, 32'h0);
+    for (int q = 0; q < 4; q++) axi_expect(ADDR_QSTATE + 12'(4 * q), 32'h0, 32'h11F);
+    check_bank_table();
+
+    // The first bank after the reset
+    send_cells(0, 2, '{4, 6}, '{4, 6}, 1, 1);
+    wait_done(0);
+    expect_result(0, 2, STATUS_REPAIRED, '{4, 6});
+  endtask
+
+  // LARGE TABLES
+
+  function automatic int fresh(bira_random local_rng, int low, int span, int limit, ref bit used[int]);
+    int value;
+    do value = (low + local_rng.range(0, span - 1)) % limit; while (used.exists(value));
+    used[value] = 1;
+    return value;
+  endfunction
+
+  function automatic void shuffle_records(bira_random local_rng, ref logic [33:0] records[$]);
+    logic [33:0] swap;
+    int j;
+    for (int i = records.size() - 1; i > 0; i--) begin
+      j = local_rng.range(0, i);
+      swap = records[i];
+      records[i] = records[j];
+      records[j] = swap;
+    end
+  endfunction
+
+  function automatic logic [33:0] with_step(logic [33:0] rec, int step);
+    rec[10:2] = step[8:0];
+    return rec;
+  endfunction
+
+  // Every entry of the duplicate table is hit: 120 distinct cells, each sent
+  // again, then a new cell that passes the log limit of thresholds 14.
+  function automatic void dedup_bank(bira_random local_rng, int bank, ref logic [33:0] records[$]);
+    bit          used_row[int];
+    bit          used_col[int];
+    int          rows[$];
+    int          cols[$];
+    logic [33:0] cells[$];
+    for (int i = 0; i < 10; i++) rows.push_back(fresh(local_rng, 0, 1024, 1024, used_row));
+    for (int i = 0; i < 12; i++) cols.push_back(fresh(local_rng, 0, 256, 256, used_col));
+    foreach (rows[r]) begin
+      foreach (cols[c]) cells.push_back(make_record(bank, rows[r], cols[c], 0, 1, 0));
+    end
+    shuffle_records(local_rng, cells);
+
+    // Repeats one to three records apart meet entries still in flight
+    foreach (cells[i]) begin
+      records.push_back(cells[i]);
+      if (i >= 2 && local_rng.chance(20)) records.push_back(with_step(cells[i - local_rng.range(0, 2)], 1));
+    end
+    shuffle_records(local_rng, cells);
+    foreach (cells[i]) records.push_back(with_step(cells[i], 2));
+
+    records.push_back(make_record(bank, fresh(local_rng, 0, 1024, 1024, used_row), fresh(local_rng, 0, 256, 256, used_col),
+                                  3, 1, 0));
+    for (int i = 0; i < 3; i++) records.push_back(with_step(cells[i], 4));
+    records.push_back(make_record(bank, 0, 0, 5, 0, 1));
+  endfunction
+
+  // Lines that only the reduction makes must-repair. The other cells of a
+  // must-repair column lie in rows of one to spares cells, all inside the
+  // must-repair columns, which the repair must leave out, and the same holds
+  // across. With single_percent high the rows fill up to 57 tag entries.
+  function automatic void wide_bank(bira_random local_rng, int bank, int spares, int single_percent,
+                                    ref logic [33:0] records[$]);
+    bit used_row[int];
+    bit used_col[int];
+    int mr_rows[$];
+    int mr_cols[$];
+    int room_rows[$];
+    int room_cols[$];
+    for (int k = 0; k < spares; k++) begin
+      mr_rows.push_back(fresh(local_rng, 0, 1024, 1024, used_row));
+      mr_cols.push_back(fresh(local_rng, 0, 256, 256, used_col));
+      room_rows.push_back(local_rng.range(9, 13));
+      room_cols.push_back(local_rng.range(9, 13));
+    end
+    cross_lines(local_rng, bank, mr_cols, room_cols, spares, single_percent, 1, used_row, records);
+    cross_lines(local_rng, bank, mr_rows, room_rows, spares, single_percent, 0, used_col, records);
+    shuffle_records(local_rng, records);
+    records[records.size() - 1][0] = 1'b1;
+  endfunction
+
+  // Fills each given line up to its room with fresh lines across, each of
+  // which fails in one to most of the given lines.
+  function automatic void cross_lines(bira_random local_rng, int bank, int lines[$], int room[$], int most,
+                                      int single_percent, bit columns, ref bit used[int], ref logic [33:0] records[$]);
+    int open_lines[$];
+    int count;
+    int across;
+    int pick;
+    forever begin
+      open_lines.delete();
+      foreach (room[k]) if (room[k] > 0) open_lines.push_back(k);
+      if (open_lines.size() == 0) break;
+      count = local_rng.chance(single_percent) ? 1 : local_rng.range(1, most);
+      if (count > open_lines.size()) count = open_lines.size();
+      across = columns ? fresh(local_rng, 0, 1024, 1024, used) : fresh(local_rng, 0, 256, 256, used);
+      for (int i = 0; i < count; i++) begin
+        pick = local_rng.range(0, open_lines.size() - 1);
+        if (columns) records.push_back(make_record(bank, across, lines[open_lines[pick]], 0, 1, 0));
+        else records.push_back(make_record(bank, lines[open_lines[pick]], across, 0, 1, 0));
+        room[open_lines[pick]]--;
+        open_lines.delete(pick);
+      end
+    end
+  endfunction
+
+  // Exactly the spares, or one line more, that only the reduction finds.
+  function automatic void excess_bank(bira_random local_rng, int bank, int spares, bit columns,
+                                      ref logic [33:0] records[$]);
+    bit used_row[int];
+    bit used_col[int];
+    int line;
+    int count;
+    count = spares + local_rng.range(0, 1);
+    for (int k = 0; k < count; k++) begin
+      if (columns) line = fresh(local_rng, 0, 256, 256, used_col);
+      else line = fresh(local_rng, 0, 1024, 1024, used_row);
+      for (int i = local_rng.range(spares, 13); i >= 0; i--) begin
+        if (columns) records.push_back(make_record(bank, fresh(local_rng, 0, 1024, 1024, used_row), line, 0, 1, 0));
+        else records.push_back(make_record(bank, line, fresh(local_rng, 0, 256, 256, used_col), 0, 1, 0));
+      end
+    end
+    shuffle_records(local_rng, records);
+    records[records.size() - 1][0] = 1'b1;
+  endfunction
+
+  // Row groups, column groups and single cells whose maximum matching equals
+  // the spares or passes them by one, so that the search limit and both
+  // covers decide. Half of the banks keep their lines within 48 addresses
+  // to test the sorting of close values.
+  function automatic void group_bank(bira_random local_rng, int bank, int spare_rows, int spare_cols, int full,
+                                     ref logic [33:0] records[$]);
+    bit used_row[int];
+    bit used_col[int];
+    int rows[$];
+    int cols[$];
+    int row_groups;
+    int col_groups;
+    int singles;
+    int row_base;
+    int col_base;
+    int row_span;
+    int col_span;
+    int line;
+    int size;
+    int chain;
+    int chain_rows[$];
+    int chain_cols[$];
+    int row_lines[$];
+    int col_lines[$];
+    bit close_lines;
+    row_groups = local_rng.range(0, spare_rows);
+    col_groups = local_rng.range(0, spare_cols);
+    singles = local_rng.range(0, 1 + ((spare_rows - row_groups > spare_cols - col_groups) ? spare_rows - row_groups
+                                                                                          : spare_cols - col_groups));
+    chain = (full == 0 && local_rng.chance(40)) ? local_rng.range(2, 4) : 0;
+    if (full > 0) begin
+      row_groups = spare_rows;
+      col_groups = spare_cols;
+      singles = local_rng.range(0, 1);
+    end
+    row_base = local_rng.range(0, 1023);
+    col_base = local_rng.range(0, 255);
+    row_span = local_rng.chance(50) ? 48 : 1024;
+    col_span = local_rng.chance(50) ? 48 : 256;
+    close_lines = local_rng.chance(50);
+    for (int g = 0; g < row_groups; g++) row_lines.push_back(fresh(local_rng, row_base, close_lines ? 8 : row_span, 1024, used_row));
+    for (int g = 0; g < col_groups; g++) col_lines.push_back(fresh(local_rng, col_base, close_lines ? 8 : col_span, 256, used_col));
+    for (int g = 0; g < row_groups; g++) begin
+      line = row_lines[g];
+      size = (full == 2) ? spare_cols : local_rng.range(spare_cols < 2 ? spare_cols : 2, spare_cols);
+      for (int i = 0; i < size; i++) begin
+        rows.push_back(line);
+        cols.push_back(fresh(local_rng, col_base, col_span, 256, used_col));
+      end
+    end
+    for (int g = 0; g < col_groups; g++) begin
+      line = col_lines[g];
+      size = (full == 1) ? spare_rows : local_rng.range(spare_rows < 2 ? spare_rows : 2, spare_rows);
+      for (int i = 0; i < size; i++) begin
+        rows.push_back(fresh(local_rng, row_base, row_span, 1024, used_row));
+        cols.push_back(line);
+      end
+    end
+
+    // A staircase, whose matching needs augmenting paths longer than one edge
+    for (int i = 0; i < chain; i++) chain_rows.push_back(fresh(local_rng, row_base, row_span, 1024, used_row));
+    for (int i = 0; i <= chain; i++) chain_cols.push_back(fresh(local_rng, col_base, col_span, 256, used_col));
+    for (int i = 0; i < chain; i++) begin
+      rows.push_back(chain_rows[i]);
+      cols.push_back(chain_cols[i + 1]);
+      rows.push_back(chain_rows[i]);
+      cols.push_back(chain_cols[i]);
+    end
+    for (int i = 0; i < singles; i++) begin
+      rows.push_back(fresh(local_rng, row_base, row_span, 1024, used_row));
+      cols.push_back(fresh(local_rng, col_base, col_span, 256, used_col));
+    end
+    if (rows.size() == 0) begin
+      rows.push_back(row_base);
+      cols.push_back(col_base);
+    end
+    cells_to_records(bank, rows, cols, local_rng.range(1, 2), 1, local_rng, records);
+    records[records.size() - 1][0] = 1'b1;
+  endfunction
+
+  // A group bank for the spares that are left after one or two lines of each
+  // kind that only the first reduction pass takes. The first pass sees up to
+  // 40 more tags, which the second pass must not reuse.
+  function automatic void two_pass_bank(bira_random local_rng, int bank, ref logic [33:0] records[$]);
+    logic [33:0] lines[$];
+    bit used_row[int];
+    bit used_col[int];
+    int mr_rows;
+    int mr_cols;
+    int line;
+    mr_rows = local_rng.range(1, 2);
+    mr_cols = local_rng.range(0, 2);
+    group_bank(local_rng, bank, 4 - mr_rows, 4 - mr_cols, 0, records);
+    records[records.size() - 1][0] = 1'b0;
+    foreach (records[i]) begin
+      used_row[record_row(records[i])] = 1;
+      used_col[record_col(records[i])] = 1;
+    end
+    for (int k = 0; k < mr_rows; k++) begin
+      line = fresh(local_rng, 0, 1024, 1024, used_row);
+      for (int i = local_rng.range(9, 13); i >= 0; i--)
+        lines.push_back(make_record(bank, line, fresh(local_rng, 0, 256, 256, used_col), 0, 1, 0));
+    end
+    for (int k = 0; k < mr_cols; k++) begin
+      line = fresh(local_rng, 0, 256, 256, used_col);
+      for (int i = local_rng.range(9, 13); i >= 0; i--)
+        lines.push_back(make_record(bank, fresh(local_rng, 0, 1024, 1024, used_row), line, 0, 1, 0));
+    end
+    foreach (lines[i]) records.insert(local_rng.range(0, records.size()), lines[i]);
+    records[records.size() - 1][0] = 1'b1;
+  endfunction
+
+  // Five lines at one threshold: four pass it, a further fail in each is
+  // dropped, and the fifth raises the abort as it passes. Rows take every
+  // slot of their counter words.
+  function automatic void threshold_bank(bira_random local_rng, int bank, int threshold, bit columns,
+                                         ref logic [33:0] records[$]);
+    bit used_row[int];
+    bit used_col[int];
+    bit used_word[int];
+    int lines[5];
+    int other;
+    for (int k = 0; k < 5; k++) begin
+      if (columns) lines[k] = fresh(local_rng, 0, 256, 256, used_col);
+      else lines[k] = 4 * fresh(local_rng, 0, 256, 256, used_word) + (k < 4 ? k : local_rng.range(0, 3));
+      if (!columns) used_row[lines[k]] = 1;
+    end
+    for (int i = 0; i <= threshold + 1; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (columns) records.push_back(make_record(bank, fresh(local_rng, 0, 1024, 1024, used_row), lines[k], 0, 1, 0));
+        else records.push_back(make_record(bank, lines[k], fresh(local_rng, 0, 256, 256, used_col), 0, 1, 0));
+      end
+    end
+    for (int i = 0; i <= threshold; i++) begin
+      if (columns) records.push_back(make_record(bank, fresh(local_rng, 0, 1024, 1024, used_row), lines[4], 1, 1, 0));
+      else records.push_back(make_record(bank, lines[4], fresh(local_rng, 0, 256, 256, used_col), 1, 1, 0));
+    end
+    records.push_back(make_record(bank, lines[0], lines[0] % 256, 2, 1, 0));
+    records.push_back(make_record(bank, 0, 0, 3, 0, 1));
+  endfunction
+
+  // Four given rows and four given columns each pass the threshold, a
+  // further fail in each is dropped, and one new cell then passes the log
+  // limit, which the eight lines fill exactly.
+  function automatic void sweep_bank(bira_random local_rng, int bank, int lines_rows[$], int lines_cols[$], int threshold,
+                                     ref logic [33:0] records[$]);
+    bit          used_row[int];
+    bit          used_col[int];
+    logic [33:0] extra[$];
+    foreach (lines_rows[k]) used_row[lines_rows[k]] = 1;
+    foreach (lines_cols[k]) used_col[lines_cols[k]] = 1;
+    foreach (lines_rows[k]) begin
+      for (int i = 0; i <= threshold; i++)
+        records.push_back(make_record(bank, lines_rows[k], fresh(local_rng, 0, 256, 256, used_col), 0, 1, 0));
+      extra.push_back(make_record(bank, lines_rows[k], fresh(local_rng, 0, 256, 256, used_col), 1, 1, 0));
+    end
+    foreach (lines_cols[k]) begin
+      for (int i = 0; i <= threshold; i++)
+        records.push_back(make_record(bank, fresh(local_rng, 0, 1024, 1024, used_row), lines_cols[k], 0, 1, 0));
+      extra.push_back(make_record(bank, fresh(local_rng, 0, 1024, 1024, used_row), lines_cols[k], 1, 1, 0));
+    end
+    shuffle_records(local_rng, records);
+    shuffle_records(local_rng, extra);
+    foreach (extra[i]) records.push_back(extra[i]);
+    records.push_back(make_record(bank, fresh(local_rng, 0, 1024, 1024, used_row), fresh(local_rng, 0, 256, 256, used_col),
+                                  2, 1, 0));
+    records.push_back(make_record(bank, 0, 0, 3, 0, 1));
+  endfunction
+
+  task automatic wait_engines_idle(logic [3:0] quadrants = 4'hF);
+    logic [31:0] data;
+    for (int n = 0; n < 100; n++) begin
+      axi_read(ADDR_STATUS, data);
+      if ((data[3:0] & quadrants) == 4'h0) return;
+    end
+    fail($sformatf("engines %b stay busy", quadrants));
+  endtask
+
+  // An analysis reads every logged fail at least once, one a cycle, so an
+  // engine must still be busy for a STATUS read answered within that many
+  // cycles of the bank's close.
+  task automatic expect_busy(int q, int logged);
+    logic [31:0] data;
+    int closed_at;
+    closed_at = cycle;
+    axi_read(ADDR_STATUS, data);
+    if (read_response_cycle - closed_at <= logged && !data[q])
+      fail($sformatf("STATUS %08h shows quadrant %0d idle %0d cycles after a bank of %0d fails closed", data, q,
+                     read_response_cycle - closed_at, logged));
+  endtask
+
+  task automatic tables_quadrant(int q);
+    bira_random  local_rng;
+    logic [33:0] records[$];
+    bit          stopped;
+    int          spare_rows;
+    int          spare_cols;
+    int          threshold;
+    local_rng = stream_rng[q];
+
+    // Duplicate table
+    configure(q, 4, 4, 14, 14);
+    dedup_bank(local_rng, 16, records);
+    stream_bank(q, records, 0, 0, local_rng, stopped);
+    wait_done(q);
+
+    // Tag tables
+    for (int n = 0; n < 2; n++) begin
+      spare_rows = (n == 0) ? 4 : local_rng.range(2, 4);
+      if (n > 0) configure(q, spare_rows, spare_rows, 14, 14);
+      records.delete();
+      wide_bank(local_rng, 17 + n, spare_rows, n == 0 ? 90 : 40, records);
+      stream_bank(q, records, 0, 0, local_rng, stopped);
+      expect_busy(q, records.size());
+      wait_done(q);
+    end
+    for (int n = 0; n < 2; n++) begin
+      spare_rows = local_rng.range(1, 4);
+      configure(q, spare_rows, spare_rows, 14, 14);
+      records.delete();
+      excess_bank(local_rng, 27 + n, spare_rows, (q + n) % 2, records);
+      stream_bank(q, records, 0, 0, local_rng, stopped);
+      wait_done(q);
+    end
+
+    // Tags of the first pass must not leak into the second
+    configure(q, 4, 4, 14, 14);
+    for (int n = 0; n < 2; n++) begin
+      records.delete();
+      two_pass_bank(local_rng, 13 + n, records);
+      stream_bank(q, records, 0, 0, local_rng, stopped);
+      wait_done(q);
+    end
+
+    // Matching and covers, with up to 21 rows or columns in the matrix
+    for (int n = 0; n < 8; n++) begin
+      spare_rows = (n < 2) ? 4 : local_rng.range(1, 4);
+      spare_cols = (n < 2) ? 4 : local_rng.range(1, 4);
+      configure(q, spare_rows, spare_cols, 14, 14);
+      records.delete();
+      group_bank(local_rng, 19 + n, spare_rows, spare_cols, n < 2 ? n + 1 : 0, records);
+      stream_bank(q, records, 0, 0, local_rng, stopped);
+      wait_done(q);
+    end
+
+    // High counts in rows and columns
+    threshold = local_rng.range(7, 14);
+    configure(q, 4, 4, threshold, threshold);
+    records.delete();
+    threshold_bank(local_rng, 29, threshold, q % 2, records);
+    stream_bank(q, records, 0, 0, local_rng, stopped);
+    records.delete();
+    threshold_bank(local_rng, 30, threshold, 1 - q % 2, records);
+    stream_bank(q, records, 0, 0, local_rng, stopped);
+    wait_done(q);
+    configure(q, 4, 4, 4, 4);
+  endtask
+
+  int sweep_columns[4][$];
+  int sweep_words[4][$];
+
+  task automatic sweep_quadrant(int q, int round);
+    logic [33:0] records[$];
+    int          rows[$];
+    int          cols[$];
+    int          index;
+    bit          stopped;
+    for (int k = 0; k < 2; k++) begin
+      index = 2 * round + k;
+      rows.delete();
+      cols.delete();
+      for (int j = 0; j < 4; j++) begin
+        rows.push_back(4 * sweep_words[q][4 * index + j] + (index + j) % 4);
+        cols.push_back(sweep_columns[q][4 * index + j]);
+      end
+      records.delete();
+      sweep_bank(stream_rng[q], index % 16, rows, cols, 4, records);
+      stream_bank(q, records, 0, 0, stream_rng[q], stopped);
+    end
+  endtask
+
+  // A store word that no later bank writes must hold while other results are stored.
+  task automatic hold_check(int round);
+    int index;
+    int word;
+    logic [31:0] data;
+    index = (round % 4) * 32 + 17 + (round / 4) % 2;
+    word = (round / 8) % 4;
+    axi_read(ADDR_STORE + 12'(4 * (4 * index + word)), data);
+    if (data !== store_word(model.stored[index], word))
+      fail($sformatf("store word %0d of q%0d bank %0d changed to %08h, expected %08h", word, index / 32, index % 32, data,
+                     store_word(model.stored[index], word)));
+  endtask
+
+  // Every column counter and every row-counter word of each engine, four of
+  // each in a bank, two banks per quadrant between STATUS reads.
+  task automatic counter_sweep();
+    int swap;
+    int j;
+    for (int q = 0; q < 4; q++) begin
+      write_qcfg(q, 4, 4, 4, 4);
+      for (int i = 0; i < 256; i++) begin
+        sweep_columns[q].push_back(i);
+        sweep_words[q].push_back(i);
+      end
+      for (int i = 255; i > 0; i--) begin
+        j = stream_rng[q].range(0, i);
+        swap = sweep_columns[q][i];
+        sweep_columns[q][i] = sweep_columns[q][j];
+        sweep_columns[q][j] = swap;
+        j = stream_rng[q].range(0, i);
+        swap = sweep_words[q][i];
+        sweep_words[q][i] = sweep_words[q][j];
+        sweep_words[q][j] = swap;
+      end
+      model.unpolled[q] = 1;
+    end
+    idle(10);
+    for (int round = 0; round < 32; round++) begin
+      fork
+        sweep_quadrant(0, round);
+        sweep_quadrant(1, round);
+        sweep_quadrant(2, round);
+        sweep_quadrant(3, round);
+        hold_check(round);
+      join
+      wait_engines_idle();
+    end
+    idle(64);
+    for (int q = 0; q < 4; q++) model.unpolled[q] = 0;
+  endtask
+
+  task automatic test_tables();
+    logic [31:0] fuse_status;
+    fork
+      tables_quadrant(0);
+      tables_quadrant(1);
+      tables_quadrant(2);
+      tables_quadrant(3);
+    join
+    drain();
+    axi_expect(ADDR_STATUS, 32'h0, 32'hF);
+    check_fuse_image();
+    axi_read(ADDR_FUSE_STATUS, fuse_status);
+
+    counter_sweep();
+
+    // Registers that the traffic must leave as they were
+    for (int q = 0; q < 4; q++) axi_expect(ADDR_QCFG + 12'(4 * q), 32'(qcfg_shadow[q]), 32'hFF77);
+    axi_expect(ADDR_FUSE_STATUS, fuse_status);
+    axi_expect(ADDR_FUSE_CTRL, 32'h0);
     check_bank_table();
   endtask
 
