@@ -29,9 +29,9 @@ commit that made them.
 |---|---|---|---|
 | clock, slow corner | 8.51 ns | engine routed, extracted: +0.31 ns setup slack; top placed: +0.54 ns (ideal clocks, estimate) | route_engine_first, 9511fff; second placement, 7f49977 |
 | hold, fast corner | met | engine routed: +0.045 ns; top placed: +0.03 ns (estimate) | route_engine_first, 9511fff; second placement, 7f49977 |
-| abort latency | at most 11 cycles | 9 cycles in every quadrant | testbench `test=abort`, a111b64 |
-| analysis latency | at most 2,000 cycles | 372 cycles, including the AXI polling | testbench `test=workload`, a111b64 |
-| fail records per cycle | 4 | 4.00 | testbench `test=workload`, a111b64 |
+| abort latency | at most 11 cycles | 9 cycles in every quadrant | testbench, every run that aborts, 3abe791 |
+| analysis latency | at most 2,000 cycles | 424 cycles at most over the runs, including the AXI polling | testbench, all runs, 3abe791 |
+| fail records per cycle | 4 | 4.00 | testbench `test=workload`, 3abe791 |
 | engine cells | estimate 17,000, ceiling 34,000 | 29,910 without buffers and ties | synthesis record, fdf5b0b |
 | top cells (engines excluded) | estimate 14,000, ceiling 28,000 | 4,798 | synthesis record, 6ce592d |
 | engine start utilization | 52% | 52.1% (56% routed) | second placement, 7f49977 |
@@ -48,7 +48,7 @@ Closed:
 - Specification, interface, review table, and the reference model with its
   exhaustive optimum and self-test.
 - RTL of both levels at full size, with clock gating and scan ports.
-- The self-checking testbench: all ten runs pass on the RTL, on the netlist
+- The self-checking testbench: all twelve runs pass on the RTL, on the netlist
   as the mutant check reads it, and on the engine's synthesized and routed
   netlists from every start state.
 - Constraints of both modes at both levels, and the written engine budget.
@@ -60,9 +60,8 @@ Closed:
 
 Open (each miss stands in `signoff/pending` with its figure):
 
-- Mutant scores at both levels (16 of 30 and 10 to 13 of 20 caught, against
-  85% and 70%): the testbench does not yet fill the large tables or watch
-  every output.
+- Mutant scores over all modules: 22 of 30 at the top and 20 of 30 in the
+  engine, against 85%. The control draws are met (14 and 16 of 20).
 - The top's routing: global routing overflows where the channels cross
   (167 nets against 128 usable tracks in the horizontal channel's east
   half), so review fault R11 is open and the channel plan goes back to
