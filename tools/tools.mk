@@ -107,3 +107,5 @@ SIM_CMD = $(POPPY) sim $(SIM_MODELS) -f tb/bira_tb.f --top $(SIM_TOP)
 .PHONY: sim
 sim:
 	$(SIM_CMD) --seed $(SEED)
+
+include tools/checks.mk

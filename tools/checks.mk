@@ -1,0 +1,66 @@
+# GATE-LEVEL AND FOUR-STATE CHECKS
+# Both run in the simulator's four-state mode with the kit's cell and memory
+# models, without specify blocks. A run passes only on exit 0 with its pass
+# line in the log, and one that runs past CHECKS_TIMEOUT seconds fails.
+CHECKS_DIR ?= build/checks
+CHECKS_THREADS ?= 4
+CHECKS_SEED ?= 1
+CHECKS_TIMEOUT ?= 1800
+CHECKS_SIM = timeout $(CHECKS_TIMEOUT) $(POPPY) sim -nospecify --timescale 1ns/1ps $(SIM_MODELS) \
+             --seed $(CHECKS_SEED) --threads $(CHECKS_THREADS)
+
+# $(call check_run,NAME,PASS_LINE,SIMULATOR_ARGUMENTS)
+define check_run
+	mkdir -p $(CHECKS_DIR)/$(1)
+	start=$$(date +%s); \
+	$(CHECKS_SIM) $(3) > $(CHECKS_DIR)/$(1)/sim.log 2>&1; status=$$?; \
+	grep -E '^(ERROR|FATAL)|error:' $(CHECKS_DIR)/$(1)/sim.log | head -n 12; \
+	grep -E '^(chain|STATUS|end word|[0-9]+ (chains|cycles))|PASS$$' $(CHECKS_DIR)/$(1)/sim.log; \
+	grep -q '^$(2)$$' $(CHECKS_DIR)/$(1)/sim.log || [ $$status -ne 0 ] || status=1; \
+	echo "$(1): exit $$status in $$(( $$(date +%s) - start )) s"; exit $$status
+endef
+
+# SCAN SHIFT
+# The routed netlists and the stitch reports are read where layout leaves
+# them. The engine's chains are stitched in its placement, which routing
+# starts from, so its report is the placement's.
+SCAN_ENGINE_NETLIST ?= $(ENGINE_ROUTED)/6_final.v
+SCAN_TOP_NETLIST ?= $(TOP_ROUTED)/6_final.v
+SCAN_ENGINE_REPORT ?= $(PNR_BUILD)/bira_engine/reports/ihp-sg13g2/bira_engine/base/scan_chains.rpt
+SCAN_TOP_REPORT ?= $(PNR_BUILD)/bira_top/reports/ihp-sg13g2/bira_top/$(ROUTE_VARIANT)/scan_chains.rpt
+
+.PHONY: scan-engine scan-top
+
+scan-engine:
+	@for file in $(SCAN_ENGINE_REPORT) $(SCAN_ENGINE_NETLIST); do \
+	  test -f $$file || { echo "scan-engine: $$file is missing, route the engine first"; exit 1; }; done
+	mkdir -p $(CHECKS_DIR)/scan_engine
+	tclsh tb/scan/chain_lengths.tcl $(SCAN_ENGINE_REPORT) $(SCAN_ENGINE_NETLIST) > $(CHECKS_DIR)/scan_engine/lengths.f
+	$(call check_run,scan_engine,SCAN PASS,$(SCAN_ENGINE_NETLIST) tb/scan/scan_tb.sv -f $(CHECKS_DIR)/scan_engine/lengths.f --top scan_tb)
+
+scan-top:
+	@for file in $(SCAN_ENGINE_REPORT) $(SCAN_ENGINE_NETLIST) $(SCAN_TOP_REPORT) $(SCAN_TOP_NETLIST); do \
+	  test -f $$file || { echo "scan-top: $$file is missing, route both levels first"; exit 1; }; done
+	mkdir -p $(CHECKS_DIR)/scan_top
+	tclsh tb/scan/chain_lengths.tcl $(SCAN_ENGINE_REPORT) $(SCAN_ENGINE_NETLIST) $(SCAN_TOP_REPORT) $(SCAN_TOP_NETLIST) \
+	  > $(CHECKS_DIR)/scan_top/lengths.f
+	$(call check_run,scan_top,SCAN PASS,+define+SCAN_TOP $(SCAN_ENGINE_NETLIST) $(SCAN_TOP_NETLIST) tb/scan/scan_tb.sv -f $(CHECKS_DIR)/scan_top/lengths.f --top scan_tb)
+
+# FOUR-STATE RUN AFTER RESET
+# The netlist run reads both synthesized netlists, with the engine's as the
+# module that the top's instantiates. Point the XPROP_ variables, not
+# ENGINE_NETLIST or TOP_NETLIST, at other files, because those two are
+# synthesis targets and make would write the new netlist there.
+XPROP_RTL ?= $(RTL_COMMON) $(RTL_ENGINE) $(RTL_TOP)
+XPROP_ENGINE_NETLIST ?= $(ENGINE_NETLIST)
+XPROP_TOP_NETLIST ?= $(TOP_NETLIST)
+
+.PHONY: xprop xprop-rtl xprop-netlist
+
+xprop: xprop-rtl xprop-netlist
+
+xprop-rtl:
+	$(call check_run,xprop_rtl,XPROP PASS,$(XPROP_RTL) tb/xprop/xprop_tb.sv --top xprop_tb)
+
+xprop-netlist: $(XPROP_ENGINE_NETLIST) $(XPROP_TOP_NETLIST)
+	$(call check_run,xprop_netlist,XPROP PASS,$(XPROP_ENGINE_NETLIST) $(XPROP_TOP_NETLIST) tb/xprop/xprop_tb.sv --top xprop_tb)
