@@ -121,12 +121,14 @@ First review
      - critical
      - Quadrant-side pins on the engine's west face and top-side pins on its
        east face; only ``u_eng0`` and ``u_eng1`` use the horizontal channel;
-       the top side has 33 signals.
-     - run record "First route of the top": still failing. The east half of
-       the horizontal channel carries 167 nets against 128 usable tracks,
-       because quadrant 3's input stages, the record fields to the sequencer
-       and the clock tree share it with the 66 top-side signals. Open, and
-       the channel plan needs a new review.
+       the top side has 33 signals. After the first global route of the top,
+       the horizontal channel was widened from 40 to 80 um, since quadrant
+       3's input stages, the record fields to the sequencer and the clock
+       tree share it with the 66 top-side signals.
+     - run record "First global route of the top" (40 um: 167 nets on 128
+       usable tracks east of the crossing, overflow) and run record "Top
+       routed on the wider channel" (80 um: 96 nets on 190 tracks in the east
+       half, no track short, detailed route with no violation).
    * - R12
      - An AXI write to the configuration during an analysis changed the
        previous bank's result.

@@ -104,39 +104,48 @@ Top
 Outline
 ~~~~~~~
 
-The die is two engines high, with the 40 um horizontal channel and 20 um to
-the north and south edges, and 1.3 times as wide.
+The die is two engines high, with the 80 um horizontal channel and 20 um to
+the north and south edges, and 1.3 times as wide. The horizontal channel is
+twice as wide as the vertical one, because it carries the top-side signals of
+``u_eng0`` and ``u_eng1``, the record fields of every quadrant and the clock
+tree to the strip. At 40 um the top's global route overflowed there (run
+record "First global route of the top"), and at 80 um it routed (run record
+"Top routed on the wider channel").
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - die height, 2 x 1455.3 + 40 + 2 x 20
-     - 2993.76 um after rounding to rows
+   * - die height, 2 x 1455.3 + 80 + 2 x 20
+     - 3031.56 um after rounding to rows
    * - die width, 1.3 x height
-     - 3888.00 um
-   * - keep-out (25% x 30%), lower-left corner
-     - (2916.0, 2095.6) um
+     - 3939.84 um
+   * - keep-out (25% x 30%), lower-left corner, moved out to the tracks
+     - (2954.88, 2121.84) um
    * - engine grid, east edge
-     - 20 + 2 x 1321.9 + 40 = 2703.8 um
+     - 20 + 2 x 1321.92 + 40 = 2703.84 um
    * - AXI corridor between grid and keep-out
-     - 212 um
+     - 251 um
    * - strip east of the grid, below the keep-out
-     - 1184 x 2096 um
+     - 1236 x 2122 um
 
 The corridor is positive only while the engine width stays below
-0.975 x its height - 41 um, which the engine's height-to-width ratio of 1.1
-provides with 212 um to spare. A squarer engine would shrink the die further
+0.975 x its height + 28 um, which the engine's height-to-width ratio of 1.1
+provides with 251 um to spare. A squarer engine would shrink the die further
 but close the corridor. The top's own logic (4,800 cells and two memories) fills a small
 part of the strip, so the top's utilization is set by the outline.
 
 Keep-out
 ~~~~~~~~
 
-The northeast corner is the fuse bank's. Rows are cut back to its west
-face, a hard placement blockage covers it, and routing obstructions cover it
-on Metal1 to TopMetal1. Only the TopMetal2 straps of the grid cross it.
+The northeast corner is the fuse bank's. Its west face lies on a Metal2
+track and its south face on a Metal3 track, at or outside 25% and 30% of the
+die, so that the fuse programmer's pins on those faces stand on tracks. Rows
+are cut back to its west face, and a hard placement blockage covers it.
+Routing obstructions cover it on Metal1 to TopMetal1 from 1 um inside its
+west and south faces, because the router counts a pin that touches an
+obstruction as a short. Only the TopMetal2 straps of the grid cross it.
 
 Engines and memories
 ~~~~~~~~~~~~~~~~~~~~
@@ -154,23 +163,23 @@ Engines and memories
      - R0
    * - ``u_eng2``
      - south-centre
-     - (1381.9, 20)
+     - (1381.92, 20)
      - R0
    * - ``u_eng0``
      - northwest
-     - (20, 1515.3)
+     - (20, 1555.3)
      - MX
    * - ``u_eng3``
      - north-centre
-     - (1381.9, 1515.3)
+     - (1381.92, 1555.3)
      - R0
    * - ``u_store``
      - strip, south edge
-     - (2843.8, 11.34)
+     - (2843.84, 11.34)
      - MX
    * - ``u_stage``
      - strip, east edge, 200 um below the keep-out
-     - (3461.3, 1776.9)
+     - (3513.12, 1803.32)
      - MX
 
 Mirroring ``u_eng0`` brings its quadrant pins to the north end of the west
@@ -213,6 +222,21 @@ cross the engines and the keep-out. Each engine is joined only by vias from
 TopMetal2 to its own TopMetal1 straps. The two memories get the same Metal5
 memory grid as in the engine.
 
+Feed points
+~~~~~~~~~~~
+
+Sign-off's drop analysis feeds each supply net only at the points that a
+chip would give, not over every strap.
+
+- The top is fed at both ends of every second TopMetal2 strap of each net, on
+  the die's west and east edges, as by a core ring from the pads (62 points a
+  net, one every 96 um along each edge).
+- The engine is fed where the top's TopMetal2 straps of the same net cross
+  its TopMetal1 supply pins, taken at ``u_eng1`` (840 points a net).
+
+``scripts/power_sources.py`` writes both lists from the final layouts into
+the files that the sign-off configurations include (``make power-sources``).
+
 Scan
 ----
 
@@ -225,7 +249,7 @@ After global placement without pins, the scan flops are ordered in columns
 goes to the free chain whose end is nearest to its last flop. No chain may
 end on a synchronizer's first stage.
 
-- The engine has 2 chains of 4,088 flops, from ``scan_in[k]`` to
+- The engine has 2 chains of 3,729 flops, from ``scan_in[k]`` to
   ``scan_out[k]``.
 - The top has 8 chains of 152 top flops each. Chain 2q+k runs from
   ``scan_in[2q+k]`` through its top flops into ``u_eng<q>`` chain k, whose

@@ -1,9 +1,11 @@
 # Run from the project's root: LEVEL=bira_engine openroad -exit -no_splash scripts/check_floorplan.tcl
-# PLACED_DEF and FLOORPLAN_DEF name other layouts, such as a bad case.
+# VARIANT names the flow variant (base or route). PLACED_DEF and FLOORPLAN_DEF
+# name other layouts, such as a bad case.
 
 # INPUTS
 set level $::env(LEVEL)
-set results build/flow/$level/results/ihp-sg13g2/$level/base
+set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "base"}]
+set results build/flow/$level/results/ihp-sg13g2/$level/$variant
 set placed_def [expr {[info exists ::env(PLACED_DEF)] ? $::env(PLACED_DEF) : "$results/3_place.def"}]
 set floorplan_def [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : "$results/2_floorplan.def"}]
 
@@ -28,7 +30,7 @@ foreach memory {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist 
   lappend lefs $sram/$memory.lef
 }
 if {$level eq "bira_top"} {
-  lappend lefs build/flow/bira_engine/results/ihp-sg13g2/bira_engine/base/bira_engine.lef
+  lappend lefs build/flow/bira_engine/results/ihp-sg13g2/bira_engine/$variant/bira_engine.lef
 }
 foreach lef $lefs {
   if {![file exists $lef]} {
@@ -288,13 +290,19 @@ if {$level eq "bira_top"} {
   set engines [instances_of bira_engine]
   set die_width [expr {$die_right - $die_left}]
   set die_height [expr {$die_top - $die_bottom}]
-  set keepout [list [expr {$die_right - 0.25 * $die_width}] [expr {$die_top - 0.30 * $die_height}]]
+  # 25% of the width and 30% of the height, with the west face on the
+  # Metal2 track and the south face on the Metal3 track at or outside them
+  set keepout [list [expr {floor(($die_right - 0.25 * $die_width) / 0.48 + 1e-6) * 0.48}] \
+    [expr {floor(($die_top - 0.30 * $die_height) / 0.42 + 1e-6) * 0.42}]]
   lassign $keepout keepout_left keepout_bottom
   if {abs($die_width / $die_height - 1.3) > 0.01} {
     fail [format "die is %.3f:1, not 1.3:1" [expr {$die_width / $die_height}]]
   }
 
-  # Engine grid
+  # Engine grid: edge space and channels as the flow settings give them
+  set edge $settings(ENGINE_EDGE)
+  set channel $settings(ENGINE_CHANNEL)
+  set channel_h $settings(ENGINE_CHANNEL_H)
   set slots {0 {west north MX} 1 {west south R0} 2 {centre south R0} 3 {centre north R0}}
   set engine_width [um [[[lindex $engines 0] getMaster] getWidth]]
   set engine_height [um [[[lindex $engines 0] getMaster] getHeight]]
@@ -302,17 +310,18 @@ if {$level eq "bira_top"} {
     regexp {(\d+)$} [$engine getName] -> quadrant
     lassign [dict get $slots $quadrant] column row orient
     lassign [box_um [$engine getBBox]] left bottom right top
-    set x [expr {$column eq "west" ? 20.0 : 20.0 + $engine_width + 40.0}]
-    set y [expr {$row eq "south" ? 20.0 : 20.0 + $engine_height + 40.0}]
+    set x [expr {$column eq "west" ? $edge : $edge + $engine_width + $channel}]
+    set y [expr {$row eq "south" ? $edge : $edge + $engine_height + $channel_h}]
     if {![near $left $x] || ![near $bottom $y] || [$engine getOrient] ne $orient} {
       fail [format "%s at (%.2f %.2f) %s, not at (%.2f %.2f) %s" [$engine getName] $left $bottom [$engine getOrient] $x $y $orient]
     }
   }
-  if {$die_top - (60.0 + 2 * $engine_height + 40.0) > 3.78} {
-    fail "the north engines are more than 20 um from the north edge"
+  if {$die_top - (2 * $edge + 2 * $engine_height + $channel_h) > 3.78} {
+    fail "the north engines are more than $edge um from the north edge"
   }
-  set grid_right [expr {20.0 + 2 * $engine_width + 40.0}]
-  pass [format "engine grid with 40 um channels, corridor %.1f um" [expr {$keepout_left - $grid_right}]]
+  set grid_right [expr {$edge + 2 * $engine_width + $channel}]
+  pass [format "engine grid with channels of %g um (vertical) and %g um (horizontal), corridor %.1f um" \
+    $channel $channel_h [expr {$keepout_left - $grid_right}]]
 
   # Keep-out
   foreach inst [$block getInsts] {
@@ -321,10 +330,15 @@ if {$level eq "bira_top"} {
       fail "[$inst getName] stands in the keep-out"
     }
   }
+  set seam $settings(KEEPOUT_SEAM)
+  if {$seam > 2.0} {
+    fail "keep-out seam of $seam um is wider than 2 um"
+  }
   set blocked {}
   foreach obstruction [$block getObstructions] {
     lassign [box_um [$obstruction getBBox]] left bottom right top
-    if {[near $left $keepout_left] && [near $bottom $keepout_bottom] && [near $right $die_right] && [near $top $die_top]} {
+    if {[near $left [expr {$keepout_left + $seam}]] && [near $bottom [expr {$keepout_bottom + $seam}]] \
+        && [near $right $die_right] && [near $top $die_top]} {
       lappend blocked [[[$obstruction getBBox] getTechLayer] getName]
     }
   }
@@ -349,11 +363,11 @@ if {$level eq "bira_top"} {
   pass "keep-out blocked on $blocked"
 
   # Pins
-  set channel_left [expr {20.0 + $engine_width}]
+  set channel_left [expr {$edge + $engine_width}]
   check_pins [list \
-    [list {q0_*} left [expr {$die_top - 20 - 0.25 * $engine_height}] [expr {$die_top - 20}]] \
-    [list {q1_*} left 20 [expr {20 + 0.25 * $engine_height}]] \
-    [list {q2_* q3_*} bottom [expr {$channel_left - 80}] [expr {$channel_left + 120}]] \
+    [list {q0_*} left [expr {$die_top - $edge - 0.25 * $engine_height}] [expr {$die_top - $edge}]] \
+    [list {q1_*} left $edge [expr {$edge + 0.25 * $engine_height}]] \
+    [list {q2_* q3_*} bottom [expr {$channel_left - 80}] [expr {$channel_left + $channel + 80}]] \
     [list {s_axi_* axi_clk_en} top $grid_right $keepout_left] \
     [list {scan_* test_mode} right 0 $keepout_bottom] \
     [list {clk rst_n} bottom $grid_right $die_right] \

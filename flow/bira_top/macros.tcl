@@ -7,6 +7,7 @@ set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 set edge $::env(ENGINE_EDGE)
 set channel $::env(ENGINE_CHANNEL)
+set channel_h $::env(ENGINE_CHANNEL_H)
 
 # ENGINE GRID
 # Quadrant 1 southwest and 2 south-centre, quadrant 0 northwest and 3
@@ -21,7 +22,7 @@ lassign [master_size [lindex $engines 0]] engine_width engine_height
 set west $edge
 set centre [expr {$edge + $engine_width + $channel}]
 set south $edge
-set north [expr {$edge + $engine_height + $channel}]
+set north [expr {$edge + $engine_height + $channel_h}]
 set slots [dict create \
   0 [list $west $north MX] \
   1 [list $west $south R0] \

@@ -7,7 +7,7 @@ set db [ord::get_db]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set engine [$db findMaster bira_engine]
 set engine_height [expr {[$engine getHeight] / double($dbu)}]
-set die_height [expr {2 * $engine_height + $::env(ENGINE_CHANNEL) + 2 * $::env(ENGINE_EDGE)}]
+set die_height [expr {2 * $engine_height + $::env(ENGINE_CHANNEL_H) + 2 * $::env(ENGINE_EDGE)}]
 set die_width [expr {$::env(DIE_ASPECT_RATIO) * $die_height}]
 
 set margin $::env(CORE_MARGIN)

@@ -5,8 +5,8 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set die [[ord::get_db_block] getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
-set keepout_left [expr {[$die xMax] - round($::env(KEEPOUT_WIDTH) * [$die dx])}]
-set keepout_bottom [expr {[$die yMax] - round($::env(KEEPOUT_HEIGHT) * [$die dy])}]
+source $::env(DESIGN_FLOW_DIR)/bira_top/keepout.tcl
+lassign [keepout_corner] keepout_left keepout_bottom
 set keepout_left [expr {$keepout_left / double($dbu)}]
 set keepout_bottom [expr {$keepout_bottom / double($dbu)}]
 
@@ -45,13 +45,16 @@ set_io_pin_constraint -pin_names [port_names {clk rst_n}] \
 # FUSE PROGRAMMER
 # The programmer sits in the keep-out, so its pins stand on the keep-out's
 # faces inside the die: control and address on the west face, data on the
-# south face.
-set y [expr {$keepout_bottom + 20}]
+# south face. Each pin's centre line is a track of its layer.
+proc on_track { value pitch } {
+  expr {ceil($value / $pitch - 1e-6) * $pitch}
+}
+set y [on_track [expr {$keepout_bottom + 20}] 0.42]
 foreach name [port_names {fuse_valid fuse_ready fuse_addr*}] {
   place_pin -pin_name $name -layer Metal3 -location [list [expr {$keepout_left - 0.4}] $y] -pin_size {0.8 0.2}
   set y [expr {$y + 2.52}]
 }
-set x [expr {$keepout_left + 20}]
+set x [on_track [expr {$keepout_left + 20}] 0.48]
 foreach name [port_names {fuse_data*}] {
   place_pin -pin_name $name -layer Metal2 -location [list $x [expr {$keepout_bottom - 0.4}]] -pin_size {0.2 0.8}
   set x [expr {$x + 2.4}]
