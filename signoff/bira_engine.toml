@@ -1,4 +1,4 @@
-include = "signoff/bira_engine.limits.toml"
+include = ["signoff/bira_engine.limits.toml", "signoff/bira_engine.power.toml"]
 design = "designs/bira_engine.json"
 
 patience = 2

@@ -1,8 +1,12 @@
-include = "signoff/bira_top.limits.toml"
+include = ["signoff/bira_top.limits.toml", "signoff/bira_top.power.toml"]
 design = "design.json"
+
+patience = 3
 
 [files]
 synth = "build/synth/bira_top/netlist.v"
+def = "build/flow/bira_top/results/ihp-sg13g2/bira_top/route/6_final.def"
+gds = "build/flow/bira_top/results/ihp-sg13g2/bira_top/route/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -15,8 +19,9 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "bira_engine"
-lef = "build/flow/bira_engine/results/ihp-sg13g2/bira_engine/base/bira_engine.lef"
-lib = { slow = "build/flow/bira_engine/results/ihp-sg13g2/bira_engine/base/bira_engine_slow.lib", typical = "build/flow/bira_engine/results/ihp-sg13g2/bira_engine/base/bira_engine_typ.lib", fast = "build/flow/bira_engine/results/ihp-sg13g2/bira_engine/base/bira_engine_fast.lib" }
+lef = "build/flow/bira_engine/results/ihp-sg13g2/bira_engine/route/bira_engine.lef"
+gds = "build/flow/bira_engine/results/ihp-sg13g2/bira_engine/route/6_final.gds"
+lib = { slow = "build/flow/bira_engine/results/ihp-sg13g2/bira_engine/route/bira_engine_slow.lib", typical = "build/flow/bira_engine/results/ihp-sg13g2/bira_engine/route/bira_engine_typ.lib", fast = "build/flow/bira_engine/results/ihp-sg13g2/bira_engine/route/bira_engine_fast.lib" }
 
 [[mode]]
 name = "func"
