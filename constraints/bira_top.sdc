@@ -68,6 +68,12 @@ if {![info exists ::timing_view] || !$::timing_view} {
 }
 set_load 0.020 [all_outputs]
 
+# Slew is held to 0.75 ns, well below the library's 2.5 ns. The engines'
+# output buffers are sized for the 20 fF of the port budget, and only this
+# limit makes layout buffer their channel wires next to the pins and keep the
+# repeater chains across the channels within the input budget.
+set_max_transition 0.75 [current_design]
+
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
