@@ -2,26 +2,29 @@
 
 include tools/tools.mk
 include tools/pnr.mk
+include tools/flat.mk
 
 SIGNOFF ?= signoff
 PYTHON ?= python3
 OPENROAD ?= openroad
 SIGNOFF_JOBS ?= 6
 
-.PHONY: test ci model-test function-engine function-top layout-engine layout-top early check-floorplan
+.PHONY: test ci model-test function-engine function-top layout-engine layout-top route-engine route-top \
+  early check-floorplan check-floorplan-top power-sources handoff signoff
 
 # CI: everything that must hold at every landing
-test ci: model-test function-top function-engine layout-engine eq-engine-placed early check-floorplan
+test ci: model-test function-top function-engine route-engine eq-engine-placed early check-floorplan \
+  route-top check-floorplan-top scan-engine scan-top xprop check-budget
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
 
 # RTL, testbench and mutants of each level
 function-engine:
-	$(SIGNOFF) run signoff/bira_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/bira_engine.function
+	$(SIGNOFF) run signoff/bira_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bira_engine.function
 
 function-top:
-	$(SIGNOFF) run signoff/bira_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/bira_top.function
+	$(SIGNOFF) run signoff/bira_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bira_top.function
 
 # Layout through placement, with its own checks
 layout-engine: synth-engine
@@ -31,6 +34,37 @@ layout-top: layout-engine synth-top
 	$(MAKE) pnr-engine-abstract
 	$(MAKE) pnr-top
 
+# Routed layout of both levels. The top is placed on the routed engine's
+# views, which the engine's route writes one corner at a time.
+route-engine: layout-engine
+	$(MAKE) pnr-engine-route
+	$(MAKE) pnr-engine-views
+
+route-top: route-engine synth-top
+	$(MAKE) pnr-top-route
+
+# Feed points of both levels' supply nets, from the final layouts
+power-sources:
+	$(PYTHON) scripts/power_sources.py $(TOP_ROUTED)/6_final.def $(ENGINE_ROUTED)/6_final.def \
+	  signoff/bira_top.power.toml signoff/bira_engine.power.toml
+
+# Hand-off views of both levels from their final layouts. The engine's
+# abstract and its timing views per corner are written by route-engine.
+HANDOFF = build/handoff
+ENGINE_VIEW_FILES = bira_engine.lef bira_engine_slow.lib bira_engine_typ.lib bira_engine_fast.lib
+FINAL_FILES = 6_final.v 6_final.spef 6_final.sdc 6_final.def 6_final.gds
+
+handoff:
+	@for file in $(ENGINE_VIEW_FILES:%=$(ENGINE_ROUTED)/%) $(FINAL_FILES:%=$(ENGINE_ROUTED)/%) $(FINAL_FILES:%=$(TOP_ROUTED)/%); do \
+	  test -f $$file || { echo "handoff: $$file is missing, run route-top first"; exit 1; }; done
+	mkdir -p $(HANDOFF)/bira_engine $(HANDOFF)/bira_top
+	cp $(ENGINE_VIEW_FILES:%=$(ENGINE_ROUTED)/%) $(HANDOFF)/bira_engine/
+	for file in $(FINAL_FILES); do \
+	  cp $(ENGINE_ROUTED)/$$file $(HANDOFF)/bira_engine/bira_engine.$${file#6_final.}; \
+	  cp $(TOP_ROUTED)/$$file $(HANDOFF)/bira_top/bira_top.$${file#6_final.}; \
+	done
+	ls -l $(HANDOFF)/bira_engine $(HANDOFF)/bira_top
+
 # Constraints and taps of each level before routing. These read the placed
 # engine that layout-engine leaves, and place it only if it is missing.
 ENGINE_PLACED_DEF = $(ENGINE_RESULTS)/3_place.def
@@ -39,9 +73,26 @@ $(ENGINE_PLACED_DEF):
 	$(MAKE) layout-engine
 
 early: synth-top | $(ENGINE_PLACED_DEF)
-	$(MAKE) pnr-engine-abstract
+	@test -f $(ENGINE_ROUTED)/bira_engine_slow.lib || { echo "early: the top reads the routed engine's views, run route-engine first"; exit 1; }
 	$(SIGNOFF) run signoff/bira_engine.toml -j $(SIGNOFF_JOBS) --early $(ENGINE_PLACED_DEF)
 	$(SIGNOFF) run signoff/bira_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_NETLIST)
 
 check-floorplan: | $(ENGINE_PLACED_DEF)
 	LEVEL=bira_engine $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
+check-floorplan-top:
+	@test -f $(TOP_ROUTED)/3_place.def || { echo "check-floorplan-top: no placed top, run route-top first"; exit 1; }
+	LEVEL=bira_top VARIANT=$(ROUTE_VARIANT) $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
+# SIGN-OFF
+# Every level from the committed sources to GDS, then the sign-off command on
+# the engine and on the top, each whole, and the project's own checks. Each
+# step runs even if one before it failed, and the target fails at the end.
+signoff: route-top
+	$(MAKE) power-sources
+	status=0; \
+	$(SIGNOFF) run signoff/bira_engine.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/bira_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for step in check-floorplan check-floorplan-top scan-engine scan-top xprop check-budget handoff; do \
+	  $(MAKE) $$step || status=1; done; \
+	exit $$status
