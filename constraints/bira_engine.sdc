@@ -57,10 +57,16 @@ set outside [at_mean_arrival clk]
 set port_delay [expr {0.50 * $clk_period}]
 set through_delay [expr {0.65 * $clk_period}]
 
+# Inputs change no earlier than 0.1 ns after the mean arrival. In place the
+# top's tree skews the engine's registers against that mean, and flat timing
+# showed the engine short of hold by 2 ps with a minimum of 0, while the top
+# had 0.23 ns to spare on every engine input.
+set input_hold_delay 0.1
+
 # Quadrant side
 set stream_inputs [get_ports {fail_valid fail_data[*]}]
 set_input_delay {*}$outside -max $port_delay $stream_inputs
-set_input_delay {*}$outside -min 0.0 $stream_inputs
+set_input_delay {*}$outside -min $input_hold_delay $stream_inputs
 set_output_delay {*}$outside -max $port_delay [get_ports abort]
 set_output_delay {*}$outside -min 0.0 [get_ports abort]
 
@@ -68,13 +74,13 @@ set_output_delay {*}$outside -min 0.0 [get_ports abort]
 set top_inputs [get_ports {cfg_* res_ready}]
 set top_outputs [get_ports {res_valid res_data[*] stat_*}]
 set_input_delay {*}$outside -max $port_delay $top_inputs
-set_input_delay {*}$outside -min 0.0 $top_inputs
+set_input_delay {*}$outside -min $input_hold_delay $top_inputs
 set_output_delay {*}$outside -max $port_delay $top_outputs
 set_output_delay {*}$outside -min 0.0 $top_outputs
 
 # Reset and scan
 set through_inputs [get_ports {rst_n scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -max $through_delay $through_inputs
-set_input_delay {*}$outside -min 0.0 $through_inputs
+set_input_delay {*}$outside -min $input_hold_delay $through_inputs
 set_output_delay {*}$outside -max $through_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

@@ -30,7 +30,8 @@ charged to the engine side.
   ends if the engine's chain is the first or the last part of a top chain).
   The top's own port budget of 40% (3.40 ns) then leaves 2.13 ns for the top's
   wire.
-- The minimum input and output delay is 0 for every port in both modes.
+- The minimum input delay is 0.1 ns and the minimum output delay 0 for every
+  port in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -203,10 +204,15 @@ controls are constant there. The layout constraints time all of them at
 chain ends, it adds a register to its own segment of each chain next to the
 engine pins.
 
-The minimum delays of 0 mean that each side repairs its own hold. The engine
-must meet hold at its input registers for data that changes at its mean clock
-arrival, and the top must keep its launch registers no earlier than that
-arrival, less their clock-to-output time at the fast corner (about 0.1 ns).
+Each side repairs its own hold. The engine must meet hold at its input
+registers for data that changes 0.1 ns after its mean clock arrival, and the
+top must not change an engine input earlier than that. The 0.1 ns was 0 in
+the first budget. Flat timing of the first routed top then found the engine
+2 ps short of hold at ``u_eng0/fail_data[4]``, because the top's tree skews
+the engine's registers against their mean, while the top kept at least
+0.23 ns after the mean on every engine input (see "Flat timing"). An engine
+output may change at the mean arrival itself, and the top's capture
+registers must hold against that.
 
 Clock latency target
 --------------------

@@ -26,15 +26,17 @@ sdc = ["constraints/bira_engine.sdc"]
 name = "shift"
 sdc = ["constraints/bira_engine.sdc"]
 
-# Written engine budget: through ports may be wired straight to top ports
+# Written engine budget: through ports may be wired straight to top ports.
+# Inputs change no earlier than 0.1 ns after the mean clock arrival, which is
+# 1.18% of the functional period.
 [[timing.port]]
 name = ["rst_n", "scan_*", "test_mode"]
-input_pct = [0.0, 65.0]
+input_pct = [1.18, 65.0]
 output_pct = [0.0, 65.0]
 
 [[timing.port]]
 name = ["*"]
-input_pct = [0.0, 50.0]
+input_pct = [1.18, 50.0]
 output_pct = [0.0, 50.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
