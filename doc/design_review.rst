@@ -122,13 +122,13 @@ First review
      - Quadrant-side pins on the engine's west face and top-side pins on its
        east face; only ``u_eng0`` and ``u_eng1`` use the horizontal channel;
        the top side has 33 signals. After the first global route of the top,
-       the horizontal channel was widened from 40 to 80 um, since quadrant
-       3's input stages, the record fields to the sequencer and the clock
-       tree share it with the 66 top-side signals.
-     - run record "First global route of the top" (40 um: 167 nets on 128
-       usable tracks east of the crossing, overflow) and run record "Top
-       routed on the wider channel" (80 um: 96 nets on 190 tracks in the east
-       half, no track short, detailed route with no violation).
+       quadrant 3's stream stages are held in the vertical channel beside
+       their engine, since the placer had pulled them into the horizontal
+       channel towards the bank sequencer.
+     - run record "First global route of the top" (167 nets on 128 usable
+       tracks east of the crossing, overflow) and run record "Top routed on
+       40 um channels" (91 nets there, no track short, detailed route with
+       no violation).
    * - R12
      - An AXI write to the configuration during an analysis changed the
        previous bank's result.

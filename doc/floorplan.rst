@@ -104,35 +104,30 @@ Top
 Outline
 ~~~~~~~
 
-The die is two engines high, with the 80 um horizontal channel and 20 um to
-the north and south edges, and 1.3 times as wide. The horizontal channel is
-twice as wide as the vertical one, because it carries the top-side signals of
-``u_eng0`` and ``u_eng1``, the record fields of every quadrant and the clock
-tree to the strip. At 40 um the top's global route overflowed there (run
-record "First global route of the top"), and at 80 um it routed (run record
-"Top routed on the wider channel").
+The die is two engines high, with the 40 um horizontal channel and 20 um to
+the north and south edges, and 1.3 times as wide.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - die height, 2 x 1455.3 + 80 + 2 x 20
-     - 3031.56 um after rounding to rows
+   * - die height, 2 x 1455.3 + 40 + 2 x 20
+     - 2993.76 um after rounding to rows
    * - die width, 1.3 x height
-     - 3939.84 um
+     - 3888.00 um
    * - keep-out (25% x 30%), lower-left corner, moved out to the tracks
-     - (2954.88, 2121.84) um
+     - (2916.00, 2095.38) um
    * - engine grid, east edge
-     - 20 + 2 x 1321.92 + 40 = 2703.84 um
+     - 20 + 2 x 1319.04 + 40 = 2698.08 um
    * - AXI corridor between grid and keep-out
-     - 251 um
+     - 218 um
    * - strip east of the grid, below the keep-out
-     - 1236 x 2122 um
+     - 1190 x 2095 um
 
 The corridor is positive only while the engine width stays below
-0.975 x its height + 28 um, which the engine's height-to-width ratio of 1.1
-provides with 251 um to spare. A squarer engine would shrink the die further
+0.975 x its height + 9 um, which the engine's height-to-width ratio of 1.1
+provides with 218 um to spare. A squarer engine would shrink the die further
 but close the corridor. The top's own logic (4,800 cells and two memories) fills a small
 part of the strip, so the top's utilization is set by the outline.
 
@@ -163,28 +158,36 @@ Engines and memories
      - R0
    * - ``u_eng2``
      - south-centre
-     - (1381.92, 20)
+     - (1379.04, 20)
      - R0
    * - ``u_eng0``
      - northwest
-     - (20, 1555.3)
+     - (20, 1515.3)
      - MX
    * - ``u_eng3``
      - north-centre
-     - (1381.92, 1555.3)
+     - (1379.04, 1515.3)
      - R0
    * - ``u_store``
      - strip, south edge
-     - (2843.84, 11.34)
+     - (2838.08, 11.34)
      - MX
    * - ``u_stage``
      - strip, east edge, 200 um below the keep-out
-     - (3513.12, 1803.32)
+     - (3461.28, 1776.86)
      - MX
 
 Mirroring ``u_eng0`` brings its quadrant pins to the north end of the west
 edge and its top-side pins to the horizontal channel, where those of
 ``u_eng1`` also arrive.
+
+Quadrant 3's stream stages (``u_ingress3``) are held by an inclusive region
+to the vertical channel beside ``u_eng3``'s stream pins, from the north
+engines' lower edge up 30% of the engine's height. Without it the placer
+pulled them east into the horizontal channel towards the bank sequencer,
+which reads their bank fields, and 40 of their nets and 35 of the
+quadrant's port nets ran there (run record "Top routed on 40 um
+channels"). Other cells may stand in the region.
 
 Pins
 ~~~~

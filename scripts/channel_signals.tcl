@@ -39,6 +39,44 @@ set cuts [list \
   "horizontal channel, east half" vertical [on_cell [expr {($centre_left + $centre_right) / 2}]] $south_top $north_bottom \
   "horizontal channel, east mouth" vertical [expr {[on_cell $centre_right] + $cell}] $south_top $north_bottom]
 
+# Source of a net: clock, the engine pin that drives it, or the module of its
+# driver, with the flow's repair buffers traced back to the net they serve
+proc net_source { net } {
+  if {[$net getSigType] eq "CLOCK"} {
+    return clock
+  }
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return "top port"
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} {
+      return "$name output"
+    }
+    if {[regexp {^(u_[A-Za-z0-9_]+)\.} $name -> module]} {
+      return $module
+    }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne ""} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "" || [llength [$inst getITerms]] > 4} {
+      return "other top logic"
+    }
+    set net $input
+  }
+  return "buffer chain"
+}
+
 # COUNT
 puts [format "%-32s %8s %6s  %s" cut width nets "nets by layer, tracks by layer"]
 foreach {name line position low high} $cuts {
@@ -65,6 +103,7 @@ foreach {name line position low high} $cuts {
       foreach layer [lsort -unique $layers] {
         incr by_layer($layer)
       }
+      incr by_source([net_source $net])
     }
   }
 
@@ -80,4 +119,10 @@ foreach {name line position low high} $cuts {
     lappend detail "$layer $used/$tracks"
   }
   puts [format "%-32s %6.1f um %6d  %s" $name [expr {($high - $low) / double($dbu)}] $nets [join $detail ", "]]
+  if {[info exists ::env(BY_SOURCE)]} {
+    foreach {source count} [lsort -stride 2 -index 1 -integer -decreasing [array get by_source]] {
+      puts [format "    %-28s %4d" $source $count]
+    }
+  }
+  array unset by_source
 }

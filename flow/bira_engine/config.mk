@@ -24,4 +24,9 @@ export PLACE_DENSITY = 0.60
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_FLOW_DIR)/common/placed_timing.tcl
 
 # Routing
+# Setup repair keeps 0.3 ns in hand, because sign-off's slow corner takes
+# 1.12 times the nominal capacitance that the flow extracts. The route of
+# commit c7beaa7 read +0.33 ns in the flow and -0.09 ns at sign-off.
+export SETUP_SLACK_MARGIN = 0.3
+
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/common/port_diodes.tcl

@@ -46,3 +46,28 @@ foreach stage [instances_of RM_IHPSG13_1P_256x32*] {
   lassign [master_size $stage] width height
   place_fixed $stage [expr {$core_right - $width}] [expr {$keepout_bottom - 200 - $height}] MX
 }
+
+
+# STREAM STAGES OF QUADRANT 3
+# Quadrant 3 enters at the vertical channel's mouth and reaches its engine at
+# the channel's north half. Its stages also feed the bank sequencer in the
+# strip, which pulled them into the horizontal channel (40 nets there at the
+# first route). An inclusive region keeps them beside the engine's stream
+# pins. Other cells may still stand there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set region [odb::dbRegion_create $block ingress3]
+$region setRegionType INCLUSIVE
+set channel_left [expr {$west + $engine_width}]
+odb::dbBox_create $region [expr {round($channel_left * $dbu)}] [expr {round($north * $dbu)}] \
+  [expr {round($centre * $dbu)}] [expr {round(($north + 0.3 * $engine_height) * $dbu)}]
+set group [odb::dbGroup_create $region ingress3]
+foreach inst [$block getInsts] {
+  if {[string match "u_ingress3.*" [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+if {[llength [$group getInsts]] == 0} {
+  error "no cell of u_ingress3 for its region"
+}
+puts "Region ingress3: [llength [$group getInsts]] cells"

@@ -44,9 +44,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_FLOW_DIR)/common/cts_timing.tcl
 export LAYOUT_SDC = $(SDC_FILE)
 
-# Hold repair keeps 0.1 ns in hand, because sign-off reads hold up to
-# 0.06 ns worse than the estimate at global routing.
-export HOLD_SLACK_MARGIN = 0.1
+# Hold repair keeps a margin in hand for sign-off's extraction. The engine's
+# route of commit c7beaa7 read +0.03 ns of hold in the flow and -0.015 ns at
+# sign-off, into a memory's data pin.
+export HOLD_SLACK_MARGIN = 0.15
 
 # Routing
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/common/grt_timing.tcl
