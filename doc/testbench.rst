@@ -150,6 +150,68 @@ earlier, which no later bank may change, and at the end it reads every
 ``QCFG<q>``, ``FUSE_STATUS`` and ``FUSE_CTRL``, which the traffic must leave
 as they were.
 
+Analysis cases
+--------------
+
+Random banks seldom reach a fault that shows for one shape of bank only,
+such as one tag entry of the matrix or one step of the search. The directed
+run therefore ends with the same worked banks on every quadrant, each
+checked against the bench model and then against the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - ``S_r``, ``S_c``, ``T_r``, ``T_c``
+     - Case
+     - Repair
+   * - 16
+     - 1, 3, 4, 4
+     - two isolated cells and a row with two fails, so that the column-heavy cover reaches a second column through a row
+     - row 300, columns 40 and 41
+   * - 17
+     - 3, 4, 14, 14
+     - a row-heavy cover of four rows, the last at row tag 11, and a column-heavy cover of the same four rows
+     - unrepairable
+   * - 18
+     - 4, 4, 4, 4
+     - the eighth search reaches column tag 10 from row tag 8 alone
+     - rows 501, 502, 507 and 508, columns 10 to 13
+   * - 19, 20
+     - 4, 4, 4, 4
+     - column 150 is tag 10 of bank 19 and the first column of bank 20, which then brings eleven more columns
+     - rows 600 to 602, then rows 620 to 622 and column 150
+   * - 21
+     - 4, 4, 4, 4
+     - 24 rows on nine columns, where the ninth augmenting path runs from row tag 22 through row tag 23
+     - unrepairable
+   * - 22 to 24
+     - 4, 4, 4, 4
+     - four rows and four columns that pass their thresholds in ascending, descending and mixed order, at values next to 1,023, 512 and 255
+     - the lines in ascending order
+   * - 26, 27
+     - 4, 4, 4, 14 and 4, 4, 14, 4
+     - four lines must-repair while streaming, then a line across that only the reduction finds
+     - rows 900 to 903 and column 77, row 88 and columns 230 to 233
+   * - 28, 29
+     - 4, 4, 4, 4
+     - four lines, each passing its threshold on a fail that follows a fail in another line
+     - four rows and four columns
+   * - 30
+     - 4, 4, 4, 4
+     - twenty rows that four rows and four columns repair, and a 21st row with an isolated cell
+     - unrepairable
+   * - 25
+     - 4, 4, 14, 14
+     - one line per reduction pass, columns and rows in turn, which takes all nine passes
+     - rows 400 to 403, columns 200 to 203
+
+The overrun run then takes the quadrants one at a time through a bank of 120
+fails, bank 25 of the table, which waits, and two overruns. The waiting bank
+starts its analysis while the first overrun result is sent. A bank of two
+fails follows as soon as the first bank shows its final status, so it closes
+in the freed log while the nine passes run, and must wait for them.
+
 Abort and the BIST controller
 -----------------------------
 
@@ -211,12 +273,13 @@ bench's own generator, so both simulators draw the same traffic.
    * - ``+test=registers +phase=0``
      - reset values, unmapped and read-only addresses, QCFG ranges and partial strobes with SLVERR, a strobe-less write, address ahead of data, write and read of one address in one cycle
    * - ``+test=directed +phase=1``
-     - worked bank cases on all four quadrants at once
+     - worked bank cases on all four quadrants at once, then the analysis cases above on every quadrant
    * - ``+test=abort +phase=0``
      - abort by must-repair lines and by the log limit on every quadrant, the controller's rules, abort then last record, abort then another bank
    * - ``+test=overrun +phase=1``
      - three and four banks inside one analysis, a short bank that waits, an overrun on every quadrant after
-       earlier results, ``STATUS`` busy during analysis and idle after it
+       earlier results, ``STATUS`` busy during analysis and idle after it, a bank in the freed log while the
+       waiting bank is analyzed
    * - ``+test=resets +phase=0``
      - the reset cases above
    * - ``+test=random +seed=1 +phase=1``, ``+test=random +seed=2 +phase=0``
@@ -303,6 +366,84 @@ each listed bank must also match the file. The run does not react to aborts.
 With no file listed, or a file that cannot be read, the run fails.
 ``+case=PATH`` replays one file instead of the list.
 
+Mutation check
+--------------
+
+We run the sign-off's mutant check at both levels with
+``signoff run signoff/bira_engine.toml -j 4 --only mutants`` and the same for
+``signoff/bira_top.toml``. The survivors are listed in the output folder's
+``mutants/mutants.csv``, and ``mutants/runs/NUMBER.log.cmd`` repeats the last
+run of one mutant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+   * - engine
+     - 25 of 30 (83.3%), was 20
+     - 17 of 20, was 16
+   * - top
+     - 23 of 30 (76.7%), was 21
+     - 17 of 20, was 14
+
+Every analysis case but banks 16, 19 and 22 to 24 was seen to fail on a
+drawn mutant:
+
+- bank 17 on the row-heavy row count that leaves out tag 11;
+- bank 18 on a parent pointer that ignores row tag 8 for column tag 10;
+- bank 20 on a column tag entry that hits while unused;
+- bank 21 on a parent pointer of column tag 7 that swaps rows 22 and 23,
+  whose augmenting path then never ends;
+- bank 25 on a repair row that the reduction marks valid for every column
+  it appends;
+- banks 26 and 29 on a fourth repair row overwritten by a later column
+  append;
+- banks 27 and 28 on streaming must-repair columns written on the wrong
+  records;
+- bank 30 on a matrix row that is never written;
+- the bank in the freed log on ``ana_busy`` falling when an overrun result
+  ends while an analysis runs.
+
+We found no bank for which the survivors below change a status or store
+word, and for all but the last the reasons show that none exists. The bar of
+85% over all modules is therefore not met at either level by tests alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no test shows it
+   * - ``analysis_bank`` and the row-counter read register without reset
+     - both are loaded before every use
+   * - a column-counter clock gate on the inverted clock
+     - the counter takes the same value half a cycle early, and nothing reads it in between
+   * - matrix row 3 at column tag 21, column tag 23 of the column-heavy reach
+     - a repairable bank has at most 4 x 4 + 4 = 20 surviving columns, and with 21 or more neither cover can fit
+   * - column tag 20 of the column-heavy reach (top)
+     - as above
+   * - the reduction's column excess flag (top)
+     - a missed excess column makes the next pass find one row too many, so only the analysis time changes
+   * - row tag 37 count (top)
+     - a must-repair row missed in one pass is found in the next, unless 38 rows survive, which overflows the matrix anyway
+   * - the insertion compare of the fourth column (top)
+     - it matters only for a fifth column, which no result has
+   * - the matching limit one augmentation later (top)
+     - the covers of such a matching cannot fit, so the status is the same
+   * - ``cfg_spare_rows_q`` without reset (top)
+     - reloaded in every cycle
+   * - the parent pointer of column tag 19 without row tag 4 (top)
+     - not shown by any bank we tried; it is left open
+
+The control survivors are the engine's ``stat_busy`` without reset (the
+first busy value after a reset never reaches a ``STATUS`` read), a one-cycle
+pulse register and the front end's ``logged1`` without reset (both cleared
+one edge after the reset ends), an extra write of a parent pointer with its
+own value, a mark-valid flag that only changes once the marks are used up,
+and the first count of row tag 42. The last needs a bank that leaves a count
+of four at tag 42 and then a pass over 43 rows, which we have not written.
+
 Assumptions
 -----------
 
@@ -346,9 +487,9 @@ The analysis figure includes the polling delay. A ``BANKSTAT`` or ``STORE``
 read takes about 80 cycles of ``clk`` through the clock-domain bridge, so the
 figure is up to about 160 cycles above the true store write.
 
-The eleven runs other than the replay take 18 seconds together in Verilator
-with the bench's clock-gate model, and the replay 11 seconds, 29 seconds in
-all against the 40-second budget. The kit's cell model, whose latch primitive
+The eleven runs other than the replay take 21 seconds together in Verilator
+with the bench's clock-gate model, and the replay 13 seconds, 34 seconds in
+all against the 40-second budget (sign-off's ``rtl_simulation_s``). The kit's cell model, whose latch primitive
 is evaluated in every active region, took the earlier nine runs from 20 to 42
 seconds, so the budget needs the bench's model. The other simulator has not
 been rerun since the tables runs were added.

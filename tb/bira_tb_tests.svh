@@ -343,12 +343,189 @@
     configure(3, 4, 4, 4, 4);
   endtask
 
+  // ANALYSIS CASES ON EVERY QUADRANT
+
+  // Four rows and four columns that pass thresholds of 4 in the given order,
+  // so that the result sorts lines that arrive out of order. Row lines fail
+  // in columns 48 to 52 and column lines in rows 80 to 84.
+  function automatic void ordered_bank(int bank, int rows[$], int cols[$], ref logic [33:0] records[$]);
+    foreach (rows[k]) begin
+      for (int i = 0; i < 5; i++) records.push_back(make_record(bank, rows[k], 48 + i, 0, 1, 0));
+    end
+    foreach (cols[k]) begin
+      for (int i = 0; i < 5; i++) records.push_back(make_record(bank, 80 + i, cols[k], 0, 1, 0));
+    end
+    records[records.size() - 1][0] = 1'b1;
+  endfunction
+
+  // Each pass of the reduction finds one line, which needs all nine passes.
+  // Lines alternate between columns and rows, and the first column has 14
+  // fails to make every pass long.
+  function automatic void chain_bank(int bank, ref logic [33:0] records[$]);
+    for (int i = 0; i < 14; i++) records.push_back(make_record(bank, 300 + i, 200, 0, 1, 0));
+    for (int i = 0; i < 4; i++) records.push_back(make_record(bank, 400, 10 + i, 0, 1, 0));
+    for (int i = 0; i < 4; i++) records.push_back(make_record(bank, 320 + i, 201, 0, 1, 0));
+    for (int i = 0; i < 3; i++) records.push_back(make_record(bank, 401, 20 + i, 0, 1, 0));
+    for (int i = 0; i < 3; i++) records.push_back(make_record(bank, 330 + i, 202, 0, 1, 0));
+    for (int i = 0; i < 2; i++) records.push_back(make_record(bank, 402, 30 + i, 0, 1, 0));
+    for (int i = 0; i < 2; i++) records.push_back(make_record(bank, 340 + i, 203, 0, 1, 0));
+    records.push_back(make_record(bank, 403, 40, 0, 1, 1));
+  endfunction
+
+  task automatic analysis_cases(int q);
+    logic [33:0] records[$];
+    int          rows[$];
+    int          cols[$];
+    bit          stopped;
+
+    // Column-heavy cover whose reach from a free column takes two levels
+    configure(q, 1, 3, 4, 4);
+    send_cells(q, 16, '{40, 41, 300, 300}, '{40, 41, 80, 81}, 1, 1);
+    wait_done(q);
+    expect_result(q, 16, STATUS_REPAIRED, '{300}, '{40, 41});
+
+    // Row-heavy cover one row over the spares, its last row at tag 11
+    configure(q, 3, 4, 14, 14);
+    send_cells(q, 17, '{10, 11, 12, 13, 14, 15, 16, 17, 20, 20, 21, 21, 22, 22, 23, 23},
+               '{60, 60, 60, 61, 61, 61, 62, 62, 70, 71, 72, 73, 74, 75, 76, 77}, 1, 1);
+    wait_done(q);
+    expect_result(q, 17, STATUS_UNREPAIRABLE);
+
+    // The search reaches column tag 10 from row tag 8 alone
+    configure(q, 4, 4, 4, 4);
+    send_cells(q, 18, '{500, 500, 500, 500, 501, 501, 501, 501, 502, 502, 503, 504, 505, 506, 507, 508},
+               '{10, 11, 12, 13, 20, 21, 22, 23, 30, 31, 10, 11, 12, 13, 20, 40}, 1, 1);
+    wait_done(q);
+    expect_result(q, 18, STATUS_REPAIRED, '{501, 502, 507, 508}, '{10, 11, 12, 13});
+
+    // Column tag 10 of one bank is column 150, which the next bank sends
+    // first and then follows with eleven other columns
+    send_cells(q, 19, '{600, 600, 600, 600, 601, 601, 601, 601, 602, 602, 602},
+               '{100, 101, 102, 103, 104, 105, 106, 107, 108, 109, 150}, 1, 1);
+    wait_done(q);
+    expect_result(q, 19, STATUS_REPAIRED, '{600, 601, 602});
+    send_cells(q, 20, '{610, 611, 612, 620, 620, 620, 620, 621, 621, 621, 621, 622, 622, 622},
+               '{150, 150, 150, 160, 161, 162, 163, 164, 165, 166, 167, 168, 169, 170}, 1, 1);
+    wait_done(q);
+    expect_result(q, 20, STATUS_REPAIRED, '{620, 621, 622}, '{150});
+
+    // Row tags 0 to 21 on seven columns, then tags 22 and 23 on one column
+    // and tag 23 on one more, so that the ninth augmenting path runs from
+    // tag 22 through tag 23
+    rows.delete();
+    cols.delete();
+    for (int i = 0; i < 22; i++) begin
+      rows.push_back(700 + i);
+      cols.push_back(i < 20 ? 120 + i / 4 : 125 + (i - 20));
+    end
+    rows = {rows, 722, 723, 723};
+    cols = {cols, 130, 130, 131};
+    send_cells(q, 21, rows, cols, 1, 1);
+    wait_done(q);
+    expect_result(q, 21, STATUS_UNREPAIRABLE);
+
+    // Lines sorted from out-of-order arrival
+    records.delete();
+    ordered_bank(22, '{1020, 1021, 1022, 1023}, '{252, 253, 254, 255}, records);
+    stream_bank(q, records, 0, 0, stream_rng[q], stopped);
+    records.delete();
+    ordered_bank(23, '{513, 512, 511, 510}, '{129, 128, 127, 126}, records);
+    stream_bank(q, records, 0, 0, stream_rng[q], stopped);
+    wait_done(q);
+    records.delete();
+    ordered_bank(24, '{341, 682, 255, 256}, '{85, 170, 15, 16}, records);
+    stream_bank(q, records, 0, 0, stream_rng[q], stopped);
+    wait_done(q);
+    expect_result(q, 22, STATUS_REPAIRED, '{1020, 1021, 1022, 1023}, '{252, 253, 254, 255});
+    expect_result(q, 23, STATUS_REPAIRED, '{510, 511, 512, 513}, '{126, 127, 128, 129});
+    expect_result(q, 24, STATUS_REPAIRED, '{255, 256, 341, 682}, '{15, 16, 85, 170});
+
+    // Four rows must-repair while streaming, then a column found by the
+    // reduction, and the same across
+    configure(q, 4, 4, 4, 14);
+    rows.delete();
+    cols.delete();
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 5; i++) begin
+        rows.push_back(900 + k);
+        cols.push_back(i);
+      end
+    end
+    rows = {rows, 950, 951};
+    cols = {cols, 77, 77};
+    send_cells(q, 26, rows, cols, 1, 1);
+    wait_done(q);
+    expect_result(q, 26, STATUS_REPAIRED, '{900, 901, 902, 903}, '{77});
+    configure(q, 4, 4, 14, 4);
+    rows.delete();
+    cols.delete();
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 5; i++) begin
+        rows.push_back(i);
+        cols.push_back(230 + k);
+      end
+    end
+    rows = {rows, 88, 88};
+    cols = {cols, 60, 61};
+    send_cells(q, 27, rows, cols, 1, 1);
+    wait_done(q);
+    expect_result(q, 27, STATUS_REPAIRED, '{88}, '{230, 231, 232, 233});
+
+    // Each line passes its threshold on a fail that follows a fail in
+    // another line
+    configure(q, 4, 4, 4, 4);
+    rows.delete();
+    cols.delete();
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 4; i++) begin
+        rows.push_back(100 + 10 * k + i);
+        cols.push_back(10 + k);
+      end
+      rows = {rows, 200 + k, 100 + 10 * k + 4};
+      cols = {cols, 50 + k, 10 + k};
+    end
+    send_cells(q, 28, rows, cols, 1, 1);
+    wait_done(q);
+    expect_result(q, 28, STATUS_REPAIRED, '{200, 201, 202, 203}, '{10, 11, 12, 13});
+    send_cells(q, 29, cols, rows, 1, 1);
+    wait_done(q);
+    expect_result(q, 29, STATUS_REPAIRED, '{10, 11, 12, 13}, '{200, 201, 202, 203});
+
+    // Twenty rows that four rows and four columns repair, and a 21st row
+    rows.delete();
+    cols.delete();
+    for (int i = 0; i < 16; i++) begin
+      rows.push_back(300 + i);
+      cols.push_back(20 + i / 4);
+    end
+    rows = {rows, 400, 401, 402, 403, 404};
+    cols = {cols, 30, 31, 32, 33, 34};
+    send_cells(q, 30, rows, cols, 1, 1);
+    wait_done(q);
+    expect_result(q, 30, STATUS_UNREPAIRABLE);
+
+    // Nine reduction passes
+    configure(q, 4, 4, 14, 14);
+    records.delete();
+    chain_bank(25, records);
+    stream_bank(q, records, 0, 0, stream_rng[q], stopped);
+    wait_done(q);
+    expect_result(q, 25, STATUS_REPAIRED, '{400, 401, 402, 403}, '{200, 201, 202, 203});
+    configure(q, 4, 4, 4, 4);
+  endtask
+
   task automatic test_directed();
     fork
       directed_q0();
       directed_q1();
       directed_q2();
       directed_q3();
+    join
+    fork
+      analysis_cases(0);
+      analysis_cases(1);
+      analysis_cases(2);
+      analysis_cases(3);
     join
     drain();
     check_bank_table();
@@ -590,6 +767,7 @@
       overrun_burst(3);
     join
     drain();
+    for (int q = 0; q < 4; q++) overrun_then_chain(q);
     axi_expect(ADDR_STATUS, 32'h0, 32'hF);
     check_bank_table();
     check_fuse_image();
@@ -616,6 +794,34 @@
     expect_result(q, 31, STATUS_OVERRUN);
     send_cells(q, 27, '{9, 10}, '{9, 11}, 1, 1);
     wait_done(q);
+    configure(q, 4, 4, 4, 4);
+  endtask
+
+  // The waiting bank starts its analysis while an overrun result is sent,
+  // and a bank closes in the freed log while that analysis runs. Quadrants
+  // take turns, so that the polling sees each result early.
+  task automatic overrun_then_chain(int q);
+    logic [33:0] records[$];
+    bit stopped;
+    int stalls;
+    configure(q, 4, 4, 14, 14);
+    full_bank(20, 14, records);
+    stream_bank(q, records, 0, 0, stream_rng[q], stopped);
+    records.delete();
+    chain_bank(21, records);
+    stream_bank(q, records, 0, 0, stream_rng[q], stopped);
+    model.overrun_expected[q] = 2;
+    send_cells(q, 22, '{1}, '{2}, 1, 1);
+    send_cells(q, 23, '{3}, '{4}, 1, 1);
+    wait_for_log(q, 21, stalls);
+    send_cells(q, 24, '{5, 6}, '{7, 7}, 1, 1);
+    wait_done(q);
+    if (model.overrun_expected[q] != 0) fail($sformatf("q%0d: overrun banks were not opened as planned", q));
+    expect_result(q, 20, STATUS_REPAIRED, '{100, 101, 102, 103}, '{200, 201, 202, 203});
+    expect_result(q, 21, STATUS_REPAIRED, '{400, 401, 402, 403}, '{200, 201, 202, 203});
+    expect_result(q, 22, STATUS_OVERRUN);
+    expect_result(q, 23, STATUS_OVERRUN);
+    expect_result(q, 24, STATUS_REPAIRED, no_lines, '{7});
     configure(q, 4, 4, 4, 4);
   endtask
 
