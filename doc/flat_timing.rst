@@ -308,6 +308,59 @@ reference arrives 0.015 ns earlier than in the top's own final report, and
 the worst hold slack from a top input is 0.011 ns here against 0.04 ns there.
 The top's sign-off judges these paths, and this run does not.
 
+Run after the fixes
+-------------------
+
+The top's constraints now hold every slew to 0.75 ns, the engine's inputs
+may change no earlier than 0.1 ns after its mean clock arrival, and both
+levels were laid out again with larger repair margins and the top on 40 um
+channels (run record "Top routed on 40 um channels", commit 7046d4b). The
+budget check then passes in all six reports:
+
+.. code-block:: text
+
+   slow func: 264 timed, 4 constant, 4 unconnected, 0 violations; worst setup slack +1.672 (u_eng3/rst_n), setup top +0.556 (u_eng0/scan_out[1]), setup engine +0.417 (u_eng2/rst_n), setup change -1.063 (u_eng1/abort)
+   fast func: 264 timed, 4 constant, 4 unconnected, 0 violations; worst hold slack +0.200 (u_eng2/fail_data[10]), hold top +0.080 (u_eng2/res_data[0]), hold engine +0.041 (u_eng1/scan_out[1]), hold change -0.131 (u_eng2/scan_in[0])
+   check_budget: PASS, 0 violations in 6 reports
+
+Worst slack in ns of the flat design in that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - clk
+     - axi_clk
+     - from top inputs (clk)
+     - inside each engine
+   * - func, slow, setup
+     - 0.723
+     - 4.114
+     - 1.477
+     - 0.799
+   * - func, fast, hold
+     - 0.019
+     - 0.108
+     - -0.036
+     - 0.082
+   * - shift, slow, setup
+     - 32.213
+     - none
+     - 19.037
+     - 32.289
+   * - shift, fast, hold
+     - 0.019
+     - none
+     - -0.037
+     - 0.082
+
+The hold miss from the top's inputs is a quadrant port path into its stage
+register. As noted above, the flat session takes the port delays' reference
+register over the engines' registers too, so these paths are judged by the
+top's own sign-off, not here. The engine still loses up to 1.06 ns of setup
+margin on its outputs in place (``u_eng1/abort``), with 0.42 ns of its budget
+margin left.
+
 Failing on bad inputs
 ---------------------
 

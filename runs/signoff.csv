@@ -1,0 +1,16 @@
+name,figure,value
+bira_engine,bench_abort_cycles,0
+bira_engine,bench_analysis_cycles,372
+bira_engine,bench_fail_records_per_cycle,4
+bira_engine,cell_area_um2,851458
+bira_engine,core_area_um2,1.88168e+06
+bira_engine,die_area_um2,1.9196e+06
+bira_engine,excepted_endpoints,0
+bira_engine,exceptions,2
+bira_engine,hold_slack_ns,0.066412
+bira_engine,period_ns,8.51
+bira_engine,power_mw,13.8415
+bira_engine,setup_slack_ns,0.55982
+bira_engine,synth_cells,30866
+bira_engine,timed_endpoints,46264
+bira_engine,wire_length_um,2.34044e+06
