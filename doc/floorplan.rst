@@ -105,7 +105,12 @@ Outline
 ~~~~~~~
 
 The die is two engines high, with the 40 um horizontal channel and 20 um to
-the north and south edges, and 1.3 times as wide.
+the north and south edges, and 1.3 times as wide. The grid stands 60 um from
+the west edge, so that the stream and abort stages of quadrants 0 and 1 and
+their repair buffers fit beside their engines' stream pins. With 20 um there,
+only the core margin and the engines' halo remained, and the abort buffers
+of ``u_eng0`` and ``u_eng1`` were legalized 1.2 mm away, which broke the slew
+limit.
 
 .. list-table::
    :header-rows: 1
@@ -119,15 +124,15 @@ the north and south edges, and 1.3 times as wide.
    * - keep-out (25% x 30%), lower-left corner, moved out to the tracks
      - (2916.00, 2095.38) um
    * - engine grid, east edge
-     - 20 + 2 x 1319.04 + 40 = 2698.08 um
+     - 60 + 2 x 1319.04 + 40 = 2738.08 um
    * - AXI corridor between grid and keep-out
-     - 218 um
+     - 178 um
    * - strip east of the grid, below the keep-out
-     - 1190 x 2095 um
+     - 1150 x 2095 um
 
 The corridor is positive only while the engine width stays below
-0.975 x its height + 9 um, which the engine's height-to-width ratio of 1.1
-provides with 218 um to spare. A squarer engine would shrink the die further
+0.975 x its height - 11 um, which the engine's height-to-width ratio of 1.1
+provides with 178 um to spare. A squarer engine would shrink the die further
 but close the corridor. The top's own logic (4,800 cells and two memories) fills a small
 part of the strip, so the top's utilization is set by the outline.
 
@@ -154,23 +159,23 @@ Engines and memories
      - Orientation
    * - ``u_eng1``
      - southwest
-     - (20, 20)
+     - (60, 20)
      - R0
    * - ``u_eng2``
      - south-centre
-     - (1379.04, 20)
+     - (1419.04, 20)
      - R0
    * - ``u_eng0``
      - northwest
-     - (20, 1515.3)
+     - (60, 1515.3)
      - MX
    * - ``u_eng3``
      - north-centre
-     - (1379.04, 1515.3)
+     - (1419.04, 1515.3)
      - R0
    * - ``u_store``
      - strip, south edge
-     - (2838.08, 11.34)
+     - (2878.08, 11.34)
      - MX
    * - ``u_stage``
      - strip, east edge, 200 um below the keep-out
@@ -255,8 +260,12 @@ end on a synchronizer's first stage.
 - The engine has 2 chains of 3,729 flops, from ``scan_in[k]`` to
   ``scan_out[k]``.
 - The top has 8 chains of 152 top flops each. Chain 2q+k runs from
-  ``scan_in[2q+k]`` through its top flops into ``u_eng<q>`` chain k, whose
-  ``scan_out[k]`` the netlist joins to ``scan_out[2q+k]``.
+  ``scan_in[2q+k]`` into ``u_eng<q>`` chain k, as the netlist joins them, and
+  from the engine's ``scan_out[k]`` through its top flops to
+  ``scan_out[2q+k]``. The top's segment comes after the engine's, so the
+  engines' inputs stay as synthesized and only the top's ports are rewired,
+  which the sign-off's equivalence check requires. Each piece of top flops
+  goes to the chain whose engine pin is nearest to its first flop.
 - Repair after placement gives ``scan_en`` a buffer tree with a largest
   fanout of 8.
 

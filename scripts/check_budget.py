@@ -207,7 +207,7 @@ def check(path, sdc, ports, args, alone):
     if abs(budget["period"] - period) > TOLERANCE:
         fail(f"{path}: clk period {period} differs from the engine's {budget['period']} in mode {mode}")
     violations = []
-    counts = {"timed": 0, "constant": 0, "unconnected": 0}
+    counts = {"timed": 0, "constant": 0, "unconnected": 0, "scan data": 0}
     worst = {}
     for instance in INSTANCES:
         for pin, direction in ports:
@@ -226,6 +226,15 @@ def check(path, sdc, ports, args, alone):
                     continue
                 if row["status"] != "timed":
                     violations.append(f"{row['status'].upper()} {where}: {row['startpoint']} to {row['endpoint']}")
+                    continue
+
+                # In func the top's segment after an engine chain starts at a
+                # scan flop's SCD, which captures only with scan_en = 1. Such a
+                # path must have slack, but the budget is judged in shift.
+                if mode == "func" and pin.startswith("scan_out") and row["endpoint"].endswith("/SCD"):
+                    counts["scan data"] += 1
+                    if row["slack"] < 0:
+                        violations.append(f"SLACK {where}: {row['slack']:+.4f} ns from {row['startpoint']} to {row['endpoint']}")
                     continue
                 counts["timed"] += 1
 
@@ -278,7 +287,8 @@ def main():
         total += len(violations)
         figures = ", ".join(f"{check_type} {name} {value:+.3f} ({pin})" for (check_type, name), (value, pin) in worst.items())
         print(f"{corner} {mode}: {counts['timed']} timed, {counts['constant']} constant, "
-              f"{counts['unconnected']} unconnected, {len(violations)} violations; worst {figures}")
+              f"{counts['unconnected']} unconnected, {counts['scan data']} scan data into SCD, "
+              f"{len(violations)} violations; worst {figures}")
     print(f"check_budget: {'FAIL' if total else 'PASS'}, {total} violations in {len(args.reports)} reports")
     sys.exit(1 if total else 0)
 

@@ -301,6 +301,7 @@ if {$level eq "bira_top"} {
 
   # Engine grid: edge space and channels as the flow settings give them
   set edge $settings(ENGINE_EDGE)
+  set west $settings(ENGINE_EDGE_WEST)
   set channel $settings(ENGINE_CHANNEL)
   set channel_h $settings(ENGINE_CHANNEL_H)
   set slots {0 {west north MX} 1 {west south R0} 2 {centre south R0} 3 {centre north R0}}
@@ -310,7 +311,7 @@ if {$level eq "bira_top"} {
     regexp {(\d+)$} [$engine getName] -> quadrant
     lassign [dict get $slots $quadrant] column row orient
     lassign [box_um [$engine getBBox]] left bottom right top
-    set x [expr {$column eq "west" ? $edge : $edge + $engine_width + $channel}]
+    set x [expr {$column eq "west" ? $west : $west + $engine_width + $channel}]
     set y [expr {$row eq "south" ? $edge : $edge + $engine_height + $channel_h}]
     if {![near $left $x] || ![near $bottom $y] || [$engine getOrient] ne $orient} {
       fail [format "%s at (%.2f %.2f) %s, not at (%.2f %.2f) %s" [$engine getName] $left $bottom [$engine getOrient] $x $y $orient]
@@ -319,7 +320,7 @@ if {$level eq "bira_top"} {
   if {$die_top - (2 * $edge + 2 * $engine_height + $channel_h) > 3.78} {
     fail "the north engines are more than $edge um from the north edge"
   }
-  set grid_right [expr {$edge + 2 * $engine_width + $channel}]
+  set grid_right [expr {$west + 2 * $engine_width + $channel}]
   pass [format "engine grid with channels of %g um (vertical) and %g um (horizontal), corridor %.1f um" \
     $channel $channel_h [expr {$keepout_left - $grid_right}]]
 
@@ -363,7 +364,7 @@ if {$level eq "bira_top"} {
   pass "keep-out blocked on $blocked"
 
   # Pins
-  set channel_left [expr {$edge + $engine_width}]
+  set channel_left [expr {$west + $engine_width}]
   check_pins [list \
     [list {q0_*} left [expr {$die_top - $edge - 0.25 * $engine_height}] [expr {$die_top - $edge}]] \
     [list {q1_*} left $edge [expr {$edge + 0.25 * $engine_height}]] \
@@ -472,6 +473,19 @@ set on_chain [dict create]
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+
+  # At the top, the port feeds the engine's chain, whose scan_out starts the
+  # top's own segment.
+  if {$level eq "bira_top"} {
+    set engine [$block findInst "u_eng[expr {$chain / 2}]"]
+    set engine_chain [expr {$chain % 2}]
+    set fanout 0
+    set ins [lmap load [loads_through_buffers $net fanout] {load_name $load}]
+    if {$ins ne [list "[$engine getName]/scan_in\[$engine_chain\]"]} {
+      fail "scan_in\[$chain\] reaches '$ins', not [$engine getName]/scan_in\[$engine_chain\]"
+    }
+    set net [[$engine findITerm "scan_out\[$engine_chain\]"] getNet]
+  }
   set length 0
   set last ""
   set end ""
@@ -517,23 +531,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$last ne "" && [string match *stage1* [$last getName]]} {
     fail "chain $chain ends on the synchronizer stage [$last getName]"
   }
-  if {$level eq "bira_engine"} {
-    set expected "scan_out\[$chain\]"
-  } else {
-    set expected "u_eng[expr {$chain / 2}]/scan_in\[[expr {$chain % 2}]\]"
-  }
+  set expected "scan_out\[$chain\]"
   if {$end ne $expected} {
     fail "chain $chain ends at '$end', not at $expected"
-  }
-
-  # The engine's own chain must come out at the matching top port.
-  if {$level eq "bira_top"} {
-    set engine [[$block findInst "u_eng[expr {$chain / 2}]"] findITerm "scan_out\[[expr {$chain % 2}]\]"]
-    set fanout 0
-    set outs [lmap load [loads_through_buffers [$engine getNet] fanout] {load_name $load}]
-    if {$outs ne [list "scan_out\[$chain\]"]} {
-      fail "u_eng[expr {$chain / 2}] chain [expr {$chain % 2}] comes out at '$outs', not at scan_out\[$chain\]"
-    }
   }
 }
 set stitched [dict size $on_chain]

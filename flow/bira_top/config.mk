@@ -18,7 +18,8 @@ export KEEPOUT_HEIGHT = 0.30         # share of the die height
 export KEEPOUT_SEAM = 1.0           # um between the keep-out's faces and its wiring obstructions
 export ENGINE_CHANNEL = 40         # vertical channel between the engine columns
 export ENGINE_CHANNEL_H = 40       # horizontal channel between the engine rows
-export ENGINE_EDGE = 20
+export ENGINE_EDGE = 20             # north and south of the engine grid
+export ENGINE_EDGE_WEST = 60        # room for quadrant 0 and 1 stages beside their engines
 export CORE_MARGIN = 10
 export MACRO_PLACE_HALO = 10 10
 export POST_FLOORPLAN_TCL = $(DESIGN_FLOW_DIR)/bira_top/floorplan_post.tcl
@@ -35,6 +36,11 @@ export SCAN_CHAINS = 8
 # Placement
 export PLACE_DENSITY = 0.50
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_FLOW_DIR)/common/placed_timing.tcl
+
+# Repair aims 30% below the constraints' 0.75 ns slew limit, because
+# sign-off's slow corner takes 1.12 times the capacitance that the flow
+# extracts, and the engines' outputs land on it exactly.
+export SLEW_MARGIN = 30
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/bira_top/edge_diodes.tcl

@@ -19,8 +19,8 @@ if {[llength $engines] != 4} {
   error "expected four engines, found [llength $engines]"
 }
 lassign [master_size [lindex $engines 0]] engine_width engine_height
-set west $edge
-set centre [expr {$edge + $engine_width + $channel}]
+set west $::env(ENGINE_EDGE_WEST)
+set centre [expr {$west + $engine_width + $channel}]
 set south $edge
 set north [expr {$edge + $engine_height + $channel_h}]
 set slots [dict create \

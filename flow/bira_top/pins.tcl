@@ -13,8 +13,9 @@ set keepout_bottom [expr {$keepout_bottom / double($dbu)}]
 lassign [master_size [lindex [instances_of bira_engine] 0]] engine_width engine_height
 set edge $::env(ENGINE_EDGE)
 set channel $::env(ENGINE_CHANNEL)
-set channel_left [expr {$edge + $engine_width}]
-set grid_right [expr {$edge + 2 * $engine_width + $channel}]
+set west $::env(ENGINE_EDGE_WEST)
+set channel_left [expr {$west + $engine_width}]
+set grid_right [expr {$west + 2 * $engine_width + $channel}]
 set reach [expr {0.25 * $engine_height}]
 
 # QUADRANTS

@@ -4,9 +4,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CHAIN ENDS
-# A level without hardened blocks ends chain k at scan_out[k]. A level with
-# engines runs chain (q * n + k) through its own flops into chain k of the
-# engine of quadrant q, whose scan_out the netlist already joins to the port.
+# A level without hardened blocks runs chain k from scan_in[k] to
+# scan_out[k]. A level with engines keeps the netlist's join of scan_in to
+# chain k of the engine of quadrant q, and runs the engine's scan_out through
+# its own flops to the port of chain (q * n + k). The engines' inputs then stay
+# as synthesized, and only the top's ports are rewired.
 set chains {}
 set engines {}
 foreach inst [$block getInsts] {
@@ -16,14 +18,24 @@ foreach inst [$block getInsts] {
 }
 if {[llength $engines] == 0} {
   for {set k 0} {$k < $::env(SCAN_CHAINS)} {incr k} {
-    lappend chains $k [$block findBTerm "scan_out\[$k\]"]
+    set sink [$block findBTerm "scan_out\[$k\]"]
+    lappend chains $k [list [port_net "scan_in\[$k\]"] $sink $sink]
   }
 } else {
   set engine_chains [expr {$::env(SCAN_CHAINS) / [llength $engines]}]
   foreach engine $engines {
     regexp {(\d+)$} [$engine getName] -> quadrant
     for {set k 0} {$k < $engine_chains} {incr k} {
-      lappend chains [expr {$quadrant * $engine_chains + $k}] [$engine findITerm "scan_in\[$k\]"]
+      set chain [expr {$quadrant * $engine_chains + $k}]
+      set source [$engine findITerm "scan_out\[$k\]"]
+      set net [output_net $engine "scan_out\[$k\]"]
+
+      # The net keeps the port's name after the port moves off it, and the
+      # parasitics of both would then be filed under one name.
+      if {[$net getName] eq "scan_out\[$chain\]"} {
+        $net rename "[$engine getName]_scan_out_$k"
+      }
+      lappend chains $chain [list $net [$block findBTerm "scan_out\[$chain\]"] $source]
     }
   }
 }
@@ -60,17 +72,20 @@ for {set i 0} {$i < $chain_count} {incr i} {
   lappend pieces [lrange $flops $first $last]
 }
 
-# Each piece goes to the free chain whose sink is nearest to its last flop.
+# Each piece goes to the free chain whose anchor is nearest: the engine's
+# scan_out pin to the piece's first flop where an engine starts the chain,
+# else the chain's port to its last flop.
 set assigned [dict create]
 foreach piece $pieces {
-  lassign [[lindex $piece end] getLocation] x y
+  set engine_first [expr {[llength $engines] > 0}]
+  lassign [[lindex $piece [expr {$engine_first ? 0 : "end"}]] getLocation] x y
   set best ""
   set best_distance Inf
-  foreach {chain sink} $chains {
+  foreach {chain ends} $chains {
     if {[dict exists $assigned $chain]} {
       continue
     }
-    lassign [sink_location $sink] sx sy
+    lassign [sink_location [lindex $ends 2]] sx sy
     set distance [expr {abs($sx - $x) + abs($sy - $y)}]
     if {$distance < $best_distance} {
       set best $chain
@@ -84,23 +99,23 @@ foreach piece $pieces {
 # A chain must not end on the first stage of a synchronizer, because its
 # output would then be sampled from a register that can go metastable.
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
-foreach {chain sink} $chains {
+foreach {chain ends} $chains {
+  lassign $ends net sink anchor
   set piece [dict get $assigned $chain]
   set last [lindex $piece end]
   if {[string match *stage1* [$last getName]]} {
     set piece [linsert [lrange $piece 0 end-1] 0 $last]
   }
 
-  set net [port_net "scan_in\[$chain\]"]
+  set source [expr {[llength $engines] > 0 ? "[[$anchor getInst] getName]/[[$anchor getMTerm] getName]" : "scan_in\[$chain\]"}]
   foreach flop $piece {
     [$flop findITerm SCD] connect $net
     set net [output_net $flop Q]
   }
   move_sink_to $sink $net
 
-  set sink_name [expr {[string match *dbBTerm* $sink] ? [$sink getName] : "[[$sink getInst] getName]/[[$sink getMTerm] getName]"}]
-  puts $report [format "chain %d  flops %5d  first %s  last %s  into %s" $chain [llength $piece] \
-    [[lindex $piece 0] getName] [[lindex $piece end] getName] $sink_name]
+  puts $report [format "chain %d  flops %5d  first %s  last %s  from %s  into %s" $chain [llength $piece] \
+    [[lindex $piece 0] getName] [[lindex $piece end] getName] $source [$sink getName]]
 }
 close $report
 puts "Scan: [llength $flops] flops stitched into $chain_count chains"

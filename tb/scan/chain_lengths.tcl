@@ -2,8 +2,8 @@ proc read_chains {report} {
   set chains {}
   set channel [open $report]
   while {[gets $channel line] >= 0} {
-    if {[regexp {^chain\s+(\d+)\s+flops\s+(\d+)\s.*\sinto\s+(\S+)} $line -> chain flops target]} {
-      dict set chains $chain [list $flops $target]
+    if {[regexp {^chain\s+(\d+)\s+flops\s+(\d+)\s.*\sfrom\s+(\S+)\s+into\s+(\S+)} $line -> chain flops source target]} {
+      dict set chains $chain [list $flops $source $target]
     }
   }
   close $channel
@@ -42,14 +42,14 @@ set lengths $engine_lengths
 set flops $engine_flops
 
 # TOP
-# A top chain goes on into the engine chain that its report line names.
+# A top chain starts with the engine chain that its report line names.
 if {$top_report ne ""} {
   set lengths {}
   dict for {chain entry} [read_chains $top_report] {
-    lassign $entry top_length target
-    if {![regexp {^u_eng\d+/scan_in\[(\d+)\]$} $target -> engine_chain]
+    lassign $entry top_length source target
+    if {![regexp {^u_eng\d+/scan_out\[(\d+)\]$} $source -> engine_chain]
         || ![dict exists $engine_lengths $engine_chain]} {
-      puts stderr "chain_lengths: chain $chain ends in $target, which is no engine chain"
+      puts stderr "chain_lengths: chain $chain starts at $source, which is no engine chain"
       exit 1
     }
     dict set lengths $chain [expr {$top_length + [dict get $engine_lengths $engine_chain]}]
