@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 SIGNOFF_JOBS ?= 6
 
 .PHONY: test ci model-test function-engine function-top layout-engine layout-top route-engine route-top \
-  early check-floorplan check-floorplan-top power-sources handoff signoff
+  early check-floorplan check-floorplan-top power-sources handoff strict-antenna signoff
 
 # CI: everything that must hold at every landing
 test ci: model-test function-top function-engine route-engine eq-engine-placed early check-floorplan \
@@ -84,6 +84,14 @@ check-floorplan-top:
 	@test -f $(TOP_ROUTED)/3_place.def || { echo "check-floorplan-top: no placed top, run route-top first"; exit 1; }
 	LEVEL=bira_top VARIANT=$(ROUTE_VARIANT) $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
+# Stricter antenna deck on the top's merged GDS, which sign-off's antenna
+# check cannot see into the engines (about 20 minutes on one core)
+strict-antenna:
+	@test -f $(TOP_ROUTED)/6_final.gds || { echo "strict-antenna: no top GDS, run route-top first"; exit 1; }
+	mkdir -p build/antenna
+	cp $(TOP_ROUTED)/6_final.gds build/antenna/bira_top.gds
+	scripts/strict_antenna.sh build/antenna/bira_top.gds bira_top build/antenna/top
+
 # SIGN-OFF
 # Every level from the committed sources to GDS, then the sign-off command on
 # the engine and on the top, each whole, and the project's own checks. Each
@@ -93,6 +101,6 @@ signoff: route-top
 	status=0; \
 	$(SIGNOFF) run signoff/bira_engine.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/bira_top.toml -j $(SIGNOFF_JOBS) || status=1; \
-	for step in check-floorplan check-floorplan-top scan-engine scan-top xprop check-budget handoff; do \
+	for step in check-floorplan check-floorplan-top scan-engine scan-top xprop check-budget strict-antenna handoff; do \
 	  $(MAKE) $$step || status=1; done; \
 	exit $$status
