@@ -106,15 +106,18 @@ First review
      - Shift mode sets ``scan_en`` and ``test_mode``; ``test_mode`` bypasses
        both synchronizers; the engine's ``rst_n`` goes straight to its reset
        pins.
-     - scan shift simulation through every chain of both levels (after
-       stitching; not run yet)
+     - scan shift simulation through every chain of both routed levels
+       (``make scan-engine scan-top``, see "Scan shift and four-state
+       simulations"), with ``rst_n`` and ``s_axi_aresetn`` held inactive
+       and every chain shifting its full length
    * - R10
      - The first engine outline could not hold the plan's structures.
      - critical
      - The matching is held as pointer arrays, and the outline is derived
        from the first synthesis at 52% utilization.
      - first synthesis counts in the synthesis run record; engine placement
-       utilization in ``runs/``
+       utilization in ``runs/``; the engine's sign-off run (die 1319.04 x
+       1455.30 um, 56.8% after routing)
    * - R11
      - At the horizontal channel's east mouth all four engines' top-side
        signals would cross 95 usable tracks.
@@ -127,7 +130,7 @@ First review
        channel towards the bank sequencer.
      - run record "First global route of the top" (167 nets on 128 usable
        tracks east of the crossing, overflow) and run record "Top routed on
-       40 um channels" (91 nets there, no track short, detailed route with
+       40 um channels" (88 nets there, no track short, detailed route with
        no violation).
    * - R12
      - An AXI write to the configuration during an analysis changed the

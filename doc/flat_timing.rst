@@ -313,15 +313,21 @@ Run after the fixes
 
 The top's constraints now hold every slew to 0.75 ns, the engine's inputs
 may change no earlier than 0.1 ns after its mean clock arrival, and both
-levels were laid out again with larger repair margins and the top on 40 um
-channels (run record "Top routed on 40 um channels", commit 7046d4b). The
-budget check then passes in all six reports:
+levels were laid out again with larger repair margins, the top on 40 um
+channels with the engine grid 60 um from the west edge and its scan segments
+behind the engine chains (run record "Top routed on 40 um channels", commit
+48fde6e). The budget check then passes in all six reports:
 
 .. code-block:: text
 
-   slow func: 264 timed, 4 constant, 4 unconnected, 0 violations; worst setup slack +1.672 (u_eng3/rst_n), setup top +0.556 (u_eng0/scan_out[1]), setup engine +0.417 (u_eng2/rst_n), setup change -1.063 (u_eng1/abort)
-   fast func: 264 timed, 4 constant, 4 unconnected, 0 violations; worst hold slack +0.200 (u_eng2/fail_data[10]), hold top +0.080 (u_eng2/res_data[0]), hold engine +0.041 (u_eng1/scan_out[1]), hold change -0.131 (u_eng2/scan_in[0])
+   slow func: 256 timed, 4 constant, 4 unconnected, 8 scan data into SCD, 0 violations; worst setup slack +0.939 (u_eng3/rst_n), setup top +0.397 (u_eng1/scan_in[0]), setup engine +0.407 (u_eng0/rst_n), setup change -0.472 (u_eng0/res_valid)
+   fast func: 256 timed, 4 constant, 4 unconnected, 8 scan data into SCD, 0 violations; worst hold slack +0.119 (u_eng0/fail_data[28]), hold top +0.003 (u_eng0/fail_data[21]), hold engine +0.074 (u_eng1/abort), hold change -0.196 (u_eng1/scan_in[0])
    check_budget: PASS, 0 violations in 6 reports
+
+In func, the top's scan segment behind each engine chain starts at a scan
+flop's ``SCD`` pin, which captures only with ``scan_en`` at 1. The check
+holds these eight paths to positive slack and judges their budget in shift
+(listed as "scan data into SCD").
 
 Worst slack in ns of the flat design in that run:
 
@@ -331,35 +337,36 @@ Worst slack in ns of the flat design in that run:
    * - Mode, corner, check
      - clk
      - axi_clk
-     - from top inputs (clk)
+     - from top inputs (clk / axi_clk)
      - inside each engine
    * - func, slow, setup
-     - 0.723
-     - 4.114
-     - 1.477
+     - 0.668
+     - 3.172
+     - 1.005 / 7.973
      - 0.799
    * - func, fast, hold
-     - 0.019
-     - 0.108
-     - -0.036
+     - 0.016
+     - 0.105
+     - 0.098 / -0.006
      - 0.082
    * - shift, slow, setup
-     - 32.213
+     - 32.158
      - none
-     - 19.037
+     - 15.760
      - 32.289
    * - shift, fast, hold
-     - 0.019
+     - 0.016
      - none
-     - -0.037
+     - 0.035
      - 0.082
 
-The hold miss from the top's inputs is a quadrant port path into its stage
-register. As noted above, the flat session takes the port delays' reference
-register over the engines' registers too, so these paths are judged by the
-top's own sign-off, not here. The engine still loses up to 1.06 ns of setup
-margin on its outputs in place (``u_eng1/abort``), with 0.42 ns of its budget
-margin left.
+The hold miss from the top's inputs is an AXI input path. As noted above,
+the flat session takes the port delays' reference register over the
+engines' registers too, so these paths are judged by the top's own sign-off,
+not here. The top keeps only 3 ps of its hold budget at
+``u_eng0/fail_data[21]``, since the budget now gives the engine 0.1 ns. The
+engine loses up to 0.47 ns of setup margin on its outputs in place
+(``u_eng0/res_valid``), with 0.41 ns of its budget margin left.
 
 Failing on bad inputs
 ---------------------

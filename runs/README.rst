@@ -91,9 +91,41 @@ estimates.
      - 0.0996
      - not routed
      - 7,968,594 (69%)
+   * - :doc:`route_top_second`
+     - bira_engine
+     - GDS (flow's final report)
+     - 0.72
+     - 0.00
+     - 0.09
+     - 0.0997
+     - 0
+     - 1,068,418 (57%)
+   * - :doc:`route_top_second`
+     - bira_top
+     - global route
+     - 0.66
+     - 0.00
+     - 0.15
+     - 0.0968
+     - not routed
+     - 7,962,376 (69%)
+   * - :doc:`route_top_second`
+     - bira_top
+     - GDS (flow's final report)
+     - 0.71
+     - 0.00
+     - 0.03
+     - 0.0968
+     - 0
+     - 7,962,392 (69%)
 
 The first runs were made on the RTL with ``MATRIX_N`` = 32 before it was
 committed; the second on commit ``fdf5b0b`` with the flow settings of the
 commit that adds this table. The first route starts from the database of
 the second placement. The first route of the top is placed on the routed
 engine's views, and its hold figure is read before repair.
+The second route of the top starts from commit 48fde6e, with both levels
+laid out again by ``make route-top``; its setup and hold figures are those of
+the flow's extraction, which sign-off reads up to 0.4 ns worse at the slow
+corner. Sign-off figures are in ``runs/signoff.csv`` and the record of the
+whole sign-off runs.

@@ -235,10 +235,11 @@ the corridor, with the solution store at the south edge.
 What failed or was not checked
 ------------------------------
 
-- The flow's own drop analysis in the final report read 13% on VSS at one
-  node with its default feed; a session of our own on the same database read
-  under 0.01%. Sign-off's drop check with the feed points of the floorplan
-  notes is the figure that counts.
+- The flow's own drop analysis in its final report read 13% on VSS at one
+  node on the layout of 7046d4b and 4.5% on 48fde6e, with its own feed,
+  which we did not examine further. Sign-off's drop check with the feed
+  points of the floorplan notes passes on 48fde6e (record "First whole
+  sign-off of both levels"), and is the figure that counts.
 - Slew and load at the engine pins are held only by the 0.75 ns slew limit.
-  The engine's output path still loses up to 1.06 ns against the engine alone
-  (``u_eng1/abort``), with 0.42 ns of the engine's budget margin left.
+  The engine's output path still loses up to 0.47 ns against the engine alone
+  (``u_eng0/res_valid``), with 0.41 ns of the engine's budget margin left.
