@@ -129,3 +129,6 @@ laid out again by ``make route-top``; its setup and hold figures are those of
 the flow's extraction, which sign-off reads up to 0.4 ns worse at the slow
 corner. Sign-off figures are in ``runs/signoff.csv`` and the record of the
 whole sign-off runs.
+
+The whole sign-off runs of both levels on commit 48fde6e are recorded in
+:doc:`signoff_first`.
