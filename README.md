@@ -100,6 +100,9 @@ Open (each miss stands in `signoff/pending` with its figure):
   (after the budget gave the engine 0.1 ns), and the flat run reads -6 ps on
   one AXI input path, which the top's own sign-off judges with its own
   reference register.
+- The top's hold slack at sign-off is +0.018 ns, though the flow repairs hold
+  with 0.15 ns in hand; detailed routing and sign-off's extraction take most
+  of it.
 - The engine came out at 1.92 mm2 against the first estimate of 1.1 to
   1.3 mm2, mostly because of the duplicate table and the reduction's tag
   tables, and the die grew with it.
