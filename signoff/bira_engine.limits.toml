@@ -22,3 +22,7 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0               # scan shift at 25 MHz
 uncertainty_ns = [0.05, 0.255]
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: 1319.04 x 1455.30 um, core at 52% start utilization
+max = 1920000

@@ -52,7 +52,3 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the engine keeps the scan controls of its abstract; test_mode only selects the reset bypass, which sits in the top, so nothing inside the engine reads it"
 
-# Outline as built at RTL freeze (1319.04 x 1455.30 um, core at 52% start utilization)
-[[goal]]
-figure = "die_area_um2"
-max = 1920000

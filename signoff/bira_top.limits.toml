@@ -78,3 +78,7 @@ max = 2000
 [[goal]]
 figure = "bench_fail_records_per_cycle" # FIGURE fail_records_per_cycle of the sustained workload run: one record per cycle per quadrant
 min = 4.0
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: 3888.00 x 2993.76 um, two engines high with 40 um channels, 1.3:1
+max = 11640000

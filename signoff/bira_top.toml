@@ -37,10 +37,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan segments are stitched in layout behind each engine chain"
 
-# Outline as built at RTL freeze (3888.00 x 2993.76 um, set by the engine grid and the 1.3:1 outline)
-[[goal]]
-figure = "die_area_um2"
-max = 11640000
 
 [[allow]]
 what = "unread_input"

@@ -1,23 +1,18 @@
 source $::env(DESIGN_FLOW_DIR)/common/outline_util.tcl
 
-# CORE FROM THE SYNTHESIZED AREA
+# FROZEN OUTLINE
+# The core was sized at the RTL freeze from the synthesized area at the start
+# utilization of CORE_UTILIZATION, with CORE_ASPECT_RATIO, and is held from
+# then on, so that a change of the RTL cannot move the die. The die is
+# 1319.04 x 1455.30 um, the outline that the sign-off limits hold.
+set core_width 1306.56
+set core_height 1440.18
+
+# The start utilization of this netlist in the frozen core, for the log; the
+# floorplan check holds it to CORE_UTILIZATION.
 lassign [design_areas] cell_area macro_area
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
-
-# The two fail logs sit side by side along the north edge.
-set db [ord::get_db]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set log_width [expr {[[$db findMaster RM_IHPSG13_1P_512x32_c2_bm_bist] getWidth] / double($dbu)}]
-set least_width [expr {2 * $log_width + 2 * $::env(MACRO_CHANNEL)}]
-if {$core_width < $least_width} {
-  set core_width $least_width
-}
-
-set core_width [snap_up $core_width 0.48]
-set core_height [snap_up [expr {$core_area / $core_width}] 3.78]
-puts [format "Cells %.0f um2, macros %.0f um2, core %.0f x %.0f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "Cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, start utilization %.1f %%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set_outline $core_width $core_height $::env(CORE_MARGIN)
