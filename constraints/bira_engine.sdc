@@ -57,11 +57,13 @@ set outside [at_mean_arrival clk]
 set port_delay [expr {0.50 * $clk_period}]
 set through_delay [expr {0.65 * $clk_period}]
 
-# Inputs change no earlier than 0.1 ns after the mean arrival. In place the
+# Inputs change no earlier than 0.05 ns after the mean arrival. In place the
 # top's tree skews the engine's registers against that mean, and flat timing
-# showed the engine short of hold by 2 ps with a minimum of 0, while the top
-# had 0.23 ns to spare on every engine input.
-set input_hold_delay 0.1
+# showed the engine short of hold by 2 ps with a minimum of 0. Hold is now
+# repaired again on the routed engine with 0.1 ns in hand, and with 0.1 ns
+# here the top was left 0.7 ps short at u_eng1/fail_data[14], so the
+# minimum is split between the two.
+set input_hold_delay 0.05
 
 # Quadrant side
 set stream_inputs [get_ports {fail_valid fail_data[*]}]

@@ -81,7 +81,16 @@ set_timing_derate -late 1.05 -net_delay
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
-set clk_outside [at_mean_arrival clk]
+
+# Flat timing of the assembled block names the reference registers that the
+# top alone gives, because there the engines' registers would move the mean.
+proc port_reference { clock } {
+    if {[info exists ::top_port_reference] && [dict exists $::top_port_reference $clock]} {
+        return [list -clock $clock -reference_pin [get_pins [dict get $::top_port_reference $clock]]]
+    }
+    return [at_mean_arrival $clock]
+}
+set clk_outside [port_reference clk]
 
 # In shift every port is timed against clk at 40% of the shift period.
 if {$mode eq "shift"} {
@@ -94,7 +103,7 @@ if {$mode eq "shift"} {
     set stream_delay 4.25
     set fuse_delay [expr {0.35 * $clk_period}]
     set control_delay [expr {0.40 * $clk_period}]
-    set axi_outside [at_mean_arrival axi_clk]
+    set axi_outside [port_reference axi_clk]
     set axi_delay [expr {0.40 * 2 * $clk_period}]
 }
 

@@ -8,7 +8,8 @@ import sys
 INSTANCES = ("u_eng0", "u_eng1", "u_eng2", "u_eng3")
 CHECKS = {"slow": ("setup",), "typ": ("setup", "hold"), "fast": ("hold",)}
 FIELDS = ("instance", "pin", "direction", "check", "status", "slack", "arrival", "required",
-          "launch", "capture", "clock_late", "clock_early", "boundary_pin", "startpoint", "endpoint")
+          "launch", "capture", "clock_late", "clock_early", "pin_late", "pin_early", "boundary_pin",
+          "startpoint", "endpoint")
 ACCEPTED = ("constant", "unconnected")
 TOLERANCE = 0.0005   # ns, half of the last digit in the report
 
@@ -47,10 +48,14 @@ proc get_ports {args} {
 }
 proc get_clocks {args} { return [lindex $args end] }
 proc all_inputs {} { return {} }
-proc all_outputs {} { return {} }
+proc all_outputs {} { return {*} }
 proc at_mean_arrival {clock} { return [list -clock $clock] }
 proc set_driving_cell {args} {}
-proc set_load {args} {}
+proc set_load {args} {
+    lassign [options $args {-pin_load 0 -wire_load 0 -min 0 -max 0 -subtract_pin_load 0}] found rest
+    lassign $rest value objects
+    foreach object $objects { puts "load $object $value" }
+}
 proc set_timing_derate {args} {}
 proc create_clock {args} {
     lassign [options $args {-name 1 -period 1 -waveform 1 -add 0}] found rest
@@ -89,13 +94,15 @@ def read_budget(sdc, mode):
         fail(f"cannot evaluate {sdc}: {error}")
     if result.returncode != 0:
         fail(f"cannot evaluate {sdc} in mode {mode}: {result.stderr.strip()}")
-    budget = {"period": None, "uncertainty": {}, "delays": []}
+    budget = {"period": None, "uncertainty": {}, "delays": [], "loads": []}
     for line in result.stdout.splitlines():
         words = line.split()
         if words[0] == "clock" and words[1] == "clk":
             budget["period"] = float(words[2])
         elif words[0] == "uncertainty":
             budget["uncertainty"][words[1]] = float(words[2])
+        elif words[0] == "load":
+            budget["loads"].append((pattern(words[1]), float(words[2])))
         elif words[0] in ("input", "output"):
             budget["delays"].append((words[0], pattern(words[1]), words[2], float(words[3])))
     if budget["period"] is None or set(budget["uncertainty"]) != {"setup", "hold"}:
@@ -113,6 +120,52 @@ def port_budget(budget, direction, pin):
         if kind == direction and regex.match(pin):
             found[side] = value
     return found
+
+
+def port_load(budget, pin):
+    found = None
+    for regex, value in budget["loads"]:
+        if regex.match(pin):
+            found = value
+    return found
+
+
+# OUTPUT LOADS
+# Each engine output's load in place, from loads.txt beside a report of the
+# top, against the load that the engine's constraints give the output.
+def check_loads(path, budget, ports):
+    loads_path = os.path.join(os.path.dirname(path), "loads.txt")
+    try:
+        with open(loads_path) as handle:
+            lines = [line.split() for line in handle if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        fail(f"cannot read {loads_path}: {error}")
+    found = {}
+    for words in lines:
+        if len(words) != 5:
+            fail(f"{loads_path}: cannot parse {' '.join(words)}")
+        try:
+            found[(words[0], words[1])] = tuple(float(word) for word in words[2:])
+        except ValueError:
+            fail(f"{loads_path}: cannot parse {' '.join(words)}")
+    rows = []
+    violations = []
+    for instance in INSTANCES:
+        for pin, direction in ports:
+            if direction != "output":
+                continue
+            limit = port_load(budget, pin)
+            if limit is None:
+                violations.append(f"UNBUDGETED load {instance}/{pin}: no set_load in the engine's constraints")
+                continue
+            if (instance, pin) not in found:
+                violations.append(f"MISSING load {instance}/{pin}: no line in {loads_path}")
+                continue
+            wire, pins, load = found[(instance, pin)]
+            rows.append((instance, pin, wire, pins, load, limit))
+            if load > limit:
+                violations.append(f"LOAD {instance}/{pin}: {load * 1000:.1f} fF in place against {limit * 1000:.1f} fF")
+    return rows, violations
 
 
 # ENGINE PORTS
@@ -158,7 +211,8 @@ def read_report(path):
         row = dict(zip(FIELDS, words))
         if row["status"] == "timed":
             try:
-                for name in ("slack", "arrival", "required", "launch", "capture", "clock_late", "clock_early"):
+                for name in ("slack", "arrival", "required", "launch", "capture", "clock_late", "clock_early",
+                             "pin_late", "pin_early"):
                     row[name] = float(row[name])
             except ValueError:
                 fail(f"{path}:{number}: a number does not parse")
@@ -171,8 +225,13 @@ def read_report(path):
 
 
 # Each boundary path's slack is split at the time that the budget gives the
-# pin: the top's margin before it and the engine's margin after it.
+# pin: the top's margin before it and the engine's margin after it. On an
+# output path the engine's margin compares two events behind its own clk pin,
+# the launch and the mean, so the early and late arrivals at the pin are
+# common to both and the mean is taken with the launch's one. The real path's
+# common clock credit then stays with the top's capture.
 def margins(row, period, budget, delay):
+    spread = row["pin_late"] - row["pin_early"]
     arrival = row["arrival"]
     required = row["required"]
     if row["direction"] == "input" and row["check"] == "setup":
@@ -182,9 +241,9 @@ def margins(row, period, budget, delay):
         boundary = row["capture"] + row["clock_early"] + delay
         return arrival - boundary, boundary - required, boundary
     if row["check"] == "setup":
-        boundary = row["launch"] + period + row["clock_early"] - budget["uncertainty"]["setup"] - delay
+        boundary = row["launch"] + period + row["clock_early"] + spread - budget["uncertainty"]["setup"] - delay
         return required - boundary, boundary - arrival, boundary
-    boundary = row["launch"] + row["clock_late"] + budget["uncertainty"]["hold"] - delay
+    boundary = row["launch"] + row["clock_late"] - spread + budget["uncertainty"]["hold"] - delay
     return boundary - required, arrival - boundary, boundary
 
 
@@ -229,9 +288,10 @@ def check(path, sdc, ports, args, alone):
                     continue
 
                 # In func the top's segment after an engine chain starts at a
-                # scan flop's SCD, which captures only with scan_en = 1. Such a
-                # path must have slack, but the budget is judged in shift.
-                if mode == "func" and pin.startswith("scan_out") and row["endpoint"].endswith("/SCD"):
+                # scan flop's SCD, and an engine chain starts at one too. SCD
+                # captures only with scan_en = 1, so such a path must have
+                # slack, but the budget is judged in shift.
+                if mode == "func" and pin.startswith(("scan_out", "scan_in")) and row["endpoint"].endswith("/SCD"):
                     counts["scan data"] += 1
                     if row["slack"] < 0:
                         violations.append(f"SLACK {where}: {row['slack']:+.4f} ns from {row['startpoint']} to {row['endpoint']}")
@@ -289,7 +349,16 @@ def main():
         print(f"{corner} {mode}: {counts['timed']} timed, {counts['constant']} constant, "
               f"{counts['unconnected']} unconnected, {counts['scan data']} scan data into SCD, "
               f"{len(violations)} violations; worst {figures}")
-    print(f"check_budget: {'FAIL' if total else 'PASS'}, {total} violations in {len(args.reports)} reports")
+    # Loads are judged once, from the first report of the top.
+    budget = read_budget(args.sdc, read_report(args.reports[0])[1])
+    rows, violations = check_loads(args.reports[0], budget, ports)
+    print("engine output loads in place (fF): instance pin wire pins load budget")
+    for instance, pin, wire, pins, load, limit in rows:
+        print(f"  {instance} {pin} {wire * 1000:.1f} {pins * 1000:.1f} {load * 1000:.1f} {limit * 1000:.1f}")
+    for line in violations:
+        print(line)
+    total += len(violations)
+    print(f"check_budget: {'FAIL' if total else 'PASS'}, {total} violations in {len(args.reports)} reports and the output loads")
     sys.exit(1 if total else 0)
 
 

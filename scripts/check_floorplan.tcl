@@ -374,6 +374,45 @@ if {$level eq "bira_top"} {
     [list {clk rst_n} bottom $grid_right $die_right] \
     [list {fuse_valid fuse_ready fuse_addr*} keepout_west $keepout_bottom $die_top] \
     [list {fuse_data*} keepout_south $keepout_left $die_right]]
+
+  # Engine output buffers: each output drives one fixed buffer of its own
+  # within 20 um of the pin, and antenna diodes besides
+  set buffered 0
+  set farthest 0.0
+  foreach engine $engines {
+    foreach iterm [$engine getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set where "[$engine getName]/[[$iterm getMTerm] getName]"
+      set loads {}
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load getInst] ne $engine && [[[$load getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+          lappend loads $load
+        }
+      }
+      set ports [llength [[$iterm getNet] getBTerms]]
+      if {[llength $loads] != 1 || $ports > 0} {
+        fail "$where drives [llength $loads] cells and $ports ports, not one buffer"
+        continue
+      }
+      set buffer [[lindex $loads 0] getInst]
+      if {[[$buffer getMaster] getName] ne $settings(ENGINE_OUTPUT_BUFFER) || ![$buffer isFixed]} {
+        fail "$where drives [$buffer getName] ([[$buffer getMaster] getName], [$buffer getPlacementStatus]), not a fixed $settings(ENGINE_OUTPUT_BUFFER)"
+        continue
+      }
+      lassign [box_um [$iterm getBBox]] left bottom right top
+      lassign [box_um [$buffer getBBox]] buffer_left buffer_bottom buffer_right buffer_top
+      set distance [expr {abs(($left + $right - $buffer_left - $buffer_right) / 2) + abs(($bottom + $top - $buffer_bottom - $buffer_top) / 2)}]
+      set farthest [expr {max($farthest, $distance)}]
+      if {$distance > 20.0} {
+        fail [format "%s buffer %s is %.1f um from the pin" $where [$buffer getName] $distance]
+        continue
+      }
+      incr buffered
+    }
+  }
+  pass [format "%d engine outputs buffered, at most %.1f um from the pin" $buffered $farthest]
 }
 pass "pins by side: $pins_on"
 

@@ -175,8 +175,50 @@ if {$bare_loaded > 0} {
 }
 
 # CONSTRAINTS
-# The clock tree is built, so the port delays take the register nearest the
-# mean clock arrival as their reference, as at sign-off.
+# The port delays take the register nearest the mean clock arrival as their
+# reference, as at sign-off. The top's own sign-off sees the engines as
+# blocks, so its mean is taken over the top's registers alone. Here the
+# engines' 29,832 registers, 28 times the top's own, would set it, so the
+# constraints are first read without the tree to create the clocks, the
+# top's reference registers are found by the same rule, and the constraints
+# are read again naming them.
+proc top_reference { clock } {
+  set head "($clock ^) r "
+  set times {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match u_eng* [get_full_name $pin]] || [get_property $cell is_memory]} {
+      continue
+    }
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+      continue
+    }
+    lappend times [list [get_full_name $pin] [expr {($early + $late) / 2}]]
+  }
+  if {[llength $times] == 0} {
+    error "flat_timing: no register of the top is clocked by $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $times { lindex $entry 1 }]] / [llength $times]}]
+  set ranked [lmap entry $times { list [expr {abs([lindex $entry 1] - $mean)}] [lindex $entry 0] }]
+  set best [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+  puts [format "Top reference for %s: %s, %d registers, mean %.4f ns" $clock [lindex $best 1] [llength $times] $mean]
+  return [lindex $best 1]
+}
+
+if {$level eq "bira_top"} {
+  set ::clock_tree_built 0
+  read_sdc constraints/$level.sdc
+  set_propagated_clock [all_clocks]
+  set ::top_port_reference [dict create clk [top_reference clk]]
+  if {$mode eq "func"} {
+    dict set ::top_port_reference axi_clk [top_reference axi_clk]
+  }
+}
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
@@ -238,7 +280,7 @@ proc boundary_point { path_end prefix port direction } {
 
 set ports [open $::env(OUT)/ports.txt w]
 puts $ports "# corner $corner mode $mode period [get_property [get_clocks clk] period]"
-puts $ports "# instance pin direction check status slack arrival required launch capture clock_late clock_early boundary_pin startpoint endpoint"
+puts $ports "# instance pin direction check status slack arrival required launch capture clock_late clock_early pin_late pin_early boundary_pin startpoint endpoint"
 set worst_boundary ""
 set engine_clocks {}
 foreach engine $engines {
@@ -253,8 +295,9 @@ foreach engine $engines {
   }
   set objects [lsort -dictionary -index 0 [lmap object $objects { list [get_full_name $object] $object }]]
   lassign [clock_reference $prefix] clock_late clock_early registers
-  lappend engine_clocks [format "%s %d %.4f %.4f %.4f %.4f" $engine $registers \
-    [get_property $clock_pin arrival_max_rise] [get_property $clock_pin arrival_min_rise] $clock_late $clock_early]
+  set pin_late [get_property $clock_pin arrival_max_rise]
+  set pin_early [get_property $clock_pin arrival_min_rise]
+  lappend engine_clocks [format "%s %d %.4f %.4f %.4f %.4f" $engine $registers $pin_late $pin_early $clock_late $clock_early]
 
   foreach entry $objects {
     lassign $entry full_name object
@@ -269,7 +312,7 @@ foreach engine $engines {
       set worst ""
       foreach path_end $ends {
         if {[$path_end is_unconstrained]} {
-          puts $ports [format "%s %s %s %s unconstrained - - - - - - - - %s %s" $engine $name $direction $label \
+          puts $ports [format "%s %s %s %s unconstrained - - - - - - - - - - %s %s" $engine $name $direction $label \
             [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
           continue
         }
@@ -294,7 +337,8 @@ foreach engine $engines {
           } else {
             set status untimed
           }
-          puts $ports [format "%s %s %s %s %s - - - - - %.4f %.4f - - -" $engine $name $direction $label $status $clock_late $clock_early]
+          puts $ports [format "%s %s %s %s %s - - - - - %.4f %.4f %.4f %.4f - - -" $engine $name $direction $label $status \
+            $clock_late $clock_early $pin_late $pin_early]
         }
         continue
       }
@@ -304,9 +348,9 @@ foreach engine $engines {
         error "flat_timing: the worst path through $prefix$name does not pass its boundary"
       }
       set slack [get_property $worst slack]
-      puts $ports [format "%s %s %s %s timed %.4f %.4f %.4f %.4f %.4f %.4f %.4f %s %s %s" $engine $name $direction $label \
+      puts $ports [format "%s %s %s %s timed %.4f %.4f %.4f %.4f %.4f %.4f %.4f %.4f %.4f %s %s %s" $engine $name $direction $label \
         $slack [get_property $point arrival] [get_property $point required] [launch_edge $worst] \
-        [expr {[$worst target_clk_time] * 1e9}] $clock_late $clock_early \
+        [expr {[$worst target_clk_time] * 1e9}] $clock_late $clock_early $pin_late $pin_early \
         [get_full_name [get_property $point pin]] \
         [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
       if {![dict exists $worst_boundary $label] || $slack < [lindex [dict get $worst_boundary $label] 0]} {
@@ -316,6 +360,68 @@ foreach engine $engines {
   }
 }
 close $ports
+
+# ENGINE OUTPUT LOADS
+# The load on each engine output in place, outside the engine: the wire of
+# the top's boundary net and the pins on it. The budget check holds it to the
+# load that the engine was closed against. In this session the boundary net
+# also holds the engine's own wire, so the wire is the total of the top's
+# net in the top's SPEF.
+proc spef_output_wires { spef } {
+  set names {}
+  set net_cap 0.0
+  set wires {}
+  set channel [open $spef]
+  while {[gets $channel line] >= 0} {
+    switch -glob -- $line {
+      {\*D_NET *} {
+        set net_cap [lindex [split $line] 2]
+      }
+      {\*I * O *D bira_engine} {
+        lassign [split [lindex [split $line] 1] :] object port
+        set object [expr {[dict exists $names $object] ? [dict get $names $object] : $object}]
+        dict set wires "$object/$port" $net_cap
+      }
+      {\*[0-9]*} {
+        dict set names {*}[lrange [split $line] 0 1]
+      }
+    }
+  }
+  close $channel
+  return $wires
+}
+
+if {$level eq "bira_top"} {
+  set output_wires [spef_output_wires $::env(TOP_SPEF)]
+  set loads [open $::env(OUT)/loads.txt w]
+  puts $loads "# corner $corner"
+  puts $loads "# instance pin wire_pf pins_pf load_pf"
+  foreach engine $engines {
+    foreach pin [get_pins -filter "direction == output" $engine/*] {
+      set net [get_nets -of_objects $pin]
+      with_output_to_variable text [list report_net -digits 5 $net]
+      if {![dict exists $output_wires [get_full_name $pin]]} {
+        error "flat_timing: [get_full_name $pin] is on no net of $::env(TOP_SPEF)"
+      }
+      set wire [dict get $output_wires [get_full_name $pin]]
+      set pins 0.0
+      set in_loads 0
+      foreach line [split $text \n] {
+        if {[string match "Load pins*" $line]} {
+          set in_loads 1
+        } elseif {$in_loads && [regexp {^\s+(\S+)\s+input\s+\(\S+\)\s+[0-9.eE+-]+-([0-9.eE+-]+)} $line -> load cap]} {
+          if {![string match $engine/* $load]} {
+            set pins [expr {$pins + $cap}]
+          }
+        } elseif {$in_loads && [string trim $line] eq ""} {
+          set in_loads 0
+        }
+      }
+      puts $loads [format "%s %s %.5f %.5f %.5f" $engine [string range [get_full_name $pin] [string length $engine/] end] $wire $pins [expr {$wire + $pins}]]
+    }
+  }
+  close $loads
+}
 
 # CLOCK GROUPS
 # Paths through the top's ports are kept apart, because their delays take a

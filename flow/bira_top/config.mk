@@ -34,6 +34,10 @@ export IO_PLACER_V = Metal2
 export SCAN_CHAINS = 8
 
 # Placement
+# Scan is stitched, and each engine output gets a fixed buffer beside its pin,
+# after the first global placement.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_FLOW_DIR)/bira_top/engine_outputs.tcl
+export ENGINE_OUTPUT_BUFFER = sg13g2_buf_4
 export PLACE_DENSITY = 0.50
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_FLOW_DIR)/common/placed_timing.tcl
 

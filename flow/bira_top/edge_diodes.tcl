@@ -53,7 +53,11 @@ foreach engine $engines {
       continue
     }
 
-    # Engine output: one diode beside each cell input that it drives.
+    # Engine output: one diode beside each cell input that it drives. A net
+    # kept from repair has its buffer and diode beside the pin already.
+    if {[$net isDoNotTouch]} {
+      continue
+    }
     foreach load [$net getITerms] {
       set cell [$load getInst]
       if {$cell eq $engine || ![$load isInputSignal] || [[$cell getMaster] isBlock]} {

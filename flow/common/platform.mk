@@ -49,6 +49,12 @@ export LAYOUT_SDC = $(SDC_FILE)
 # sign-off, into a memory's data pin.
 export HOLD_SLACK_MARGIN = 0.15
 
+# Hold is repaired once more after detailed routing, on extracted wires
+# (flow/common/hold_eco.tcl). Sign-off extracts the fast corner with minimum
+# RC, about 11% below the flow's nominal rules, which took 12 ps from the
+# top's worst hold path, so the repair keeps 0.1 ns in hand.
+export ECO_HOLD_MARGIN = 0.1
+
 # Routing
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/common/grt_timing.tcl
 export PRE_DETAIL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/common/grid_vias.tcl

@@ -1,0 +1,71 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(DESIGN_FLOW_DIR)/common/stage_timing.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+
+# Hold was repaired at global route on estimated wires, which put 81 fF on a
+# long net into u_store where extraction finds 51 fF. The delay cell behind
+# it then ran 70 ps faster on the routed wire, and sign-off read +0.018 ns.
+# Hold is therefore repaired once more here, on extracted parasitics, with
+# the margin that sign-off's minimum RC at the fast corner needs.
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+
+# PARASITICS OF THE ROUTED NETS
+set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
+report_stage_timing 5_2_route_before_eco
+
+# HOLD REPAIR
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -skip_pin_swap -skip_gate_cloning -verbose
+
+# A delay cell can land far from its load, and one broke the slew limit on
+# the routed wire, so the new nets are repaired for slew as at placement.
+repair_design_helper
+detailed_placement
+check_placement -verbose
+
+# Every net on a new or moved cell is routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Hold repair touched [dict size $touched] nets"
+global_route -end_incremental
+global_connect
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+if {![design_is_routed]} {
+  error "hold_eco: unrouted nets after the repair"
+}
+
+# TIMING AFTER THE REPAIR
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
+report_stage_timing 5_2_route_eco
+write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
