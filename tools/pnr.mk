@@ -83,7 +83,20 @@ pnr-engine-grt:
 	$(call engine_route,do-5_1_grt)
 
 pnr-engine-drt:
-	$(call engine_route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call engine_route,do-5_2_route)
+	$(call route_eco,$(ENGINE_ROUTED),engine_route)
+	$(call engine_route,do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Hold is repaired again on the routed database with extracted parasitics
+# (flow/common/hold_eco.tcl). The routed database before the repair is kept
+# beside it. $(1) results folder, $(2) flow macro of the level
+define route_eco
+	rm -f $(1)/5_2_route_eco.odb
+	cp $(1)/5_2_route.odb $(1)/5_2_route_pre_eco.odb
+	$(call $(2),run,RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco)
+	test -f $(1)/5_2_route_eco.odb
+	cp $(1)/5_2_route_eco.odb $(1)/5_2_route.odb
+endef
 
 # The DEF for sign-off and the GDS both come from the final database.
 pnr-engine-final:
@@ -131,7 +144,9 @@ pnr-top-grt:
 	$(call top_route,do-5_1_grt)
 
 pnr-top-drt:
-	$(call top_route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call top_route,do-5_2_route)
+	$(call route_eco,$(TOP_ROUTED),top_route)
+	$(call top_route,do-5_3_fillcell do-5_route do-5_route.sdc)
 
 pnr-top-final:
 	$(call top_route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
