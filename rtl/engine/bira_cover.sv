@@ -55,9 +55,15 @@ module bira_cover #(
 
   assign new_rows = reach_rows & ~visited_rows;
 
+  // The rows are zero-extended to all 2^INDEX_W partner codes, so a code
+  // past MATRIX_N reads 0, not x.
+  logic [(1 << INDEX_W)-1:0] new_rows_padded;
+
+  assign new_rows_padded = (1 << INDEX_W)'(new_rows);
+
   always_comb begin
     for (int j = 0; j < MATRIX_N; j++) begin
-      next_cols[j] = col_matched[j] && new_rows[col_partner[j*INDEX_W +: INDEX_W]];
+      next_cols[j] = col_matched[j] && new_rows_padded[col_partner[j*INDEX_W +: INDEX_W]];
     end
   end
 

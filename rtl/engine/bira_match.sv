@@ -82,9 +82,17 @@ module bira_match #(
   assign new_cols  = reach_cols & ~visited_cols;
   assign free_cols = new_cols & ~col_matched;
 
+  // A pointer register can hold all 2^INDEX_W codes, so each table that a
+  // pointer indexes is zero-extended to that many entries. A code past
+  // MATRIX_N then reads 0 rather than x, and the equivalence check needs no
+  // don't-care there.
+  logic [(1 << INDEX_W)-1:0] new_cols_padded;
+
+  assign new_cols_padded = (1 << INDEX_W)'(new_cols);
+
   always_comb begin
     for (int i = 0; i < MATRIX_N; i++) begin
-      next_frontier[i] = row_matched[i] && new_cols[row_partner[i*INDEX_W +: INDEX_W]];
+      next_frontier[i] = row_matched[i] && new_cols_padded[row_partner[i*INDEX_W +: INDEX_W]];
     end
   end
 
@@ -130,13 +138,20 @@ module bira_match #(
   end
 
   // PATH FLIP
-  logic [INDEX_W-1:0] flip_row;
-  logic [INDEX_W-1:0] old_col;
-  logic               old_matched;
+  logic [(1 << INDEX_W)-1:0][INDEX_W-1:0] parent_padded;
+  logic [(1 << INDEX_W)*INDEX_W-1:0]      row_partner_padded;
+  logic [(1 << INDEX_W)-1:0]              row_matched_padded;
+  logic [INDEX_W-1:0]                     flip_row;
+  logic [INDEX_W-1:0]                     old_col;
+  logic                                   old_matched;
 
-  assign flip_row    = parent[flip_col];
-  assign old_col     = row_partner[flip_row*INDEX_W +: INDEX_W];
-  assign old_matched = row_matched[flip_row];
+  assign parent_padded      = ((1 << INDEX_W)*INDEX_W)'(parent);
+  assign row_partner_padded = ((1 << INDEX_W)*INDEX_W)'(row_partner);
+  assign row_matched_padded = (1 << INDEX_W)'(row_matched);
+
+  assign flip_row    = parent_padded[flip_col];
+  assign old_col     = row_partner_padded[flip_row*INDEX_W +: INDEX_W];
+  assign old_matched = row_matched_padded[flip_row];
 
   for (genvar i = 0; i < MATRIX_N; i++) begin : g_row_pointer
     logic               pointer_clk;
