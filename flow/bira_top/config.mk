@@ -23,6 +23,7 @@ export ENGINE_EDGE_WEST = 60        # room for quadrant 0 and 1 stages beside th
 export CORE_MARGIN = 10
 export MACRO_PLACE_HALO = 10 10
 export POST_FLOORPLAN_TCL = $(DESIGN_FLOW_DIR)/bira_top/floorplan_post.tcl
+export POST_TAPCELL_TCL = $(DESIGN_FLOW_DIR)/bira_top/channel_rows.tcl
 
 # Pins and layers
 export MIN_ROUTING_LAYER = Metal2
