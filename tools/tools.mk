@@ -48,12 +48,8 @@ EQ_LIBS = $(subst $(eq_space),$(eq_comma)$(eq_space),$(strip $(SYNTH_LIBS:%='%')
 
 .PHONY: eq-engine eq-engine-placed eq-top
 
-# Unless MATRIX_N is a power of two, the matching and the cover read past the
-# end of their tables, where the reference holds x and synthesis any value.
-# The engine's jobs therefore let an x of the reference take the netlist's
-# value.
 eq-engine: $(ENGINE_NETLIST)
-	$(call equivalence,bira_engine,bira_engine,$(ENGINE_NETLIST),$(RTL_COMMON) $(RTL_ENGINE),$(if $(MATRIX_N),-G MATRIX_N=$(MATRIX_N)),golden_x: dont_care)
+	$(call equivalence,bira_engine,bira_engine,$(ENGINE_NETLIST),$(RTL_COMMON) $(RTL_ENGINE),$(if $(MATRIX_N),-G MATRIX_N=$(MATRIX_N)))
 
 # The placed engine has its scan chains stitched, so scan_en and test_mode are
 # held low, and scan_out, which the RTL ties low, is taken off both sides.
@@ -63,14 +59,14 @@ eq-engine-placed: $(ENGINE_NETLIST)
 	@test -f $(ENGINE_RESULTS)/3_place.def || { echo "eq-engine-placed: no placed layout, run layout-engine first"; exit 1; }
 	LEVEL=bira_engine NETLIST=$(ENGINE_RESULTS)/3_place.v $(OPENROAD) -exit -no_splash scripts/placed_netlist.tcl \
 	  > $(ENGINE_RESULTS)/3_place.v.log 2>&1 || { tail -n 20 $(ENGINE_RESULTS)/3_place.v.log; exit 1; }
-	$(call equivalence,bira_engine_placed,bira_engine,$(ENGINE_RESULTS)/3_place.v,$(RTL_COMMON) $(RTL_ENGINE),$(if $(MATRIX_N),-G MATRIX_N=$(MATRIX_N)) --remove-port scan_out,golden_x: dont_care|constants: {scan_en: 0$(eq_comma) test_mode: 0},$(dir $(ENGINE_NETLIST))stages,scan_out)
+	$(call equivalence,bira_engine_placed,bira_engine,$(ENGINE_RESULTS)/3_place.v,$(RTL_COMMON) $(RTL_ENGINE),$(if $(MATRIX_N),-G MATRIX_N=$(MATRIX_N)) --remove-port scan_out,constants: {scan_en: 0$(eq_comma) test_mode: 0},$(dir $(ENGINE_NETLIST))stages,scan_out)
 
 # The top has two clocks (clk and the gated axi_clk), and eqcheck's rule
 # against new pulses on clocks and resets then stops at registers behind the
 # AXI clock gates, so the top's job turns the rule off, as the checker advises
 # for several clocks. Glitches on those nets are left to timing there.
 eq-top: $(TOP_NETLIST)
-	$(call equivalence,bira_top,bira_top,$(TOP_NETLIST),$(RTL_COMMON) $(RTL_ENGINE) $(RTL_TOP),--blackbox bira_engine,golden_x: free|control_rule: off)
+	$(call equivalence,bira_top,bira_top,$(TOP_NETLIST),$(RTL_COMMON) $(RTL_ENGINE) $(RTL_TOP),--blackbox bira_engine,control_rule: off)
 
 # $(call equivalence,FOLDER,TOP,NETLIST,SOURCES,REFERENCE_OPTIONS,JOB_LINES,STAGES,REMOVED_PORTS)
 # Job lines are separated by |. The stages default to those beside the netlist.
