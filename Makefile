@@ -48,22 +48,22 @@ power-sources:
 	$(PYTHON) scripts/power_sources.py $(TOP_ROUTED)/6_final.def $(ENGINE_ROUTED)/6_final.def \
 	  signoff/bira_top.power.toml signoff/bira_engine.power.toml
 
-# Hand-off views of both levels from their final layouts. The engine's
-# abstract and its timing views per corner are written by route-engine.
+# Hand-off views of both levels for chip integration, with the engine's budget,
+# the flat timing and a manifest. Netlists, parasitics and the constraints of
+# each mode come from the sign-off runs, so the target refuses a layout or a
+# view that those runs did not read. HANDOFF_UNJUDGED=allow hands them off
+# anyway and marks each such file in the manifest.
 HANDOFF = build/handoff
-ENGINE_VIEW_FILES = bira_engine.lef bira_engine_slow.lib bira_engine_typ.lib bira_engine_fast.lib
-FINAL_FILES = 6_final.v 6_final.spef 6_final.sdc 6_final.def 6_final.gds
+HANDOFF_UNJUDGED ?=
 
 handoff:
-	@for file in $(ENGINE_VIEW_FILES:%=$(ENGINE_ROUTED)/%) $(FINAL_FILES:%=$(ENGINE_ROUTED)/%) $(FINAL_FILES:%=$(TOP_ROUTED)/%); do \
-	  test -f $$file || { echo "handoff: $$file is missing, run route-top first"; exit 1; }; done
-	mkdir -p $(HANDOFF)/bira_engine $(HANDOFF)/bira_top
-	cp $(ENGINE_VIEW_FILES:%=$(ENGINE_ROUTED)/%) $(HANDOFF)/bira_engine/
-	for file in $(FINAL_FILES); do \
-	  cp $(ENGINE_ROUTED)/$$file $(HANDOFF)/bira_engine/bira_engine.$${file#6_final.}; \
-	  cp $(TOP_ROUTED)/$$file $(HANDOFF)/bira_top/bira_top.$${file#6_final.}; \
-	done
-	ls -l $(HANDOFF)/bira_engine $(HANDOFF)/bira_top
+	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF) --signoff build/signoff \
+	  --engine-routed $(ENGINE_ROUTED) --top-routed $(TOP_ROUTED) \
+	  --flat-engine-netlist $(FLAT_ENGINE_NETLIST) \
+	  --flat-inputs scripts/flat_timing.tcl constraints/bira_top.sdc constraints/bira_engine.sdc \
+	    $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_ENGINE_NETLIST) $(FLAT_ENGINE_SPEF) \
+	  --flat-top $(FLAT_TOP_REPORTS) --flat-engine $(FLAT_ENGINE_REPORTS) \
+	  $(if $(filter allow,$(HANDOFF_UNJUDGED)),--allow-unjudged)
 
 # Constraints and taps of each level before routing. These read the placed
 # engine that layout-engine leaves, and place it only if it is missing.
@@ -96,11 +96,14 @@ strict-antenna:
 # Every level from the committed sources to GDS, then the sign-off command on
 # the engine and on the top, each whole, and the project's own checks. Each
 # step runs even if one before it failed, and the target fails at the end.
+# SIGNOFF_FLAGS adds --release for a release run.
+SIGNOFF_FLAGS ?= --record
+
 signoff: route-top
 	$(MAKE) power-sources
 	status=0; \
-	$(SIGNOFF) run signoff/bira_engine.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/bira_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/bira_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/bira_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for step in check-floorplan check-floorplan-top scan-engine scan-top xprop check-budget strict-antenna handoff; do \
 	  $(MAKE) $$step || status=1; done; \
 	exit $$status
