@@ -30,8 +30,13 @@ charged to the engine side.
   ends if the engine's chain is the first or the last part of a top chain).
   The top's own port budget of 40% (3.40 ns) then leaves 2.13 ns for the top's
   wire.
-- The minimum input delay is 0.1 ns and the minimum output delay 0 for every
+- The minimum input delay is 0.05 ns and the minimum output delay 0 for every
   port in both modes.
+- Every output is closed against a load of 20 fF. In place the top drives
+  none of them further than a buffer of its own (``sg13g2_buf_4``) and an
+  antenna diode, both fixed within 15 um of the pin, so the load stays at
+  6.8 to 9.9 fF (flat timing of the closure layout, commit 73cf78b). The floorplan check holds the
+  buffers and the budget check holds each load.
 
 .. list-table::
    :header-rows: 1
@@ -205,14 +210,22 @@ chain ends, it adds a register to its own segment of each chain next to the
 engine pins.
 
 Each side repairs its own hold. The engine must meet hold at its input
-registers for data that changes 0.1 ns after its mean clock arrival, and the
-top must not change an engine input earlier than that. The 0.1 ns was 0 in
-the first budget. Flat timing of the first routed top then found the engine
+registers for data that changes 0.05 ns after its mean clock arrival, and the
+top must not change an engine input earlier than that. The minimum was 0 in
+the first budget and 0.1 ns in the second. Flat timing of the first routed top then found the engine
 2 ps short of hold at ``u_eng0/fail_data[4]``, because the top's tree skews
 the engine's registers against their mean, while the top kept at least
 0.23 ns after the mean on every engine input (see "Flat timing"). An engine
 output may change at the mean arrival itself, and the top's capture
 registers must hold against that.
+
+Both levels now repair hold a second time after detailed routing, on
+extracted wires with 0.1 ns in hand. With a minimum of 0.1 ns the top was
+left 0.7 ps short of its share at ``u_eng1/fail_data[14]`` while the engine
+kept 0.146 ns there, so the minimum is now 0.05 ns. The closure layout then
+leaves the top at least 0.047 ns and the engine at least 0.055 ns of hold
+at every engine pin (flat timing, commit 73cf78b, run record "Hold, engine
+outputs and drop at closure").
 
 Clock latency target
 --------------------

@@ -203,3 +203,59 @@ Second review
        write is checked as the complete set that it would leave, after the
        byte strobes.
      - ``test=registers``
+
+Closure findings
+----------------
+
+These rows come from the closure runs, not from a review of the plan. Each
+changed the design, the layout or a budget, and names the run or check that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Hold repaired at global route with 0.15 ns in hand left the top's
+       write of ``u_store`` (``u_coll.write_data[25]`` to ``A_DIN[25]``) at
+       +0.030 ns after detailed routing and +0.018 ns at sign-off, because the
+       estimate put 81 fF on a net that extraction finds at 51 fF.
+     - medium
+     - Hold is repaired again on the routed database with extracted
+       parasitics and 0.1 ns in hand, at both levels.
+     - run record "Hold, engine outputs and drop at closure"; sign-off
+       ``slack`` at the fast corner
+   * - C2
+     - The engine's outputs, closed against 20 fF, drove up to 0.11 pF of the
+       top's wires and lost up to 0.47 ns of their setup margin in place.
+     - medium
+     - Each engine output drives a fixed buffer and diode of the top's own
+       beside the pin.
+     - ``make check-floorplan-top`` (one buffer within 20 um of each
+       output); ``make check-budget`` (each load against 20 fF)
+   * - C3
+     - With a minimum input delay of 0.1 ns on the engine, the top was left
+       0.7 ps short of its hold share at ``u_eng1/fail_data[14]``.
+     - low
+     - The minimum is 0.05 ns, now that the engine repairs hold after
+       routing.
+     - ``make check-budget``
+   * - C4
+     - Five pointer reads of the matching and the cover can name entries 24
+       to 31 of 24-entry tables, where the RTL reads x, so the engine's
+       proofs needed a don't-care.
+     - low
+     - Each such table reads 0 past its end.
+     - ``make eq-engine eq-engine-placed`` without the don't-care; run
+       record "Equivalence with every read defined"
+   * - C5
+     - The lowest row of the horizontal channel had no via on its ground
+       rail over the engines' width, and both drop analyses put their worst
+       node there (flow 4.52% on 48fde6e, sign-off 0.64%).
+     - medium
+     - That row is cut over the south engines.
+     - sign-off ``ir``; the flow's own drop report

@@ -31,6 +31,17 @@ OpenSTA commands only.
 - ``constraints/bira_top.sdc`` in mode ``func`` or ``shift``, with
   ``clock_tree_built`` set and propagated clocks, as at sign-off.
 
+The top's port delays count from the register nearest the mean clock
+arrival. The top's sign-off sees the engines as blocks and takes that mean
+over the top's own registers, while here the engines' 29,832 registers
+would decide it. The session therefore reads the constraints once without
+the tree to create the clocks, picks the top's reference register for
+``clk`` and ``axi_clk`` by the same rule over the top's registers alone
+(memories, clock gates and everything under ``u_eng*`` left out), and reads
+the constraints again naming those registers. The log names them with the
+mean (for example ``u_stage.rdata[20]`` of 1,067 registers at fast in
+``func``).
+
 The routed netlists leave out the antenna diodes, which count as physical
 cells, but the SPEF files still hold their pins and the wire to them. The top
 places a diode beside every engine pin, so these loads sit on the boundary
@@ -94,11 +105,26 @@ capture and launch edges are those of the path.
      - budget time - required
      - arrival - budget time
 
+On an output path the engine's margin compares two events behind its own
+``clk`` pin, the launching register and the engine's mean arrival. The early
+and late arrivals at the pin are common to both, so the mean is taken with
+the launch's one: the late mean less the pin's early-to-late spread for hold,
+and the early mean plus that spread for setup. The top keeps the real path's
+common clock credit in its required time. Without this the top's tree
+(0.44 ns at fast, with 5% derates on each side) charged the engine up to
+0.13 ns on outputs that its own sign-off cannot see.
+
 The delays, the uncertainties and the period come from
 ``constraints/bira_engine.sdc``, which ``scripts/check_budget.py`` evaluates in
 a plain Tcl interpreter for the mode of each report. That file is the only
 source of the budget. The uncertainty is charged to the engine side, as the
 budget rule says.
+
+The session also writes ``loads.txt``: the load on each engine output in
+place, as the top's wire on the boundary net (the total of that net in the
+top's SPEF, since the flat net also holds the engine's own wire) and the
+pins on it. The check holds each load to the engine constraints'
+``set_load`` and prints all 52.
 
 The check fails on a negative margin on either side. A negative engine margin
 with a positive slack still breaks the budget, because the engine's own

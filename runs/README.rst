@@ -118,6 +118,24 @@ estimates.
      - 0.0968
      - 0
      - 7,962,392 (69%)
+   * - :doc:`closure_layout`
+     - bira_engine
+     - GDS (flow's final report)
+     - 0.73
+     - 0.00
+     - 0.14
+     - 0.0997
+     - 0
+     - 1,074,353 (57%)
+   * - :doc:`closure_layout`
+     - bira_top
+     - GDS (flow's final report)
+     - 0.63
+     - 0.00
+     - 0.11
+     - 0.0985
+     - 0
+     - 7,961,327 (69%)
 
 The first runs were made on the RTL with ``MATRIX_N`` = 32 before it was
 committed; the second on commit ``fdf5b0b`` with the flow settings of the
@@ -132,3 +150,8 @@ whole sign-off runs.
 
 The whole sign-off runs of both levels on commit 48fde6e are recorded in
 :doc:`signoff_first`.
+
+The closure layout of commit 73cf78b (:doc:`closure_layout`) repairs hold a
+second time on the routed database, buffers the engine outputs at the pins
+and cuts one channel row; its hold figures are after that stage. The RTL fix
+for the equivalence proofs is recorded in :doc:`equivalence_defined`.
