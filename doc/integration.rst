@@ -11,11 +11,10 @@ engineers. What is seen at the ports and registers is specified in the
 power plan*.
 
 Figures name the run that made them. Unless stated otherwise they come from
-the whole sign-off runs of both levels on the layout of commit 48fde6e (run
-record "First whole sign-off of both levels"). The block is not signed off
-yet (see Known limitations), and layout closure is still going on, so the
-clock latencies, slacks and drop figures below will move with the final
-layout.
+the sign-off runs of both levels on the closure layout of commit 73cf78b
+(run record "Hold, engine outputs and drop at closure"), which ``make
+route-top`` rebuilds exactly. The block is not signed off (see Known
+limitations).
 
 Outline and placement
 ---------------------
@@ -134,12 +133,12 @@ their drops add. The chip's own drop up to the feed points is outside it.
      - Power, testbench workload, typical corner
    * - ``bira_top`` grid
      - 1.5%
-     - 0.635% (7.6 mV)
-     - 60.68 mW, four engines included
+     - 0.134% (1.6 mV)
+     - 61.54 mW, four engines included
    * - ``bira_engine`` grid
      - 1.5%
-     - 0.018%
-     - 13.84 mW for one engine
+     - 0.017%
+     - 14.11 mW for one engine
 
 Clocks
 ------
@@ -176,26 +175,25 @@ earlier by the insertion delay below.
      - Typical
      - Fast
    * - top registers on ``clk``
-     - 2.338
-     - 1.481
-     - 1.006
+     - 3.233
+     - 1.989
+     - 1.283
    * - top registers on ``axi_clk``
-     - 2.229
-     - 1.416
-     - 0.966
+     - 3.137
+     - 1.934
+     - 1.243
    * - engine ``clk`` pins, late (flat timing)
-     - 0.929 to 0.978
-     - 0.613 to 0.651
-     - 0.436 to 0.466
+     - 1.724 to 1.795
+     - 1.101 to 1.158
+     - 0.729 to 0.777
    * - engine registers, late (flat timing)
-     - 2.363 to 2.408
-     - 1.536 to 1.572
-     - 1.059 to 1.088
+     - 3.172 to 3.242
+     - 2.031 to 2.087
+     - 1.357 to 1.406
 
 The top rows come from the top's sign-off timing, and the engine rows from
 the engine clock table of a flat timing run (``make flat-timing``) on the same
-layout. The skew
-among the top's registers is 0.599 ns at the slow corner.
+layout. The skew among the top's registers is 0.400 ns at the slow corner.
 
 Resets
 ------
@@ -266,7 +264,9 @@ Port timing
 These are the specification's budgets as the block's constraints set them.
 Every delay counts from the mean clock arrival at the block's registers of
 the port's clock, and every minimum delay is 0. Outputs drive 20 fF, and
-inputs are driven by ``sg13g2_buf_4``.
+inputs are driven by ``sg13g2_buf_4``. Inside the block, each engine output
+drives a buffer of the top's own beside the pin, and the engine's inputs may
+change 0.05 ns after its own mean arrival (*Engine port budgets*).
 
 .. list-table::
    :header-rows: 1
@@ -400,8 +400,7 @@ Known limitations
   table tells which of its words belong to banks tested since.
 - The block is not signed off. Every miss stands in ``signoff/pending`` with
   its figure, and the README's list of open items names them.
-- The figures of these notes come from the layout of commit 48fde6e. The
-  engine in place loses up to 0.47 ns of setup margin on its outputs against
-  the engine alone, and the top keeps 3 ps of its hold budget on the
-  engine's stream inputs in flat timing (*Flat timing*, section Run after the
-  fixes).
+- In flat timing of the closure layout the least slack of the assembled
+  block is +0.085 ns (hold, ``s_axi_wready``), and the budget check leaves
+  the top at least 0.047 ns and the engine 0.055 ns of hold at the engine
+  pins.

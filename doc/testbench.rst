@@ -68,6 +68,17 @@ It is held to 2,000 cycles for a bank whose quadrant had no other bank waiting
 for a result when it closed. At the end of a run the whole bank table is read
 and compared, and most runs start the formatter and compare the fuse image.
 
+The analysis time is also held from below. Every reduction pass reads each
+logged fail through the log's one port, and the passes follow one another,
+so a bank of N logged fails that needs P passes cannot show its final status
+before P x N cycles after its close. The bench model counts the passes of
+each bank, including the pass that finds a tag table past 64 entries or more
+must-repair lines than spares, and every status poll that shows a final
+status earlier fails the bank. The specification gives the passes and what
+each one reads, but not the cycles that a pass adds to its reads or the
+cycles of the matching and covers, so no tighter bound is checked, above or
+below, than P x N and the 2,000 cycles.
+
 A bank may only open while a log is known to be free. The drivers therefore
 wait before a new bank until every bank before the previous one has shown its
 final status. Runs that want an overrun say so to the model for the banks
@@ -106,7 +117,9 @@ run option ``+phase``, and ``axi_clk_en`` is high in the ``clk`` cycle before
 each rising edge of the master's clock. Both start phases are run (R8).
 
 Inputs reach the pins 1 ns after the clock edge, and outputs are sampled at
-the falling edge of ``clk``. We do this because Verilator evaluates the gated
+the falling edge of ``clk``. The AXI master starts a transfer at the edge of
+its clock where the previous one completed, so back-to-back reads leave no
+idle cycle. We do this because Verilator evaluates the gated
 AXI clock after the bench's nonblocking updates of the same edge, so a drive
 at the edge itself reaches the AXI slave a cycle early.
 
@@ -142,8 +155,10 @@ every engine, with random addresses and order drawn from ``+seed``:
   columns.
 - **Counter sweep.** At thresholds 4, each bank has four rows and four
   columns of five fails, a dropped sixth fail in each, and a new cell that
-  passes the log limit of 40. 64 banks per quadrant reach every column
-  counter and every row-counter word of every engine.
+  passes the log limit of 40. The counters are taken in one fixed order, and
+  the two tables runs take alternate rounds of it, 32 banks per quadrant
+  each, so that together they reach every column counter and every
+  row-counter word of every engine.
 
 While the sweep runs, the bench reads back store words of banks written
 earlier, which no later bank may change, and at the end it reads every
@@ -201,6 +216,22 @@ checked against the bench model and then against the design.
      - 4, 4, 4, 4
      - twenty rows that four rows and four columns repair, and a 21st row with an isolated cell
      - unrepairable
+   * - 31
+     - 4, 4, 14, 14
+     - 20 columns, where column tag 19 is reached from row tag 4 alone and only a cover of four rows and four columns between the two extreme covers would fit (found by the model's fault search)
+     - unrepairable
+   * - 15
+     - 4, 4, 14, 14
+     - 37 rows of three fails, then row 200 with five at row tag 37, must-repair in pass 1, and column 60 must-repair in pass 2, so 3 passes over 116 fails before the matrix overflows
+     - unrepairable
+   * - 14, 13
+     - 4, 4, 14, 14
+     - the same with 42 rows and row tag 42 (3 passes over 89 fails), then 44 rows of one fail in four columns, whose row tag 42 must count from 1 again
+     - unrepairable, then columns 80 to 83
+   * - 12, 11
+     - 4, 4, 14, 14
+     - six columns must-repair in one pass, which leaves a column mark after the fifth pick, then one fail
+     - unrepairable, then row 300
    * - 25
      - 4, 4, 14, 14
      - one line per reduction pass, columns and rows in turn, which takes all nine passes
@@ -257,7 +288,17 @@ The resets run also covers:
 - a ``STATUS`` read issued while ``rst_n`` is in effect, with every engine
   busy as the reset began, and the reset lengthened one cycle at a time so
   that the read is answered in each of the first cycles after it ends. The
-  read must return SLVERR or 0.
+  read must return SLVERR or 0. The reset begins 6 to 69 cycles after the
+  banks close, in steps of 9, so that it falls at different points of the
+  analysis, and a bank on every quadrant follows the last one, with its
+  status and store words checked.
+
+After each of these resets every output is checked in every cycle where the
+interface page fixes it (the abort lines, ``fuse_valid`` and the AXI ready
+and valid signals). The interface page fixes no value for ``fuse_data``,
+``fuse_addr``, ``s_axi_rdata`` and the responses while their valid is low,
+and the design keeps the data registers without a reset, so they are not
+judged then.
 
 Runs
 ----
@@ -359,10 +400,12 @@ Case files
 
 The replay run reads the files listed in ``case_files`` in
 ``tb/bira_tb_tests.svh``. It writes each file's configuration words over AXI,
-sends each quadrant's records with their gaps, waits until every bank shows
-its final status, then compares ``BANKSTAT`` and ``STORE`` with the file and
-the fuse image with the file's fuse words. The bench model's own result for
-each listed bank must also match the file. The run does not react to aborts.
+sends each quadrant's records with their gaps, and polls every bank as the
+other runs do, which reads its four ``STORE`` words against the bench model.
+Once every bank shows its final status it compares ``BANKSTAT``, one read for
+each word, with the file, holds the bench model's status and store words to
+the file, and compares the fuse image, sent to a programmer that is always
+ready, with the file's fuse words. The run does not react to aborts.
 With no file listed, or a file that cannot be read, the run fails.
 ``+case=PATH`` replays one file instead of the list.
 
@@ -382,10 +425,10 @@ run of one mutant.
      - All modules
      - Control logic
    * - engine
-     - 25 of 30 (83.3%), was 20
-     - 17 of 20, was 16
+     - 26 of 30 (86.7%), was 25 before the table reads were defined
+     - 17 of 20
    * - top
-     - 23 of 30 (76.7%), was 21
+     - 23 of 30 (76.7%)
      - 17 of 20, was 14
 
 Every analysis case but banks 16, 19 and 22 to 24 was seen to fail on a
@@ -405,6 +448,15 @@ drawn mutant:
 - bank 30 on a matrix row that is never written;
 - the bank in the freed log on ``ana_busy`` falling when an overrun result
   ends while an analysis runs.
+
+The figures are those of the closure sign-off runs. Defining the table
+reads of the matching and the cover changed the RTL, so the command drew a
+new set of mutants at both levels. In the engine the survivors are now
+``analysis_bank`` without reset, ``col_select[21]`` stuck at 0 in matrix row
+3, a column-counter gate on the inverted clock and the row counter's read
+word without reset, all of which the table below covers. At the top, one
+survivor of the new draw is not in the table: address bit 5 of fail log 1
+of ``u_eng0`` stuck at 1, which is not yet analysed.
 
 We found no bank for which the survivors below change a status or store
 word, and for all but the last the reasons show that none exists. The bar of
@@ -450,11 +502,12 @@ Assumptions
 These points are not fixed by the interface page, and the bench takes them as
 follows:
 
-- An analysis reads every logged fail at least once through one log port,
-  at most one a cycle, so a bank with N logged fails is still being analyzed
-  N cycles after it closes. The overrun run relies on this to make its
-  overruns certain, and a ``STATUS`` read answered within N cycles of the
-  close must show the engine busy.
+- An analysis reads every logged fail once in each reduction pass, through
+  one log port, at most one a cycle, so a bank with N logged fails and P
+  passes is still being analyzed P x N cycles after it closes. The overrun
+  run relies on this to make its overruns certain, a ``STATUS`` read
+  answered within N cycles of the close must show the engine busy, and no
+  poll may show the final status within P x N cycles.
 - The formatter writes lines for the banks whose status in the bank table is
   repaired. Store words of banks not tested since reset are never read.
 - Reserved bits of ``QCFG<q>`` (3, 7 and 31 to 16) are not judged, and writes
