@@ -121,9 +121,10 @@ Open (each miss stands in `signoff/pending` with its figure):
 
 ## Release 1.0
 
-Not made yet. The release run (`signoff run --release` at both levels) and
-the hand-off from it have not been run on the closure commit, so no release
-is declared.
+Not made yet. The release run (`signoff run --release` at both levels) has
+not been run on the closure commit: the sign-off command refuses `--release`
+together with `--record`, so it needs whole runs of its own, and the top
+would fail it on the open mutant score. No release is declared.
 
 ## Use
 
