@@ -15,11 +15,10 @@ The block is one hardened engine partition (`bira_engine`, three SRAMs)
 placed four times and a top level (`bira_top`, two SRAMs): 14 memories in
 all.
 
-Not signed off. The top stays open on its mutant score over all modules
-(23 of 30 against 85%). The engine's score now passes (26 of 30), but its
-closure run still failed, on a pending row for that score that no longer
-applied; the row is gone, and the engine's whole run has not been repeated
-since. Every other check of the sign-off command passes at both levels in
+Not signed off at the top, which stays open on its mutant score over all
+modules (23 of 30 against 85%). The engine is signed off: SIGNOFF PASS in a
+whole run on commit 0b29a45 (runs/signoff.csv), after the pending row for
+its now passing mutant score was removed. Every other check of the sign-off command passes at both levels in
 the closure sign-off runs named below.
 
 ![bira_top routed](runs/bira_top_closure.png)
@@ -70,7 +69,7 @@ was not judged.
 | power, testbench workload | reported | engine 14.11 mW, top 61.52 mW with four engines | closure sign-off |
 | equivalence | proved | both levels without any don't-care | `make eq-engine eq-engine-placed eq-top`, c69650f |
 | mutants over all modules | 85% | engine 86.7% (26 of 30), top 76.7% (23 of 30) | closure sign-off |
-| sign-off | SIGNOFF PASS at both levels | engine FAIL (only on the stale pending row for its now passing mutant score, removed in 8841e5d); top FAIL (mutants open at 23 of 30, and `levels`, because the engine's run failed) | runs/signoff.csv |
+| sign-off | SIGNOFF PASS at both levels | engine PASS (whole run on 0b29a45; the closure run on a91f8bf failed only on the stale pending row, removed in 8841e5d); top FAIL (mutants open at 23 of 30, and `levels`, because the engine's run failed) | runs/signoff.csv |
 
 ## What is closed and what is open
 
