@@ -62,12 +62,51 @@ A bank that only the cover choice rejects while the optimum repairs it is not
 an error. We count those banks, because the required analysis accepts this
 loss.
 
+Each result also carries the number of reduction passes, the size of the
+maximum matching and the steps of its searches. The testbench uses the same
+pass count for a lower bound of the analysis time, and the case generator
+below uses all three for its spacing.
+
+Engine schedule and fault search
+--------------------------------
+
+``engine_covers`` runs the matching and the column-heavy reach as the engine
+schedules them, one level a cycle. Every unmatched row is in the first
+frontier, a column's parent is the lowest frontier row that reaches it, the
+lowest free column of a level ends the search, and the path is flipped back
+through the parents. It returns the chosen cover, or nothing for an
+unrepairable matrix. A fault can be set to learn which banks would show a
+wrong entry of one of the engine's tables:
+
+- ``parent_skip``, an edge that the parent pick of its column leaves out.
+  A column with no parent is flipped to a row that does not exist, as in the
+  engine.
+- ``reach_skip``, a column that the column-heavy reach never enters.
+- ``matrix_skip``, an edge that is missing from the matrix.
+
+``find_fault_bank`` draws banks at the limit of 4 spare rows and 4 spare
+columns (four rows of four fails in columns of their own, and four columns
+whose fails lie in other rows) in random log order, and returns the first
+bank, as cells in log order, for which the fault changes what the engine
+reports. For the parent of column tag 19 without row tag 4 it found banks in
+which that pointer lets the cover of four rows and four columns fit, while
+the fault-free engine rejects the bank at the cover choice. One of them is
+bank 31 of the testbench's analysis cases.
+
 Self-test
 ---------
 
 ``python3 -m pytest tests/model`` runs the directed banks, the word formats,
-the cover checks, the random banks and a replay of every case file. It takes
-under 2 s on one core and is seeded throughout.
+the cover checks, the random banks, the engine schedule and a replay of
+every case file. It takes about 6 s on one core and is seeded throughout.
+
+The engine schedule is checked against the model on 187 random banks whose
+first pass leaves the matrix, for the status and the size of the cover. It
+must need the faulty parent pointer for bank 31 of the testbench, and the
+search must find such a bank. On 400 banks of 22 to 24 surviving columns,
+with no row or column over four fails, no fault on column tags 20 to 23 lets
+a cover fit. The same check on bank 31, which has 20 columns, fails for the
+parent fault.
 
 The cover checks run 400 random matrices up to 12 by 12 with three other
 search orders and a depth-first matching, and the covers never changed. On
@@ -157,12 +196,17 @@ the stream, on when the engine is done with it:
 - The bank closes 5 cycles after its closing record, and its analysis starts
   10 cycles later, or when the previous analysis has sent its result if that
   is later.
-- The log is released 9 x (n + 13) + 20 cycles after the start, where n is the
-  number of logged fails, because there are at most 9 passes of n reads.
-- The result is in the store 400 cycles after the release.
-- The testbench has read the final status 420 cycles after the result, or
-  420 cycles after its read of the previous bank if that is later. This
-  covers one round of its status polls over the four quadrants.
+- The log is released p x (n + 13) + 20 cycles after the start, where n is
+  the number of logged fails and p the model's number of reduction passes
+  (at least one), because every pass reads all n entries.
+- The result is in the store s + 4 x (m + 1) + 150 cycles after the release,
+  where m is the size of the maximum matching and s the levels and flipped
+  edges of all its searches in the model. The 150 cycles cover the covers,
+  the result beats and the shared collector.
+- The testbench has read the final status 300 cycles after the result, or
+  300 cycles after its read of the previous bank if that is later. This
+  covers one round of its polls over the four quadrants, each a ``BANKSTAT``
+  read and the four ``STORE`` reads of a finished bank.
 
 A bank opens no earlier than 50 cycles after the bank two before it has
 released its log, and no earlier than the testbench has read that bank's final

@@ -177,7 +177,9 @@ class Result:
     rows: tuple = ()
     cols: tuple = ()
     reason: str = ""
-    passes: int = 0
+    passes: int = 0                                 # reduction passes, each over the whole log
+    matching: int = 0
+    search_steps: int = 0                           # levels and flips of every augmenting-path search
 
     def store_words(self):
         row_enables = (1 << len(self.rows)) - 1
@@ -262,10 +264,12 @@ def analyze(bank, matrix_n=MATRIX_N):
         adjacency[row_index[r]].add(col_index[c])
 
     # matching
-    row_match, col_match = maximum_matching(adjacency, len(cols))
+    steps = []
+    row_match, col_match = maximum_matching(adjacency, len(cols), steps=steps)
     matched = sum(mate is not None for mate in row_match)
     if matched > free_rows + free_cols:
-        return Result(bank.number, UNREPAIRABLE, reason="matching", passes=passes)
+        return Result(bank.number, UNREPAIRABLE, reason="matching", passes=passes, matching=matched,
+                      search_steps=sum(steps))
 
     # covers, row-heavy first
     for cover_rows, cover_cols in koenig_covers(adjacency, row_match, col_match):
@@ -276,11 +280,15 @@ def analyze(bank, matrix_n=MATRIX_N):
                 rows=tuple(sorted(mr_rows | {rows[i] for i in cover_rows})),
                 cols=tuple(sorted(mr_cols | {cols[i] for i in cover_cols})),
                 passes=passes,
+                matching=matched,
+                search_steps=sum(steps),
             )
-    return Result(bank.number, UNREPAIRABLE, reason="cover", passes=passes)
+    return Result(bank.number, UNREPAIRABLE, reason="cover", passes=passes, matching=matched, search_steps=sum(steps))
 
 
-def maximum_matching(adjacency, col_total, row_order=None, col_order=None):
+# With steps given, each search appends its number of levels plus the
+# length of the path that it flips.
+def maximum_matching(adjacency, col_total, row_order=None, col_order=None, steps=None):
     row_total = len(adjacency)
     row_order = list(range(row_total)) if row_order is None else list(row_order)
     col_order = list(range(col_total)) if col_order is None else list(col_order)
@@ -293,7 +301,9 @@ def maximum_matching(adjacency, col_total, row_order=None, col_order=None):
         frontier = [r for r in row_order if row_match[r] is None]
         parent = {}
         end = None
+        levels = 0
         while frontier and end is None:
+            levels += 1
             reached = []
             for r in frontier:
                 for c in sorted(adjacency[r], key=col_rank.get):
@@ -306,6 +316,8 @@ def maximum_matching(adjacency, col_total, row_order=None, col_order=None):
             else:
                 frontier = [col_match[c] for c in reached]
         if end is None:
+            if steps is not None:
+                steps.append(levels)
             return row_match, col_match
 
         # flip the path
@@ -316,6 +328,9 @@ def maximum_matching(adjacency, col_total, row_order=None, col_order=None):
             row_match[row] = col
             col_match[col] = row
             col = next_col
+            levels += 1
+        if steps is not None:
+            steps.append(levels)
 
 
 def _alternating_reach(adjacency, match, mate):
@@ -357,6 +372,112 @@ def koenig_covers(adjacency, row_match, col_match):
     for cover_rows, cover_cols in (row_heavy, col_heavy):
         assert len(cover_rows) + len(cover_cols) == matched
     return row_heavy, col_heavy
+
+
+# ENGINE SCHEDULE
+# The search as the engine runs it, one level a cycle: every unmatched row is
+# in the first frontier, a column's parent is the lowest frontier row that
+# reaches it, the lowest free column of a level ends the search, and the
+# path is flipped back through the parents. A fault can be set to check
+# which banks would show a wrong entry of the engine's tables:
+#   parent_skip: (row, col) left out when the parent of col is picked. A
+#                column with no parent gets NO_ROW, a row that does not exist.
+#   reach_skip:  a column that the column-heavy reach never enters.
+#   matrix_skip: (row, col) missing from the matrix altogether.
+NO_ROW = 31
+
+
+def engine_covers(adjacency, col_total, free_rows, free_cols, parent_skip=None, reach_skip=None, matrix_skip=None):
+    rows = range(len(adjacency))
+    edges = [set(adjacency[r]) - ({matrix_skip[1]} if matrix_skip and matrix_skip[0] == r else set()) for r in rows]
+    row_mate = [None] * len(edges)
+    col_mate = [None] * col_total
+    matched = 0
+
+    # matching, one augmenting path per search
+    while True:
+        frontier = {r for r in rows if row_mate[r] is None}
+        reached_rows = set(frontier)
+        visited = set()
+        parent = {}
+        free = set()
+        while frontier:
+            new = {c for r in frontier for c in edges[r]} - visited
+            for c in new:
+                hits = [r for r in frontier if c in edges[r] and (r, c) != parent_skip]
+                parent[c] = min(hits) if hits else NO_ROW
+            visited |= new
+            free = {c for c in new if col_mate[c] is None}
+            if free:
+                break
+            frontier = {r for r in rows if row_mate[r] is not None and row_mate[r] in new}
+            reached_rows |= frontier
+        if not free:
+            break
+        col = min(free)
+        while col is not None:
+            row = parent[col]
+            col_mate[col] = row
+            if row == NO_ROW:
+                break
+            col, row_mate[row] = row_mate[row], col
+        matched += 1
+        if matched > free_rows + free_cols:
+            return None
+
+    # column-heavy reach from the unmatched columns
+    frontier = {c for c in range(col_total) if col_mate[c] is None}
+    reached_cols = set(frontier)
+    visited_rows = set()
+    while frontier:
+        new_rows = {r for r in rows if edges[r] & frontier} - visited_rows
+        visited_rows |= new_rows
+        frontier = {c for c in range(col_total) if col_mate[c] in new_rows and c != reach_skip}
+        reached_cols |= frontier
+
+    covers = (
+        (set(rows) - reached_rows, visited),
+        (visited_rows, set(range(col_total)) - reached_cols),
+    )
+    for cover_rows, cover_cols in covers:
+        if len(cover_rows) <= free_rows and len(cover_cols) <= free_cols:
+            return tuple(sorted(cover_rows)), tuple(sorted(cover_cols))
+    return None
+
+
+def tag_matrix(cells):
+    # Tags follow the first appearance of each row and column.
+    row_tags = {}
+    col_tags = {}
+    for row, col in cells:
+        row_tags.setdefault(row, len(row_tags))
+        col_tags.setdefault(col, len(col_tags))
+    adjacency = [set() for _ in row_tags]
+    for row, col in cells:
+        adjacency[row_tags[row]].add(col_tags[col])
+    return adjacency, len(col_tags)
+
+
+# Banks at the limit of four spare rows and four spare columns: four rows of
+# four fails in columns of their own, and four columns whose fails lie in
+# other rows. A bank is returned, as cells in log order, when the given
+# fault changes what the engine reports.
+def find_fault_bank(rng, trials, **fault):
+    for _ in range(trials):
+        rows = rng.sample(range(ROWS), 4 + 12)
+        cols = rng.sample(range(COLUMNS), 20)
+        cells = {(rows[k], col) for k in range(4) for col in cols[4 + 4 * k: 8 + 4 * k]}
+        others = rows[4: 4 + rng.randint(1, 12)]
+        for col in cols[:4]:
+            cells |= {(rng.choice(others), col) for _ in range(rng.randint(1, 4))}
+        if max(Counter(row for row, _ in cells).values()) > 4 or max(Counter(col for _, col in cells).values()) > 4:
+            continue
+        order = sorted(cells)
+        rng.shuffle(order)
+        adjacency, col_total = tag_matrix(order)
+        if engine_covers(adjacency, col_total, 4, 4) != engine_covers(adjacency, col_total, 4, 4, **fault):
+            return order
+    return None
 
 
 # EXHAUSTIVE OPTIMUM

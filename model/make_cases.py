@@ -49,12 +49,16 @@ def isolated(count, first_row=3, first_col=5, row_step=37, col_step=11):
 
 PIPELINE = 5                   # port to bank control
 START_DELAY = 10
-PASSES = 9                     # most must-repair passes
 PASS_OVERHEAD = 13
 RELEASE_DELAY = 20
-RESULT_DELAY = 400             # matching, covers, result beats and the shared collector
+SEARCH_OVERHEAD = 4            # start, pick and end of one augmenting-path search
+RESULT_DELAY = 150             # covers, result beats and the shared collector
 LOG_MARGIN = 50
-STATUS_READ = 420              # one testbench poll round, 21 AXI reads of 20 cycles
+STATUS_READ = 300              # one testbench poll round, a BANKSTAT and four STORE reads for each quadrant
+
+
+def bank_load(bank, result):
+    return len(bank.logged), result.passes, result.matching, result.search_steps
 
 
 class Timeline:
@@ -63,12 +67,14 @@ class Timeline:
         self.result = []
         self.read = []
 
-    def close(self, time, entries):
+    # A pass reads every logged entry, and an empty bank still takes one pass.
+    def close(self, time, load):
+        entries, passes, matching, search_steps = load
         start = time + PIPELINE + START_DELAY
         if self.result:
             start = max(start, self.result[-1])
-        release = start + PASSES * (entries + PASS_OVERHEAD) + RELEASE_DELAY
-        result = release + RESULT_DELAY
+        release = start + max(passes, 1) * (entries + PASS_OVERHEAD) + RELEASE_DELAY
+        result = release + search_steps + (matching + 1) * SEARCH_OVERHEAD + RESULT_DELAY
         read = result + STATUS_READ
         if self.read:
             read = max(read, self.read[-1] + STATUS_READ)
@@ -88,13 +94,13 @@ def spacing_problems(stream, entries):
         return [f"{len(times)} banks in the stream, {len(entries)} expected"]
     problems = []
     timeline = Timeline()
-    for index, ((opened, closed), count) in enumerate(zip(times, entries)):
+    for index, ((opened, closed), load) in enumerate(zip(times, entries)):
         if opened < timeline.ready(index):
             problems.append(f"bank {index} opens at {opened}, before {timeline.ready(index)}")
         if closed is None:
             problems.append(f"bank {index} is left open")
             break
-        timeline.close(closed, count)
+        timeline.close(closed, load)
     return problems
 
 
@@ -165,7 +171,7 @@ class CaseWriter:
         for quadrant in outcome.quadrants:
             q = quadrant.number
             assert len(quadrant.closed) == len(self.plans[q]), f"{self.name}: q{q} banks merged"
-            entries = [len(bank.logged) for bank, _ in quadrant.closed]
+            entries = [bank_load(bank, result) for bank, result in quadrant.closed]
             streams[q] = self.schedule(q, entries)
             assert all(0 <= gap <= GAP_MAX for gap, _ in streams[q])
             assert not spacing_problems(streams[q], entries), f"{self.name}: q{q} spacing"

@@ -420,7 +420,10 @@ def test_generated_cases_are_current(tmp_path):
 def logged_entries(case):
     streams = {q: [record for _, record in stream] for q, stream in case.streams.items()}
     outcome = model.replay(case.configs, streams)
-    return outcome, {quadrant.number: [len(bank.logged) for bank, _ in quadrant.closed] for quadrant in outcome.quadrants}
+    return outcome, {
+        quadrant.number: [make_cases.bank_load(bank, result) for bank, result in quadrant.closed]
+        for quadrant in outcome.quadrants
+    }
 
 
 @pytest.mark.parametrize("name", [make().name for make in make_cases.CASES])
@@ -445,3 +448,77 @@ def test_spacing_check_finds_an_early_bank():
     early = stream[: openings[1]] + [(gap - 1, record)] + stream[openings[1] + 1 :]
     problems = make_cases.spacing_problems(early, entries[0])
     assert problems and problems[0].startswith("bank 2 opens")
+
+
+# ENGINE SCHEDULE AND FAULT SEARCH
+
+# Bank 31 of the testbench's analysis cases, in log order
+BENCH_BANK_31 = list(zip(
+    [700, 701, 702, 703, 702, 704, 704, 705, 703, 702, 703, 705, 703, 702, 701, 706, 706, 705, 706, 706, 705, 704],
+    [100, 101, 102, 103, 104, 100, 101, 105, 106, 107, 108, 109, 110, 111, 112, 113, 114, 115, 116, 117, 118, 119],
+))
+
+
+def limit_bank(rng, col_total):
+    # Surviving fails of a reduction at its fixed point with four and four
+    # spares: at most four fails in any row or column.
+    while True:
+        cells = set()
+        row_count = Counter()
+        col_count = Counter()
+        for col in rng.sample(range(256), col_total):
+            for row in rng.sample(range(40), rng.randint(1, 3)):
+                if row_count[row] < 4 and col_count[col] < 4:
+                    cells.add((row, col))
+                    row_count[row] += 1
+                    col_count[col] += 1
+        order = sorted(cells)
+        rng.shuffle(order)
+        adjacency, total = model.tag_matrix(order)
+        if total == col_total and len(adjacency) <= model.MATRIX_N:
+            return adjacency, total
+
+
+def test_engine_schedule_agrees_with_the_model():
+    rng = random.Random(SEED)
+    for _ in range(RANDOM_GRAPHS):
+        config = Config(rng.randint(1, 4), rng.randint(1, 4), 14, 14)
+        cells = {(rng.randint(0, 20), rng.randint(0, 20)) for _ in range(rng.randint(1, 30))}
+        bank, result, _ = one_bank(config, cells)
+        # only banks whose first pass already leaves the matrix
+        if result.passes != 1 or result.reason not in ("", "cover", "matching"):
+            continue
+        adjacency, col_total = model.tag_matrix(bank.logged)
+        found = model.engine_covers(adjacency, col_total, config.spare_rows, config.spare_cols)
+        assert (found is not None) == (result.status == REPAIRED), bank.logged
+        if found is not None:
+            assert len(found[0]) + len(found[1]) == result.matching
+
+
+def test_bench_bank_needs_the_parent_of_column_tag_19():
+    closed = run(Config(4, 4, 14, 14), fail_records(BENCH_BANK_31, bank=31))
+    assert closed[0][1].status == UNREPAIRABLE
+    adjacency, col_total = model.tag_matrix(BENCH_BANK_31)
+    assert col_total == 20 and 19 in adjacency[4]
+    assert model.engine_covers(adjacency, col_total, 4, 4) is None
+    assert model.engine_covers(adjacency, col_total, 4, 4, parent_skip=(4, 19)) is not None
+
+
+def test_search_finds_a_bank_for_the_parent_fault():
+    order = model.find_fault_bank(random.Random(SEED), 20000, parent_skip=(4, 19))
+    assert order is not None
+    adjacency, col_total = model.tag_matrix(order)
+    assert model.engine_covers(adjacency, col_total, 4, 4, parent_skip=(4, 19)) is not None
+
+
+# A cover that fits the spares covers at most 4 x 4 + 4 = 20 columns, and
+# these faults act only on column tags from 20 up, so with that many columns
+# no fault may let a cover fit.
+@pytest.mark.parametrize("fault", [{"reach_skip": 20}, {"reach_skip": 23}, {"matrix_skip": (3, 21)},
+                                   {"parent_skip": (4, 21)}])
+def test_faults_past_twenty_columns_change_no_status(fault):
+    rng = random.Random(SEED)
+    for _ in range(RANDOM_GRAPHS):
+        adjacency, col_total = limit_bank(rng, rng.randint(22, 24))
+        assert model.engine_covers(adjacency, col_total, 4, 4) is None
+        assert model.engine_covers(adjacency, col_total, 4, 4, **fault) is None
