@@ -413,10 +413,12 @@ Mutation check
 --------------
 
 We run the sign-off's mutant check at both levels with
-``signoff run signoff/bira_engine.toml -j 4 --only mutants`` and the same for
-``signoff/bira_top.toml``. The survivors are listed in the output folder's
+``signoff run signoff/bira_engine.toml -j 6 --only lock,design,bench,coverage,mutants``
+and the same for ``signoff/bira_top.toml``, each with its own ``--out``
+folder. The survivors are listed in the output folder's
 ``mutants/mutants.csv``, and ``mutants/runs/NUMBER.log.cmd`` repeats the last
-run of one mutant.
+run of one mutant. The draw follows the text of each expression, so the
+zero-extended pointer tables of the matching and the cover moved part of it.
 
 .. list-table::
    :header-rows: 1
@@ -425,11 +427,17 @@ run of one mutant.
      - All modules
      - Control logic
    * - engine
-     - 26 of 30 (86.7%), was 25 before the table reads were defined
-     - 17 of 20
+     - 26 of 30 (86.7%), was 25
+     - 19 of 20, was 17
    * - top
-     - 23 of 30 (76.7%)
-     - 17 of 20, was 14
+     - 26 of 30 (86.7%), was 23
+     - 17 of 20, as before
+
+These are the scores of one run of each level on the RTL with the
+zero-extended pointer tables. Against the earlier draw, 5 of the top's 30
+mutants and 3 of the engine's 30 are new. The parent pointer of column tag 19
+and the count of row tag 37, which survived the earlier draw, are drawn again
+and caught.
 
 Every analysis case but banks 16, 19 and 22 to 24 was seen to fail on a
 drawn mutant:
@@ -446,55 +454,70 @@ drawn mutant:
 - banks 27 and 28 on streaming must-repair columns written on the wrong
   records;
 - bank 30 on a matrix row that is never written;
+- bank 31 on the parent pointer of column tag 19 that leaves out row tag 4,
+  which reports the bank repaired (status 2 against 3);
+- bank 15 on a row tag 37 count whose low bit is inverted, which misses the
+  row and shows the final status 171 cycles after the close, before 3 passes
+  over 116 fails;
+- bank 14 on a row tag 42 count that restarts at 1 on every fail, the same
+  way (234 to 238 cycles, before 3 passes over 89 fails);
+- bank 11 on a column mark-valid flag that follows the mark instead of the
+  pick, which appends column 0 to its repair;
+- bank 9 on bit 5 of the second log's address stuck at 1, which loses its
+  first entries and row 901;
 - the bank in the freed log on ``ana_busy`` falling when an overrun result
   ends while an analysis runs.
 
-The figures are those of the closure sign-off runs. Defining the table
-reads of the matching and the cover changed the RTL, so the command drew a
-new set of mutants at both levels. In the engine the survivors are now
-``analysis_bank`` without reset, ``col_select[21]`` stuck at 0 in matrix row
-3, a column-counter gate on the inverted clock and the row counter's read
-word without reset, all of which the table below covers. At the top, one
-survivor of the new draw is not in the table: address bit 5 of fail log 1
-of ``u_eng0`` stuck at 1, which is not yet analysed.
-
-We found no bank for which the survivors below change a status or store
-word, and for all but the last the reasons show that none exists. The bar of
-85% over all modules is therefore not met at either level by tests alone.
+The survivors below change no status or store word. For each we say whether
+that rests on a proof, on the model's search or on reasoning about the RTL.
+Several proofs use one count: after the reduction every surviving row has at
+most ``S_c`` remaining fails and every column at most ``S_r``, so a cover
+within the spares reaches at most 4 x 4 + 4 = 20 columns. Every cover that
+the engine reports is a cover of the matrix it holds, even with a wrong
+matching, because the reach marks every line next to a reached line.
 
 .. list-table::
    :header-rows: 1
 
    * - Survivor
      - Why no test shows it
-   * - ``analysis_bank`` and the row-counter read register without reset
-     - both are loaded before every use
-   * - a column-counter clock gate on the inverted clock
-     - the counter takes the same value half a cycle early, and nothing reads it in between
-   * - matrix row 3 at column tag 21, column tag 23 of the column-heavy reach
-     - a repairable bank has at most 4 x 4 + 4 = 20 surviving columns, and with 21 or more neither cover can fit
-   * - column tag 20 of the column-heavy reach (top)
-     - as above
-   * - the reduction's column excess flag (top)
-     - a missed excess column makes the next pass find one row too many, so only the analysis time changes
-   * - row tag 37 count (top)
-     - a must-repair row missed in one pass is found in the next, unless 38 rows survive, which overflows the matrix anyway
-   * - the insertion compare of the fourth column (top)
-     - it matters only for a fifth column, which no result has
-   * - the matching limit one augmentation later (top)
-     - the covers of such a matching cannot fit, so the status is the same
+     - Basis
+   * - ``analysis_bank`` without reset (engine)
+     - loaded at ``ana_start`` before its only use in beat 0, and the reset clears every stage that leads to a result
+     - reasoning
+   * - the row-counter read register without reset (engine)
+     - loaded at every edge, and read only with the S3 word-valid flag, which the reset clears
+     - reasoning
+   * - a column-counter clock gate on the inverted clock (engine)
+     - the counter takes the same value half a cycle early, and in that half cycle its only reader, the S2 column read, takes the bypassed count or 0
+     - reasoning
+   * - matrix row 3 at column tag 21 (engine)
+     - with tag 21 there are 22 columns, and with the entry lost at least 21 still hold a fail, so no cover can fit either way
+     - proof, and the model's search on 400 banks of 22 to 24 columns
+   * - the reduction's column-excess flag (top)
+     - the excess column stays and the next pass finds more rows than spares, so only one pass is added. The specification bounds the analysis time only by 2,000 cycles, which even the longest case (excess in the ninth pass) keeps near 1,400
+     - reasoning
    * - ``cfg_spare_rows_q`` without reset (top)
-     - reloaded in every cycle
-   * - the parent pointer of column tag 19 without row tag 4 (top)
-     - not shown by any bank we tried; it is left open
+     - reloaded in every cycle and read only at a bank's first record, which comes at least two cycles after the reset
+     - reasoning
+   * - the insertion compare of the fourth column (top)
+     - it needs the fourth column's enable, so it acts only on a fifth column, which no result has
+     - proof
+   * - the matching limit one augmentation later (top)
+     - a cover has at least as many lines as the matching, so a matching of ``S_r`` + ``S_c`` + 1 lines has no cover within the spares and the status is the same; only one search is added
+     - proof
 
-The control survivors are the engine's ``stat_busy`` without reset (the
-first busy value after a reset never reaches a ``STATUS`` read), a one-cycle
-pulse register and the front end's ``logged1`` without reset (both cleared
-one edge after the reset ends), an extra write of a parent pointer with its
-own value, a mark-valid flag that only changes once the marks are used up,
-and the first count of row tag 42. The last needs a bank that leaves a count
-of four at tag 42 and then a pass over 43 rows, which we have not written.
+In the earlier draw, column tag 23 of the column-heavy reach (engine) and
+the partner bit of column tag 20 in that reach (top) survived as well. Both
+need 21 columns or more, and the column-heavy cover stays a cover of the
+matrix, so no cover can fit (proof, and the same model search).
+
+The control survivors are the engine's ``stat_busy`` without reset (reloaded
+at the first edge after the reset, before any ``STATUS`` read samples it),
+and at the top ``pass_clear`` and the front end's ``logged1`` without reset
+(both reloaded one edge after the reset ends, and read only with flags that
+the reset clears) and an extra write of a parent pointer with its own value.
+These rest on reasoning.
 
 Assumptions
 -----------
@@ -527,25 +550,69 @@ Figures
      - 9 in every run with an abort
      - 11
    * - ``analysis_cycles``
-     - 372 at most (workload)
+     - 336 at most in the workload, 506 in any run (directed)
      - 2,000
    * - ``fail_records_per_cycle``
      - 4.00 (25,200 records in 6,300 cycles, no stall)
      - 4
    * - longest latency of a bank that waited for another
-     - about 1,640 cycles (overrun)
+     - 1,446 cycles (overrun)
      - not held
 
 The analysis figure includes the polling delay. A ``BANKSTAT`` or ``STORE``
-read takes about 80 cycles of ``clk`` through the clock-domain bridge, so the
-figure is up to about 160 cycles above the true store write.
+read takes about 16 cycles of ``clk`` through the clock-domain bridge, and a
+poll may wait for the other quadrants' reads, so the figure is up to about
+100 cycles above the true store write.
 
-The eleven runs other than the replay take 21 seconds together in Verilator
-with the bench's clock-gate model, and the replay 13 seconds, 34 seconds in
-all against the 40-second budget (sign-off's ``rtl_simulation_s``). The kit's cell model, whose latch primitive
-is evaluated in every active region, took the earlier nine runs from 20 to 42
-seconds, so the budget needs the bench's model. The other simulator has not
-been rerun since the tables runs were added.
+The twelve runs simulate 994 us together, where they simulated 1,233 us
+before the shorter case spacing, the polls without store reads at the end of
+each case, the back-to-back AXI transfers, the shared counter sweep and the
+shorter reset traffic. Sign-off's ``rtl_simulation_s`` gave 24.7 s on an
+idle machine and 32.4 s with a load average of 14, against 31.8 s for the
+earlier bench with a load average of 4 and the 40-second budget. The time
+goes to the engines' evaluation, so it follows the simulated cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated, before
+     - Simulated, after
+   * - ``cases``
+     - 502 us
+     - 249 us
+   * - ``directed``
+     - 90 us
+     - 109 us
+   * - ``resets``
+     - 121 us
+     - 101 us
+   * - ``tables`` (seeds 3 and 4)
+     - 121 and 119 us
+     - 91 and 90 us
+   * - ``overrun``
+     - 85 us
+     - 80 us
+   * - ``fuse``
+     - 72 us
+     - 71 us
+   * - ``workload``
+     - 62 us
+     - 61 us
+   * - ``random`` (seeds 1 and 2)
+     - 58 and 58 us
+     - 52 and 52 us
+   * - ``registers``
+     - 29 us
+     - 24 us
+   * - ``abort``
+     - 16 us
+     - 14 us
+
+The kit's cell model, whose latch primitive is evaluated in every active
+region, took the earlier nine runs from 20 to 42 seconds, so the budget needs
+the bench's model. The other simulator has not been rerun since the tables
+runs were added.
 
 ``BANK_MIN_CYCLES`` is not yet given in the specification, so the latency of a
 bank that waited is printed and not held to the bound.

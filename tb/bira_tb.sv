@@ -347,6 +347,7 @@ module bira_tb;
 
 
   // AXI MASTER
+  realtime     transfer_end = -1.0;    // master_clk edge at which the last transfer completed
   int          axi_ticket_next = 0;
   int          axi_ticket_serving = 0;
   logic [15:0] qcfg_shadow[4] = '{QCFG_RESET, QCFG_RESET, QCFG_RESET, QCFG_RESET};
@@ -366,6 +367,13 @@ module bira_tb;
     axi_ticket_serving++;
   endtask
 
+  // A transfer starts at the next rising edge of master_clk, or at once at
+  // the edge where the previous transfer completed, so that back-to-back
+  // transfers leave no idle cycle between them.
+  task automatic axi_align();
+    if ($realtime != transfer_end) @(posedge master_clk);
+  endtask
+
   task automatic axi_idle();
     s_axi_awvalid <= 1'b0;
     s_axi_wvalid <= 1'b0;
@@ -382,7 +390,7 @@ module bira_tb;
     done = 0;
     resp = 2'bxx;
     axi_acquire();
-    @(posedge master_clk);
+    axi_align();
     if (!s_axi_aresetn) begin
       axi_release();
       return;
@@ -440,6 +448,7 @@ module bira_tb;
     resp = s_axi_bresp;
     s_axi_bready <= 1'b0;
     done = 1;
+    transfer_end = $realtime;
     axi_release();
   endtask
 
@@ -450,7 +459,7 @@ module bira_tb;
     data = 'x;
     resp = 2'bxx;
     axi_acquire();
-    @(posedge master_clk);
+    axi_align();
     if (!s_axi_aresetn) begin
       axi_release();
       return;
@@ -500,6 +509,7 @@ module bira_tb;
     read_response_cycle = cycle;
     s_axi_rready <= 1'b0;
     done = 1;
+    transfer_end = $realtime;
     axi_release();
   endtask
 
@@ -706,6 +716,11 @@ module bira_tb;
     if (status != expected.status) begin
       fail($sformatf("q%0d bank %0d: status %0d, expected %0d", q, b.bank, status, expected.status));
     end
+    // Each reduction pass reads the whole log through its one port, so the
+    // final status cannot show before every pass has had that many cycles.
+    if (latency < expected.passes * b.log_rows.size())
+      fail($sformatf("q%0d bank %0d: final status %0d cycles after the close, before %0d passes over %0d fails", q, b.bank,
+                     latency, expected.passes, b.log_rows.size()));
     if (b.engine_idle) begin
       if (latency > analysis_figure) analysis_figure = latency;
       if (latency > ANALYSIS_BOUND) fail($sformatf("q%0d bank %0d: analysis took %0d cycles", q, b.bank, latency));

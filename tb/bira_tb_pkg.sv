@@ -10,6 +10,7 @@ package bira_tb_pkg;
   localparam int STATUS_IN_TEST      = 6;
 
   localparam int MATRIX_N       = 24;
+  localparam int TAG_ENTRIES    = 64;
   localparam int ABORT_LATENCY  = 9;
   localparam int ABORT_BOUND    = 11;
   localparam int ANALYSIS_BOUND = 2000;
@@ -42,6 +43,7 @@ package bira_tb_pkg;
     int      bank;
     int      rows[$];
     int      cols[$];
+    int      passes;     // reduction passes, each of which reads the whole log
   } result_t;
 
   // Own generator, so that every simulator draws the same stimulus for a seed.
@@ -246,6 +248,7 @@ package bira_tb_pkg;
     bit changed;
 
     res.bank = bank;
+    res.passes = 0;
     if (log_rows.size() == 0 && mr_rows.size() == 0 && mr_cols.size() == 0) begin
       res.status = STATUS_CLEAN;
       return res;
@@ -269,6 +272,8 @@ package bira_tb_pkg;
           col_count[log_cols[i]] = col_count.exists(log_cols[i]) ? col_count[log_cols[i]] + 1 : 1;
         end
       end
+      res.passes++;
+      if (row_count.num() > TAG_ENTRIES || col_count.num() > TAG_ENTRIES) return res;
       foreach (row_count[r]) if (row_count[r] > remaining_cols) new_rows.push_back(r);
       foreach (col_count[c]) if (col_count[c] > remaining_rows) new_cols.push_back(c);
       changed = (new_rows.size() + new_cols.size()) > 0;

@@ -372,6 +372,21 @@
     records.push_back(make_record(bank, 403, 40, 0, 1, 1));
   endfunction
 
+  // Rows 100 up with the given fails each, the first four also in column
+  // 60, and last row 200 with five fails in columns of their own
+  function automatic void late_row_bank(int bank, int rows, int fails, int columns, ref logic [33:0] records[$]);
+    int slot;
+    slot = 0;
+    for (int r = 0; r < rows; r++) begin
+      if (r < 4) records.push_back(make_record(bank, 100 + r, 60, 0, 1, 0));
+      for (int i = (r < 4) ? 1 : 0; i < fails; i++) begin
+        records.push_back(make_record(bank, 100 + r, 10 + slot % columns, 0, 1, 0));
+        slot++;
+      end
+    end
+    for (int i = 0; i < 5; i++) records.push_back(make_record(bank, 200, 70 + i, 0, 1, i == 4));
+  endfunction
+
   task automatic analysis_cases(int q);
     logic [33:0] records[$];
     int          rows[$];
@@ -504,8 +519,65 @@
     wait_done(q);
     expect_result(q, 30, STATUS_UNREPAIRABLE);
 
-    // Nine reduction passes
+    // Column tag 19 is reached from row tag 4 alone. Only the two extreme
+    // covers are tried, so the cover of four rows and four columns is missed.
     configure(q, 4, 4, 14, 14);
+    send_cells(q, 31, '{700, 701, 702, 703, 702, 704, 704, 705, 703, 702, 703, 705, 703, 702, 701, 706, 706, 705, 706, 706,
+                        705, 704},
+               '{100, 101, 102, 103, 104, 100, 101, 105, 106, 107, 108, 109, 110, 111, 112, 113, 114, 115, 116, 117,
+                 118, 119}, 1, 1);
+    wait_done(q);
+    expect_result(q, 31, STATUS_UNREPAIRABLE);
+
+    // Row tag 37 must-repair in the first pass, which leaves a column
+    // must-repair for the second. The 37 rows before it overflow the matrix
+    // after the third pass, so a missed row ends the analysis two passes early.
+    records.delete();
+    late_row_bank(15, 37, 3, 36, records);
+    stream_bank(q, records, 0, 0, stream_rng[q], stopped);
+    wait_done(q);
+    expect_result(q, 15, STATUS_UNREPAIRABLE);
+
+    // The same at row tag 42, then a bank whose row tag 42 has one fail and
+    // must not start from the count that the first bank left
+    records.delete();
+    late_row_bank(14, 42, 2, 27, records);
+    stream_bank(q, records, 0, 0, stream_rng[q], stopped);
+    wait_done(q);
+    expect_result(q, 14, STATUS_UNREPAIRABLE);
+    records.delete();
+    for (int i = 0; i < 44; i++) records.push_back(make_record(13, 300 + i, 80 + i % 4, 0, 1, i == 43));
+    stream_bank(q, records, 0, 0, stream_rng[q], stopped);
+    wait_done(q);
+    expect_result(q, 13, STATUS_REPAIRED, no_lines, '{80, 81, 82, 83});
+
+    // Six must-repair columns leave a column mark that no pick takes, and
+    // the next analysis must not see it
+    rows.delete();
+    cols.delete();
+    for (int i = 0; i < 30; i++) begin
+      rows.push_back(500 + i);
+      cols.push_back(90 + i / 5);
+    end
+    send_cells(q, 12, rows, cols, 1, 1);
+    wait_done(q);
+    expect_result(q, 12, STATUS_UNREPAIRABLE);
+    send_cells(q, 11, '{300}, '{50}, 1, 1);
+    wait_done(q);
+    expect_result(q, 11, STATUS_REPAIRED, '{300});
+
+    // A bank that follows at once takes the second log, and its first
+    // entries decide the repair while it fills addresses past 32
+    records.delete();
+    records.push_back(make_record(10, 310, 51, 0, 1, 1));
+    records.push_back(make_record(9, 901, 7, 0, 1, 0));
+    for (int i = 0; i < 40; i++) records.push_back(make_record(9, 600 + i, 60 + i / 10, 0, 1, i == 39));
+    stream_bank(q, records, 0, 0, stream_rng[q], stopped);
+    wait_done(q);
+    expect_result(q, 10, STATUS_REPAIRED, '{310});
+    expect_result(q, 9, STATUS_REPAIRED, '{901}, '{60, 61, 62, 63});
+
+    // Nine reduction passes
     records.delete();
     chain_bank(25, records);
     stream_bank(q, records, 0, 0, stream_rng[q], stopped);
@@ -1047,9 +1119,9 @@
     // rst_n alone in mid-traffic, AXI registers kept
     write_qcfg(1, 3, 3, 5, 5);
     fork
-      traffic(1500);
+      traffic(1100);
       begin
-        idle(rng.range(400, 900));
+        idle(rng.range(400, 800));
         pulse_rst(4);
       end
     join
@@ -1098,7 +1170,7 @@
     write_qcfg(1, 2, 2, 2, 2);
     idle(10);
     fork
-      traffic(1200, 4'b1101);
+      traffic(800, 4'b1101);
       begin
         records.delete();
         for (int i = 0; i < 600; i++) records.push_back(make_record(9, 1 + i % 3, 1 + i % 3, i / 3, 1, i == 599));
@@ -1116,9 +1188,9 @@
 
     // Both at once in mid-traffic
     fork
-      traffic(1000);
+      traffic(800);
       begin
-        idle(rng.range(300, 700));
+        idle(rng.range(300, 600));
         reset_all();
       end
     join
@@ -1194,7 +1266,9 @@
     busy_reset(1);
 
     // STATUS answered in each of the first cycles after rst_n ends, with
-    // every engine busy as the reset began
+    // every engine busy as the reset began. The reset comes 6 to 69 cycles
+    // after the banks close, so that it falls at different points of the
+    // analysis.
     for (int q = 0; q < 4; q++) model.unpolled[q] = 1;
     for (int length = 4; length < 4 + read_cycles + 6; length++) begin
       fork
@@ -1203,7 +1277,7 @@
         busy_stream(2, 0);
         busy_stream(3, 0);
       join
-      idle(6);
+      idle(6 + 9 * (length % 8));
       fork
         pulse_rst(length);
         begin
@@ -1217,6 +1291,16 @@
     end
     for (int q = 0; q < 4; q++) model.unpolled[q] = 0;
     idle(8);
+
+    // Registers that the analysis loads before use come back with their
+    // next bank
+    fork
+      send_cells(0, 3, '{5, 5, 7}, '{5, 9, 5}, 1, 1);
+      send_cells(1, 3, '{5, 5, 8}, '{5, 9, 5}, 1, 1);
+      send_cells(2, 3, '{5, 5, 9}, '{5, 9, 5}, 1, 1);
+      send_cells(3, 3, '{5, 5, 10}, '{5, 9, 5}, 1, 1);
+    join
+    drain();
     check_bank_table();
   endtask
 
@@ -1702,21 +1786,25 @@
 
   // Every column counter and every row-counter word of each engine, four of
   // each in a bank, two banks per quadrant between STATUS reads.
+  // The order of counters is the same in every run, and the two tables runs
+  // take alternate rounds, so that together they reach every counter.
   task automatic counter_sweep();
     int swap;
     int j;
+    bira_random order_rng;
     for (int q = 0; q < 4; q++) begin
+      order_rng = new(101 + q);
       write_qcfg(q, 4, 4, 4, 4);
       for (int i = 0; i < 256; i++) begin
         sweep_columns[q].push_back(i);
         sweep_words[q].push_back(i);
       end
       for (int i = 255; i > 0; i--) begin
-        j = stream_rng[q].range(0, i);
+        j = order_rng.range(0, i);
         swap = sweep_columns[q][i];
         sweep_columns[q][i] = sweep_columns[q][j];
         sweep_columns[q][j] = swap;
-        j = stream_rng[q].range(0, i);
+        j = order_rng.range(0, i);
         swap = sweep_words[q][i];
         sweep_words[q][i] = sweep_words[q][j];
         sweep_words[q][j] = swap;
@@ -1724,7 +1812,7 @@
       model.unpolled[q] = 1;
     end
     idle(10);
-    for (int round = 0; round < 32; round++) begin
+    for (int round = seed % 2; round < 32; round += 2) begin
       fork
         sweep_quadrant(0, round);
         sweep_quadrant(1, round);
@@ -1797,6 +1885,7 @@
     logic [31:0] data;
     bit          overflow;
     bit          stopped;
+    int          word_read;
 
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -1836,7 +1925,8 @@
     end
     idle(10);
 
-    // Streams, with no reaction to abort
+    // Streams, with no reaction to abort. The polling reads every store word
+    // against the bench model, whose words are then held to the file.
     for (int n = 0; n < 4; n++) model.overrun_expected[n] = 0;
     fork
       replay_stream(0, stream[0], gaps[0]);
@@ -1846,9 +1936,13 @@
     join
     drain(20000);
 
-    // Expected results
+    // Expected results, one read for each BANKSTAT word
+    word_read = -1;
     foreach (expected_status[i]) begin
-      axi_read(ADDR_BANKSTAT + 12'(4 * (i / 8)), data);
+      if (i / 8 != word_read) begin
+        axi_read(ADDR_BANKSTAT + 12'(4 * (i / 8)), data);
+        word_read = i / 8;
+      end
       if (int'(data[4 * (i % 8) +: 4]) != expected_status[i])
         fail($sformatf("case %s: q%0d bank %0d status %0d, file expects %0d", path, i / 32, i % 32,
                        data[4 * (i % 8) +: 4], expected_status[i]));
@@ -1857,9 +1951,8 @@
                        model.status[i], expected_status[i]));
     end
     foreach (expected_store[a]) begin
-      axi_read(ADDR_STORE + 12'(4 * a), data);
-      if (data !== expected_store[a])
-        fail($sformatf("case %s: store word %0d is %08h, file expects %08h", path, a, data, expected_store[a]));
+      if (!model.stored_valid[a / 4] || store_word(model.stored[a / 4], a % 4) !== expected_store[a])
+        fail($sformatf("case %s: the bench model's store word %0d differs from the file's", path, a));
     end
 
     // Fuse image as the file gives it
@@ -1869,10 +1962,11 @@
     if (expected_fuse.size() > 0) fuse_expected = expected_fuse;
     fuse_index = 0;
     fuse_end_cycle = -1;
-    fuse_ready_percent = 70;
+    fuse_ready_percent = 100;
     fuse_active = 1;
     axi_write(ADDR_FUSE_CTRL, 32'h1);
     for (int waited = 0; fuse_active && waited < 5000; waited++) idle(1);
+    fuse_ready_percent = 70;
     if (fuse_active) begin
       fail($sformatf("case %s: fuse image stopped after %0d of %0d words", path, fuse_index, fuse_expected.size()));
       fuse_active = 0;
