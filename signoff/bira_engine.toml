@@ -1,7 +1,10 @@
 include = ["signoff/bira_engine.limits.toml", "signoff/bira_engine.power.toml"]
 design = "designs/bira_engine.json"
 
-patience = 2
+# The mutant check's equivalence proofs run under a CPU-time limit that this
+# multiplies; one proof here needs 12.5 s of CPU alone, which a loaded CI host
+# can double.
+patience = 4
 
 [files]
 synth = "build/synth/bira_engine/netlist.v"
