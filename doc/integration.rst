@@ -11,10 +11,11 @@ engineers. What is seen at the ports and registers is specified in the
 power plan*.
 
 Figures name the run that made them. Unless stated otherwise they come from
-the sign-off runs of both levels on the closure layout of commit 73cf78b
-(run record "Hold, engine outputs and drop at closure"), which ``make
-route-top`` rebuilds exactly. The block is not signed off (see Known
-limitations).
+the ``make signoff`` run from a clean checkout of commit 7c05882, whose
+whole sign-off runs gave SIGNOFF PASS at both levels (runs/signoff.csv, run
+record "Mutant score and testbench time at closure"). That run rebuilt the
+closure layout of commit 73cf78b (run record "Hold, engine outputs and drop
+at closure") exactly.
 
 Outline and placement
 ---------------------
@@ -134,11 +135,11 @@ their drops add. The chip's own drop up to the feed points is outside it.
    * - ``bira_top`` grid
      - 1.5%
      - 0.134% (1.6 mV)
-     - 61.54 mW, four engines included
+     - 61.85 mW, four engines included
    * - ``bira_engine`` grid
      - 1.5%
      - 0.017%
-     - 14.11 mW for one engine
+     - 14.19 mW for one engine
 
 Clocks
 ------
@@ -306,8 +307,8 @@ the edge that samples a record shows the quadrant's state after that record.
 The BIST controller must ignore ``q<q>_abort`` for 9 cycles after it sends
 the last record of a bank. On an abort that refers to the running bank it
 stops that bank, closes it with a bare end marker and goes on with the next
-bank. The testbench measured 9 cycles at most over all runs (sign-off runs,
-48fde6e). The rules are stated in full in the *Limestone-BIRA interface*,
+bank. The testbench measured 9 cycles at most over all runs (sign-off run,
+7c05882). The rules are stated in full in the *Limestone-BIRA interface*,
 section Abort.
 
 The fuse programmer port is valid/ready on ``clk``. A word moves in a cycle
@@ -398,9 +399,13 @@ Known limitations
   open.
 - The solution store is not cleared by a reset, and only the bank status
   table tells which of its words belong to banks tested since.
-- The block is not signed off. Every miss stands in ``signoff/pending`` with
-  its figure, and the README's list of open items names them.
+- Both levels are signed off (SIGNOFF PASS), but their mutant scores, 26
+  of 30 each, are the least that the specification's 85% allows, and four
+  survivors stay at each level for the reasons given in the testbench
+  notes. The README lists the open items and weaknesses.
 - In flat timing of the closure layout the least slack of the assembled
-  block is +0.085 ns (hold, ``s_axi_wready``), and the budget check leaves
+  block is +0.085 ns (removal at the fast corner, from ``s_axi_aresetn``
+  and from the AXI reset synchronizer to a ``QCFG3`` register; sign-off run,
+  7c05882), and the budget check leaves
   the top at least 0.047 ns and the engine 0.055 ns of hold at the engine
   pins.

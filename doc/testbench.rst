@@ -433,8 +433,11 @@ zero-extended pointer tables of the matching and the cover moved part of it.
      - 26 of 30 (86.7%), was 23
      - 17 of 20, as before
 
-These are the scores of one run of each level on the RTL with the
-zero-extended pointer tables. Against the earlier draw, 5 of the top's 30
+These are the scores of the whole sign-off runs of both levels in the
+``make signoff`` run from a clean checkout of commit 7c05882 (runs/signoff.csv,
+run record "Mutant score and testbench time at closure"), on the RTL with the
+zero-extended pointer tables. A clean-copy function run of the top on the
+same commit gave the same survivors. Against the earlier draw, 5 of the top's 30
 mutants and 3 of the engine's 30 are new. The parent pointer of column tag 19
 and the count of row tag 37, which survived the earlier draw, are drawn again
 and caught.
@@ -569,7 +572,10 @@ before the shorter case spacing, the polls without store reads at the end of
 each case, the back-to-back AXI transfers, the shared counter sweep and the
 shorter reset traffic. Sign-off's ``rtl_simulation_s`` gave 24.7 s on an
 idle machine and 32.4 s with a load average of 14, against 31.8 s for the
-earlier bench with a load average of 4 and the 40-second budget. The time
+earlier bench with a load average of 4 and the 40-second budget. In the
+sign-off run on 7c05882 it gave 38.8 s for the engine, whose run shared the
+host with the top's function checks (12 jobs on 15 cores), and 30.8 s for
+the top, which ran alone; 1.2 s of margin under load is thin. The time
 goes to the engines' evaluation, so it follows the simulated cycles.
 
 .. list-table::

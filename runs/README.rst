@@ -155,3 +155,45 @@ The closure layout of commit 73cf78b (:doc:`closure_layout`) repairs hold a
 second time on the routed database, buffers the engine outputs at the pins
 and cuts one channel row; its hold figures are after that stage. The RTL fix
 for the equivalence proofs is recorded in :doc:`equivalence_defined`.
+
+Function runs are read from the sign-off command's testbench and mutant
+checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Mutants, all modules
+     - Mutants, control logic
+     - Testbench time (s)
+     - Verdict
+   * - :doc:`closure_function` (before)
+     - bira_engine
+     - ed72413 (CI)
+     - 25 of 30
+     - 17 of 20
+     - 41
+     - FAIL on mutants
+   * - :doc:`closure_function` (before)
+     - bira_top
+     - a91f8bf
+     - 23 of 30
+     - 17 of 20
+     - 34.6
+     - OPEN on mutants and levels
+   * - :doc:`closure_function`
+     - bira_engine
+     - 7c05882
+     - 26 of 30
+     - 19 of 20
+     - 38.8
+     - PASS
+   * - :doc:`closure_function`
+     - bira_top
+     - 7c05882
+     - 26 of 30
+     - 17 of 20
+     - 30.8
+     - PASS

@@ -1,0 +1,151 @@
+Mutant score and testbench time at closure
+==========================================
+
+This record covers two classes of the closure work: the mutant score over
+all modules at both levels, and the time that the testbench's runs take.
+The RTL and the layout are unchanged by it; the testbench, the reference
+model, the case files and the sign-off configuration changed.
+
+Before
+------
+
+The whole sign-off runs of the closure layout (commit a91f8bf for the top,
+0b29a45 for the engine, runs/signoff.csv before this record) and the CI run
+of the previous landing attempt read:
+
+.. code-block:: text
+
+   top, closure sign-off:
+   OPEN  mutants      1 of 2 items passed, 1390 s
+   fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent, 1 set aside)
+
+   engine, CI run of commit ed72413:
+   PASS  bench        15 of 15 items passed, 116 s
+           note: the runs took 41 s in all; over 40 s makes gatesim and mutants slow
+   FAIL  mutants      1 of 2 items passed, 499 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+           note: survivor 26 (all): rtl/engine/bira_front.sv:306: u_front.g_column[254].counter_q is never reset
+
+Diagnosis
+---------
+
+Top survivors. Seven mutants survived at the top. For each, the testbench
+notes (section Mutation check) give the reason:
+
+- The parent pointer of column tag 19 without row tag 4: no case so far had
+  a bank whose augmenting path must use that pointer.
+- The first count of row tag 42: it needs a bank that leaves four fails at
+  tag 42 and then a pass over 43 rows; a wrong count only delays the final
+  status by one pass, and the bench checked only the 2,000-cycle bound.
+- A stuck address bit of a fail log, new in that draw.
+- The reduction's column-excess flag, a configuration register without
+  reset, a slot compare of a fifth column and a matching limit one
+  augmentation later, which the notes argue no test can show.
+
+Engine survivor 26. A clock-gated column counter without its reset is proved
+equivalent to the design by the mutant check's own proof, which needs
+12.5 s of CPU. The check limits each proof's CPU time to a multiple of its
+``patience`` setting; at ``patience = 2`` and on the CI host, where the
+function checks ran beside placement and routing, the proof was left
+undecided and the mutant counted as a survivor, 25 of 30 against the 26
+that 85% needs. The engine's whole sign-off run on 0b29a45, with the same
+setting and no layout run beside it, caught 26 of 30.
+
+Testbench time. The twelve runs simulated 1,233 us. Under load the
+sign-off's figure reached 41 s against its 40 s budget, because the time
+follows the engines' evaluation cycles.
+
+Fix
+---
+
+- The reference model runs the matching and the reach in the engine's order
+  and searches, at the spare limit, for banks in which one table fault
+  changes the report (*Reference model*). It found the bank that needs the
+  parent pointer of column tag 19 without row tag 4 (case bank 31, status 2
+  against 3), and on 400 banks of 22 to 24 columns it found no column-tag
+  fault past 20 that lets a cover fit.
+- Banks 14 and 15 leave four fails at row tags 42 and 37, and the bench now
+  holds a lower bound on each bank's analysis time: no poll may show the
+  final status before the model's pass count times the logged fails.
+- Each reset is asserted alone late in an analysis, and every output bit is
+  compared in each cycle after it.
+- The case generator spaces banks by each bank's passes and matching steps,
+  AXI transfers run back to back, and the closing polls skip the store
+  reads, so the runs simulate 994 us instead of 1,233 us.
+- The engine's sign-off configuration sets ``patience = 4``, and CI runs the
+  two levels' function checks side by side before the layout steps instead
+  of beside them.
+
+After
+-----
+
+The ``make signoff`` run from a clean checkout of 7c05882 ran both levels
+whole with ``--record`` (runs/signoff.csv):
+
+.. code-block:: text
+
+   bira_engine:
+   PASS  bench        15 of 15 items passed, 404 s
+   PASS  mutants      2 of 2 items passed, 1492 s
+           note: survivor 0 (all): rtl/engine/bira_result.sv:242: u_result.analysis_bank is never reset
+           note: survivor 3 (all): rtl/engine/bira_compact.sv:210: u_compact.col_select[21] stuck at 0 ...
+           note: survivor 8 (all): rtl/common/bira_clock_gate.sv:9: u_front.u_dedup.g_entry[0].u_gate.clk inverted ...
+           note: survivor 11 (all): rtl/common/bira_sram_2p256x16.sv:54: u_front.u_rowcnt.rd_data is never reset
+   SIGNOFF PASS bira_engine: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+   bira_top:
+   PASS  bench        15 of 15 items passed, 385 s
+   PASS  mutants      2 of 2 items passed, 2246 s
+           note: survivor 5 (all): rtl/engine/bira_reduce.sv:287: u_eng0.u_reduce.state[1] inverted in 'MARK: begin' ...
+           note: survivor 10 (all): rtl/engine/bira_engine.sv:56: u_eng2.cfg_spare_rows_q is never reset
+           note: survivor 23 (all): rtl/engine/bira_result.sv:169: u_eng3.u_result.col_value[1] inverted ...
+           note: survivor 28 (all): rtl/engine/bira_match.sv:303: bit 0 of a constant inverted in 'match_size + 4'd1' ...
+   SIGNOFF PASS bira_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+(lines shortened at ``...``). The lock check was not applicable because the
+clean checkout stood where no locked copy of the specification's limits
+sits beside it; the locked limits files in ``signoff/`` are included by
+both configurations and were read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - mutants over all modules, engine
+     - 25 of 30 (CI of ed72413), 26 of 30 (whole run on 0b29a45)
+     - 26 of 30 (86.7%)
+   * - mutants over all modules, top
+     - 23 of 30 (76.7%)
+     - 26 of 30 (86.7%)
+   * - mutants in control logic, engine and top
+     - 17 and 17 of 20
+     - 19 and 17 of 20
+   * - simulated time of the twelve runs
+     - 1,233 us
+     - 994 us
+   * - ``rtl_simulation_s``, engine
+     - 41 s (CI of ed72413, beside the layout steps)
+     - 38.8 s (beside the top's function checks)
+   * - ``rtl_simulation_s``, top
+     - 34.6 s (closure sign-off on a91f8bf)
+     - 30.8 s (alone)
+   * - analysis cycles, workload run (recorded figure)
+     - 372
+     - 336
+
+
+Weaknesses
+----------
+
+- At both levels the score is 26 of 30, the least that 85% allows: one more
+  survivor in a later draw fails the check.
+- Four survivors at each level stay, and doc/testbench.rst gives for each
+  whether its reason rests on a proof, on the model's search or on
+  reasoning alone. The column-excess flag at the top survives because the
+  bench holds only a lower bound on each bank's analysis time; an upper
+  bound per bank is not in the specification, which gives 2,000 cycles.
+- The engine's margin on its proof time is a setting: patience 4 doubles the
+  CPU time that the slowest proof may take, which covered the CI host's
+  load once but is not derived from it.

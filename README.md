@@ -15,11 +15,11 @@ The block is one hardened engine partition (`bira_engine`, three SRAMs)
 placed four times and a top level (`bira_top`, two SRAMs): 14 memories in
 all.
 
-Not signed off at the top, which stays open on its mutant score over all
-modules (23 of 30 against 85%). The engine is signed off: SIGNOFF PASS in a
-whole run on commit 0b29a45 (runs/signoff.csv), after the pending row for
-its now passing mutant score was removed. Every other check of the sign-off command passes at both levels in
-the closure sign-off runs named below.
+Signed off at both levels: SIGNOFF PASS for `bira_engine` and for
+`bira_top` in one `make signoff` run from a clean checkout of commit
+7c05882, which rebuilt both levels from the sources, ran the sign-off
+command whole on each (recorded in `runs/signoff.csv`) and then the
+project's own checks. Release 1.0 is described below.
 
 ![bira_top routed](runs/bira_top_closure.png)
 
@@ -41,35 +41,41 @@ outline hooks of the flow hold the frozen die and core.
 
 ## Targets and results
 
-Figures name the run and the commit that made them. The closure sign-off is
-the whole run of both levels by `make signoff` from a clean checkout of
-a91f8bf (runs/signoff.csv), on the layout of 73cf78b, which that run
-rebuilt exactly; its own checks (floorplan, scan shift, four-state, flat
-timing and budget) passed in the same run. The strict antenna check of that
-run had not finished when this README was written, and the hand-off there
-was not judged.
+Figures name the run and the commit that made them. "Sign-off run" is the
+`make signoff` run from a clean checkout of 7c05882 (whole sign-off runs
+of both levels with `--record`, runs/signoff.csv, run record "Mutant score
+and testbench time at closure"). It rebuilt the closure layout of 73cf78b
+exactly: every timing, area and wire figure equals that of the earlier
+closure runs. Its own checks (floorplan, scan shift, four-state, flat
+timing and budget, strict antenna, hand-off) ran in the same `make` call.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clock, slow corner | 8.51 ns | engine +0.571 ns, top +0.697 ns setup slack | closure sign-off |
-| hold, fast corner | met | engine +0.130 ns, top +0.139 ns | closure sign-off |
-| flat timing, assembled block | no negative slack in any mode or corner, budget at all four placements | least slack +0.085 ns (hold); budget check passes (top +1.045 / engine +0.420 ns setup, +0.047 / +0.055 ns hold) | `make check-budget` in the closure run |
-| engine output loads in place | budget's 20 fF | 6.8 to 9.9 fF | `make check-budget` in the closure run |
-| abort latency | at most 11 cycles | 9 cycles in every quadrant | testbench, closure sign-off |
-| analysis latency | at most 2,000 cycles | 487 cycles at most over the runs, including the AXI polling | testbench, closure sign-off |
-| fail records per cycle | 4 | 4.00 | testbench `test=workload`, closure sign-off |
-| testbench time | 40 s | 34.1 s (engine), 34.6 s (top) | closure sign-off |
-| engine cells | estimate 17,000, ceiling 34,000 | 29,063 without buffers and ties | synthesis, ec3fcf0 |
-| top cells (engines excluded) | estimate 14,000, ceiling 28,000 | 4,795 | synthesis, b3fc343 |
-| engine start utilization | 52% | 51.9% in the frozen core; 57.1% routed | closure sign-off |
-| outline | 1.3:1, 25% x 30% northeast keep-out, frozen | 3888.00 x 2993.76 um (die-area goal of the locked limits met), keep-out blocked below TopMetal2 | closure sign-off |
-| channels | at most 40 um | 40 um both ways | closure layout |
-| static IR drop | 1.5% per level, at the feed points of the floorplan notes | engine 0.017%, top 0.134% | closure sign-off |
-| DRC and LVS | clean | clean at both levels | closure sign-off |
-| power, testbench workload | reported | engine 14.11 mW, top 61.52 mW with four engines | closure sign-off |
+| clock, slow corner | 8.51 ns | engine +0.571 ns, top +0.697 ns setup slack | sign-off run, 7c05882 |
+| hold, fast corner | met | engine +0.130 ns, top +0.139 ns | sign-off run, 7c05882 |
+| flat timing, assembled block | no negative slack in any mode or corner, budget at all four placements | least slack +0.085 ns (removal at the fast corner, `s_axi_aresetn` to a `QCFG3` register); budget check passes (top +1.045 / engine +0.420 ns setup, +0.047 / +0.055 ns hold) | `make check-budget` in the sign-off run, 7c05882 |
+| engine output loads in place | budget's 20 fF | 6.8 to 9.9 fF | `make check-budget` in the sign-off run, 7c05882 |
+| abort latency | at most 11 cycles | 9 cycles in every quadrant | testbench, sign-off run, 7c05882 |
+| analysis latency | at most 2,000 cycles | 336 cycles in the workload run, 506 at most over all runs, including the AXI polling | testbench, sign-off run, 7c05882 |
+| fail records per cycle | 4 | 4.00 | testbench `test=workload`, sign-off run, 7c05882 |
+| testbench time | 40 s | 38.8 s (engine, with another level's function checks on the host), 30.8 s (top, alone) | sign-off run, 7c05882 |
+| engine cells | estimate 17,000, ceiling 34,000 | 29,063 without buffers and ties | sign-off run, 7c05882 |
+| top cells (engines excluded) | estimate 14,000, ceiling 28,000 | 4,795 | sign-off run, 7c05882 |
+| engine start utilization | 52% | 51.9% in the frozen core; 57.1% routed | sign-off run, 7c05882 |
+| outline | 1.3:1, 25% x 30% northeast keep-out, frozen | 3888.00 x 2993.76 um (die-area goal of the locked limits met), keep-out blocked below TopMetal2 | sign-off run, 7c05882 |
+| channels | at most 40 um | 40 um both ways | closure layout, 73cf78b |
+| static IR drop | 1.5% per level, at the feed points of the floorplan notes | engine 0.017%, top 0.134% | sign-off run, 7c05882 |
+| DRC and LVS | clean | clean at both levels | sign-off run, 7c05882 |
+| power, testbench workload | reported | engine 14.19 mW, top 61.85 mW with four engines | sign-off run, 7c05882 |
 | equivalence | proved | both levels without any don't-care | `make eq-engine eq-engine-placed eq-top`, c69650f |
-| mutants over all modules | 85% | engine 86.7% (26 of 30), top 76.7% (23 of 30) | closure sign-off |
-| sign-off | SIGNOFF PASS at both levels | engine PASS (whole run on 0b29a45; the closure run on a91f8bf failed only on the stale pending row, removed in 8841e5d); top FAIL (mutants open at 23 of 30, and `levels`, because the engine's run failed) | runs/signoff.csv |
+| coverage | 90% of lines and branches | engine 99.4% / 99.3%, top 99.4% / 98.9% | sign-off run, 7c05882 |
+| mutants over all modules | 85% | engine 86.7% (26 of 30), top 86.7% (26 of 30); control logic 19 of 20 and 17 of 20 | sign-off run, 7c05882 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, each whole, with `--record` | sign-off run, 7c05882 |
+
+In the same run the strict antenna deck found 0 markers on the top's merged
+GDS (31 rules), and `make handoff` wrote 66 files with both levels' sign-off
+verdicts PASS; its manifest marks the commit as having uncommitted changes,
+which is the record that the run itself wrote into `runs/signoff.csv`.
 
 ## What is closed and what is open
 
@@ -99,17 +105,29 @@ Closed:
 - Hand-off views with a manifest (`make handoff`, after `make signoff`) and
   the integration notes (`doc/integration.rst`).
 
-Open (each miss stands in `signoff/pending` with its figure):
+- Mutant scores over all modules at both levels (26 of 30 each), with new
+  analysis cases that the reference model's fault search found, per-bank
+  lower bounds on the analysis time, and resets asserted alone late in an
+  analysis (run record "Mutant score and testbench time at closure").
+- The testbench's runs under the sign-off command's 40-second budget
+  (38.8 s and 30.8 s in the sign-off run).
 
-- Mutant score over all modules at the top: 23 of 30 against 85%. The
-  survivors and the reason each survives are in `signoff/pending` and
-  `doc/testbench.rst`. Reasoning covers most of them; one parent-pointer
-  fault is not yet shown harmless, and a stuck address bit of a fail log,
-  new in this draw, is not yet analysed. Work on better tests for these
-  (the model's search for a bank that needs the parent pointer, per-bank
-  analysis times, resets alone in mid-analysis) was started and has not
-  landed.
+Nothing stands in `signoff/pending`. Open, and weaknesses:
+
 - The release run and release 1.0 (see below).
+- Both mutant scores are 26 of 30, the least that 85% allows: one more
+  survivor in a later draw fails the check. Four survivors stay at each
+  level; `doc/testbench.rst` gives each one's reason and whether it rests
+  on a proof, the model's search or reasoning alone. The top's
+  column-excess survivor only lengthens an analysis, and the bench holds a
+  lower bound on each bank's analysis time but no upper bound short of the
+  specification's 2,000 cycles.
+- The engine's testbench time, 38.8 s, leaves 1.2 s of the 40-second budget
+  with another level's function checks on the host; alone it was 24.7 s
+  (`doc/testbench.rst`).
+- The engine's mutant proofs run with `patience = 4`, which doubles the CPU
+  time allowed to the slowest proof (12.5 s); the setting is not derived
+  from the host's load.
 - The hold stage keeps a fixed 0.1 ns for sign-off's minimum-RC extraction
   rather than a derived margin, and the flat timing budget credits the
   engine with the early-to-late spread at its clock pin on outputs only
@@ -128,11 +146,11 @@ would fail it on the open mutant score. No release is declared.
 ## Use
 
 The test command is `.ci/run`, which runs `make` targets in order: the
-model's self-test, the sign-off command's function checks (RTL, testbench,
-coverage, mutants) at both levels side by side with the layout steps, both
-levels routed to GDS, the engine's equivalence proof, the early constraint
-checks, the floorplan checks of both levels, the scan shift and four-state
-runs, and the flat timing budget check. It needs the tools listed in
+sign-off command's function checks (RTL, testbench, coverage, mutants) at
+both levels side by side, then the model's self-test, both levels routed to
+GDS, the engine's equivalence proof, the early constraint checks, the
+floorplan checks of both levels, the scan shift and four-state runs, and
+the flat timing budget check. It needs the tools listed in
 [tools/README.rst](tools/README.rst) and the machine's `signoff` command,
 which is the project's sign-off.
 
