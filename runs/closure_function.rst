@@ -141,7 +141,7 @@ Weaknesses
 
 - At both levels the score is 26 of 30, the least that 85% allows: one more
   survivor in a later draw fails the check.
-- Four survivors at each level stay, and doc/testbench.rst gives for each
+- Four survivors at each level stay, and *Limestone-BIRA testbench*, section Mutation check, gives for each
   whether its reason rests on a proof, on the model's search or on
   reasoning alone. The column-excess flag at the top survives because the
   bench holds only a lower bound on each bank's analysis time; an upper

@@ -117,14 +117,14 @@ Nothing stands in `signoff/pending`. Open, and weaknesses:
 - The release run and release 1.0 (see below).
 - Both mutant scores are 26 of 30, the least that 85% allows: one more
   survivor in a later draw fails the check. Four survivors stay at each
-  level; `doc/testbench.rst` gives each one's reason and whether it rests
+  level; *Limestone-BIRA testbench*, section Mutation check, gives each one's reason and whether it rests
   on a proof, the model's search or reasoning alone. The top's
   column-excess survivor only lengthens an analysis, and the bench holds a
   lower bound on each bank's analysis time but no upper bound short of the
   specification's 2,000 cycles.
 - The engine's testbench time, 38.8 s, leaves 1.2 s of the 40-second budget
   with another level's function checks on the host; alone it was 24.7 s
-  (`doc/testbench.rst`).
+  (*Limestone-BIRA testbench*, section Figures).
 - The engine's mutant proofs run with `patience = 4`, which doubles the CPU
   time allowed to the slowest proof (12.5 s); the setting is not derived
   from the host's load.
