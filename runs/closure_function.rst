@@ -44,12 +44,12 @@ notes (section Mutation check) give the reason:
 
 Engine survivor 26. A clock-gated column counter without its reset is proved
 equivalent to the design by the mutant check's own proof, which needs
-12.5 s of CPU. The check limits each proof's CPU time to a multiple of its
-``patience`` setting; at ``patience = 2`` and on the CI host, where the
-function checks ran beside placement and routing, the proof was left
-undecided and the mutant counted as a survivor, 25 of 30 against the 26
-that 85% needs. The engine's whole sign-off run on 0b29a45, with the same
-setting and no layout run beside it, caught 26 of 30.
+12.5 s of CPU on an idle host. The check runs each proof under a fixed
+CPU-time limit (23 s for this one, as its command line in the run folder
+shows). On the CI host, where the function checks ran beside placement and
+routing, the proof was left undecided and the mutant counted as a
+survivor, 25 of 30 against the 26 that 85% needs. The engine's whole
+sign-off run on 0b29a45, with no layout run beside it, caught 26 of 30.
 
 Testbench time. The twelve runs simulated 1,233 us. Under load the
 sign-off's figure reached 41 s against its 40 s budget, because the time
@@ -72,9 +72,12 @@ Fix
 - The case generator spaces banks by each bank's passes and matching steps,
   AXI transfers run back to back, and the closing polls skip the store
   reads, so the runs simulate 994 us instead of 1,233 us.
-- The engine's sign-off configuration sets ``patience = 4``, and CI runs the
-  two levels' function checks side by side before the layout steps instead
-  of beside them.
+- CI runs the engine's function checks first, with the host to themselves,
+  and then the top's (whose proofs take about 1 s) beside the layout steps.
+  A first attempt raised the engine's ``patience`` from 2 to 4, on the
+  belief that it scales the proofs' limit. It does not: the proof commands
+  of the later runs still carry the 23 s limit, and the release attempt
+  below failed with it. The setting went back to 2.
 
 After
 -----
@@ -136,6 +139,25 @@ both configurations and were read.
      - 336
 
 
+First release attempt
+---------------------
+
+The engine's release run (``signoff run signoff/bira_engine.toml
+--release``) on f5ba76f shared the host with a whole CI run of the same
+commit. Every other check passed, the record check included:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1026 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+           note: survivor 26 (all): rtl/engine/bira_front.sv:306: u_front.g_column[254].counter_q is never reset
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL bira_engine (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The proof of mutant 26 was stopped at its 23 s CPU limit; the CI run beside
+it proved the same mutant in 17.1 s. The release runs were made again with
+nothing else on the host (README, section Release 1.0).
+
 Weaknesses
 ----------
 
@@ -146,6 +168,10 @@ Weaknesses
   reasoning alone. The column-excess flag at the top survives because the
   bench holds only a lower bound on each bank's analysis time; an upper
   bound per bank is not in the specification, which gives 2,000 cycles.
-- The engine's margin on its proof time is a setting: patience 4 doubles the
-  CPU time that the slowest proof may take, which covered the CI host's
-  load once but is not derived from it.
+- The engine's score rests on one equivalence proof finishing within the
+  check's fixed 23 s of CPU. It took 12.5 s on an idle host and 17.1 s in
+  the CI run of f5ba76f beside the top's function checks. In the first
+  release attempt, run on f5ba76f beside a whole CI run, it did not finish,
+  and the engine's release run failed on mutants at 25 of 30. The score is
+  therefore only as good as the host's load allows; the runs that count
+  are made with nothing else on the host.

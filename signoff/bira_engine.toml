@@ -1,10 +1,7 @@
 include = ["signoff/bira_engine.limits.toml", "signoff/bira_engine.power.toml"]
 design = "designs/bira_engine.json"
 
-# The mutant check's equivalence proofs run under a CPU-time limit that this
-# multiplies; one proof here needs 12.5 s of CPU alone, which a loaded CI host
-# can double.
-patience = 4
+patience = 2
 
 [files]
 synth = "build/synth/bira_engine/netlist.v"

@@ -125,9 +125,13 @@ Nothing stands in `signoff/pending`. Open, and weaknesses:
 - The engine's testbench time, 38.8 s, leaves 1.2 s of the 40-second budget
   with another level's function checks on the host; alone it was 24.7 s
   (*Limestone-BIRA testbench*, section Figures).
-- The engine's mutant proofs run with `patience = 4`, which doubles the CPU
-  time allowed to the slowest proof (12.5 s); the setting is not derived
-  from the host's load.
+- The engine's mutant score rests on one equivalence proof (a column
+  counter without its reset) that must finish within the check's fixed
+  23 s of CPU: 12.5 s on an idle host, 17.1 s in CI beside the top's
+  function checks. A release attempt run beside a whole CI run left it
+  undecided and failed at 25 of 30 (run record "Mutant score and testbench
+  time at closure"). CI therefore runs the engine's function checks with
+  the host to themselves, and whole runs are made one at a time.
 - The hold stage keeps a fixed 0.1 ns for sign-off's minimum-RC extraction
   rather than a derived margin, and the flat timing budget credits the
   engine with the early-to-late spread at its clock pin on outputs only
@@ -146,9 +150,9 @@ would fail it on the open mutant score. No release is declared.
 ## Use
 
 The test command is `.ci/run`, which runs `make` targets in order: the
-sign-off command's function checks (RTL, testbench, coverage, mutants) at
-both levels side by side, then the model's self-test, both levels routed to
-GDS, the engine's equivalence proof, the early constraint checks, the
+sign-off command's function checks (RTL, testbench, coverage, mutants) of
+the engine alone, then those of the top side by side with the model's
+self-test, both levels routed to GDS, the engine's equivalence proof, the early constraint checks, the
 floorplan checks of both levels, the scan shift and four-state runs, and
 the flat timing budget check. It needs the tools listed in
 [tools/README.rst](tools/README.rst) and the machine's `signoff` command,
