@@ -74,10 +74,8 @@ Fix
   reads, so the runs simulate 994 us instead of 1,233 us.
 - CI runs the engine's function checks first, with the host to themselves,
   and then the top's (whose proofs take about 1 s) beside the layout steps.
-  A first attempt raised the engine's ``patience`` from 2 to 4, on the
-  belief that it scales the proofs' limit. It does not: the proof commands
-  of the later runs still carry the 23 s limit, and the release attempt
-  below failed with it. The setting went back to 2.
+- The engine's ``patience`` is 4 (it was 2); the section "Proof of mutant
+  26 and patience" below gives the runs that show why.
 
 After
 -----
@@ -155,8 +153,55 @@ commit. Every other check passed, the record check included:
    SIGNOFF FAIL bira_engine (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
 
 The proof of mutant 26 was stopped at its 23 s CPU limit; the CI run beside
-it proved the same mutant in 17.1 s. The release runs were made again with
-nothing else on the host (README, section Release 1.0).
+it proved the same mutant in 17.1 s.
+
+Proof of mutant 26 and patience
+-------------------------------
+
+Taking the failure for a load effect alone, and reading that the proof's
+command line carries a 23 s CPU limit at patience 2 and at 4 alike, we set
+``patience`` back to 2 (commit 33451b3) and ran the engine's release run
+again on an idle host. It failed the same way. Engine mutant runs
+(``signoff run signoff/bira_engine.toml -j 6 --only mutants``, each with
+its own ``--out``, two at a time) then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit, patience
+     - Runs
+     - Mutant 26
+     - Proof CPU time
+   * - 33451b3, 2 (three checkouts, whole and partial runs)
+     - 5
+     - undecided in each, 25 of 30
+     - stopped at 23 s
+   * - f8db407 (33451b3 and an empty commit), 2
+     - 1
+     - undecided, 25 of 30
+     - stopped at 23 s
+   * - f5ba76f, 4
+     - 1
+     - proved, 26 of 30
+     - 19.0 s
+   * - 33451b3 with patience 6
+     - 1
+     - proved, 26 of 30
+     - 16.9 s
+   * - 33451b3 with patience 8
+     - 1
+     - proved, 26 of 30
+     - 17.7 s
+
+At patience 2 the check's first stage for mutant 26 runs a different
+command (a sequential proof where at 4 and more it runs a combinational
+one), and the second stage's proof starts from a different problem, which
+does not finish in 23 s. At patience 4 and more it finishes in 12.5 s on an
+idle host and 17 to 19 s beside another run of six jobs. Patience is back
+at 4, the least value seen to work; the earlier runs with patience 4
+(the whole run of 7c05882 and the CI run of f5ba76f) proved the mutant as well, and the
+release attempt above is the one run at patience 4 that did not, with a
+whole CI run beside it.
 
 Weaknesses
 ----------
@@ -169,9 +214,9 @@ Weaknesses
   bench holds only a lower bound on each bank's analysis time; an upper
   bound per bank is not in the specification, which gives 2,000 cycles.
 - The engine's score rests on one equivalence proof finishing within the
-  check's fixed 23 s of CPU. It took 12.5 s on an idle host and 17.1 s in
-  the CI run of f5ba76f beside the top's function checks. In the first
-  release attempt, run on f5ba76f beside a whole CI run, it did not finish,
-  and the engine's release run failed on mutants at 25 of 30. The score is
-  therefore only as good as the host's load allows; the runs that count
-  are made with nothing else on the host.
+  check's fixed 23 s of CPU, which needs patience 4 or more and a host that
+  is not loaded much beyond one other run of six jobs (19.0 s there). The
+  first release attempt, with a whole CI run beside it, did not finish it.
+  CI and the sign-off runs therefore give the engine's function checks the
+  host to themselves. We have not read why patience changes the proof that
+  the check builds; the table above is what was run.

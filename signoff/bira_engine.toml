@@ -1,7 +1,7 @@
 include = ["signoff/bira_engine.limits.toml", "signoff/bira_engine.power.toml"]
 design = "designs/bira_engine.json"
 
-patience = 2
+patience = 4
 
 [files]
 synth = "build/synth/bira_engine/netlist.v"

@@ -127,11 +127,13 @@ Nothing stands in `signoff/pending`. Open, and weaknesses:
   (*Limestone-BIRA testbench*, section Figures).
 - The engine's mutant score rests on one equivalence proof (a column
   counter without its reset) that must finish within the check's fixed
-  23 s of CPU: 12.5 s on an idle host, 17.1 s in CI beside the top's
-  function checks. A release attempt run beside a whole CI run left it
-  undecided and failed at 25 of 30 (run record "Mutant score and testbench
-  time at closure"). CI therefore runs the engine's function checks with
-  the host to themselves, and whole runs are made one at a time.
+  23 s of CPU. At `patience = 2` the check builds a proof that does not
+  finish; at 4 and more one that does, in 12.5 s on an idle host and 17 to
+  19 s beside another run. A release attempt with a whole CI run beside it
+  left it undecided and failed at 25 of 30 (run record "Mutant score and
+  testbench time at closure"). CI therefore runs the engine's function
+  checks with the host to themselves, and whole runs are made one at a
+  time.
 - The hold stage keeps a fixed 0.1 ns for sign-off's minimum-RC extraction
   rather than a derived margin, and the flat timing budget credits the
   engine with the early-to-late spread at its clock pin on outputs only
