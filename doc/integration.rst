@@ -402,7 +402,10 @@ Known limitations
 - Both levels are signed off (SIGNOFF PASS), but their mutant scores, 26
   of 30 each, are the least that the specification's 85% allows, and four
   survivors stay at each level for the reasons given in the testbench
-  notes. The README lists the open items and weaknesses.
+  notes. The engine's score depends on one equivalence proof that the
+  sign-off command decides in some runs and not in others, so its release
+  runs failed and release 1.0 is not made. The README lists the open items
+  and weaknesses.
 - In flat timing of the closure layout the least slack of the assembled
   block is +0.085 ns (removal at the fast corner, from ``s_axi_aresetn``
   and from the AXI reset synchronizer to a ``QCFG3`` register; sign-off run,

@@ -197,3 +197,10 @@ checks.
      - 17 of 20
      - 30.8
      - PASS
+   * - :doc:`closure_function` (release runs)
+     - bira_engine
+     - f5ba76f, 33451b3, bb715b0
+     - 25 of 30 in each
+     - 19 of 20
+     - 35.5 (bb715b0)
+     - FAIL on mutants

@@ -192,16 +192,31 @@ its own ``--out``, two at a time) then gave:
      - 1
      - proved, 26 of 30
      - 17.7 s
+   * - bb715b0, 4 (release run, whole, alone on the host)
+     - 1
+     - undecided, 25 of 30
+     - stopped at 23 s
 
-At patience 2 the check's first stage for mutant 26 runs a different
-command (a sequential proof where at 4 and more it runs a combinational
-one), and the second stage's proof starts from a different problem, which
-does not finish in 23 s. At patience 4 and more it finishes in 12.5 s on an
-idle host and 17 to 19 s beside another run of six jobs. Patience is back
-at 4, the least value seen to work; the earlier runs with patience 4
-(the whole run of 7c05882 and the CI run of f5ba76f) proved the mutant as well, and the
-release attempt above is the one run at patience 4 that did not, with a
-whole CI run beside it.
+For mutant 26 the check runs one of two first stages: a sequential proof
+(in every run that failed) or a combinational one (in every run that
+proved the mutant). After the sequential one, the second stage's proof
+starts from a different problem and does not finish in 23 s; after the
+combinational one it finishes in 12.5 s on an idle host and 17 to 19 s
+beside another run of six jobs. The partial runs took the combinational
+stage at patience 4, 6 and 8 and the sequential one at 2, but the third
+release run, at patience 4, whole and alone on the host, took the
+sequential one. So patience is not what decides, and we do not know what
+does: the same design, bench and configuration give 26 of 30 in one run
+and 25 of 30 in another. We have not read how the check chooses. Patience
+stays at 4, with which the one whole run that recorded (7c05882) and every
+partial run passed.
+
+This is a fault of the sign-off command, not of the design or the bench:
+its verdict on one mutant is not repeatable. Three release runs of the
+engine failed on it, so release 1.0 is not made, and the top's release run,
+whose ``levels`` check reads the engine's verdict, was not started. No
+pending row stands for it, because a row under which nothing fails is
+itself a failure, and most runs pass; no own check stands in yet.
 
 Weaknesses
 ----------
@@ -213,10 +228,7 @@ Weaknesses
   reasoning alone. The column-excess flag at the top survives because the
   bench holds only a lower bound on each bank's analysis time; an upper
   bound per bank is not in the specification, which gives 2,000 cycles.
-- The engine's score rests on one equivalence proof finishing within the
-  check's fixed 23 s of CPU, which needs patience 4 or more and a host that
-  is not loaded much beyond one other run of six jobs (19.0 s there). The
-  first release attempt, with a whole CI run beside it, did not finish it.
-  CI and the sign-off runs therefore give the engine's function checks the
-  host to themselves. We have not read why patience changes the proof that
-  the check builds; the table above is what was run.
+- The engine's score rests on one equivalence proof that the check decides
+  in some runs and not in others, with the same inputs (above). Its whole
+  sign-off run passed once (7c05882, the recorded run) and its release
+  runs failed three times.

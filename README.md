@@ -19,7 +19,9 @@ Signed off at both levels: SIGNOFF PASS for `bira_engine` and for
 `bira_top` in one `make signoff` run from a clean checkout of commit
 7c05882, which rebuilt both levels from the sources, ran the sign-off
 command whole on each (recorded in `runs/signoff.csv`) and then the
-project's own checks. Release 1.0 is described below.
+project's own checks. Release 1.0 is not made: the engine's release runs
+failed on a mutant whose verdict the sign-off command does not repeat (see
+Release 1.0).
 
 ![bira_top routed](runs/bira_top_closure.png)
 
@@ -105,7 +107,8 @@ Closed:
 - Hand-off views with a manifest (`make handoff`, after `make signoff`) and
   the integration notes (`doc/integration.rst`).
 
-- Mutant scores over all modules at both levels (26 of 30 each), with new
+- Mutant scores over all modules at both levels (26 of 30 each in the
+  recorded sign-off run; the engine's is not repeatable, see below), with new
   analysis cases that the reference model's fault search found, per-bank
   lower bounds on the analysis time, and resets asserted alone late in an
   analysis (run record "Mutant score and testbench time at closure").
@@ -125,15 +128,15 @@ Nothing stands in `signoff/pending`. Open, and weaknesses:
 - The engine's testbench time, 38.8 s, leaves 1.2 s of the 40-second budget
   with another level's function checks on the host; alone it was 24.7 s
   (*Limestone-BIRA testbench*, section Figures).
-- The engine's mutant score rests on one equivalence proof (a column
-  counter without its reset) that must finish within the check's fixed
-  23 s of CPU. At `patience = 2` the check builds a proof that does not
-  finish; at 4 and more one that does, in 12.5 s on an idle host and 17 to
-  19 s beside another run. A release attempt with a whole CI run beside it
-  left it undecided and failed at 25 of 30 (run record "Mutant score and
-  testbench time at closure"). CI therefore runs the engine's function
-  checks with the host to themselves, and whole runs are made one at a
-  time.
+- tool: the engine's mutant score depends on one equivalence proof
+  (mutant 26, a column counter without its reset) that the sign-off
+  command decides in some runs and not in others with the same inputs:
+  26 of 30 in the recorded run, in CI and in the partial runs at patience
+  4 and more, 25 of 30 in three release runs and at patience 2. No test can
+  catch the mutant, which the check itself proves equivalent when it
+  decides. No pending row stands for it, since a row under which nothing
+  fails fails the run, and no own check stands in yet. CI runs the
+  engine's function checks with the host to themselves.
 - The hold stage keeps a fixed 0.1 ns for sign-off's minimum-RC extraction
   rather than a derived margin, and the flat timing budget credits the
   engine with the early-to-late spread at its clock pin on outputs only
@@ -144,10 +147,17 @@ Nothing stands in `signoff/pending`. Open, and weaknesses:
 
 ## Release 1.0
 
-Not made yet. The release run (`signoff run --release` at both levels) has
-not been run on the closure commit: the sign-off command refuses `--release`
-together with `--record`, so it needs whole runs of its own, and the top
-would fail it on the open mutant score. No release is declared.
+Not made. The release runs (`signoff run signoff/bira_engine.toml
+--release`, whole runs of their own, since the command refuses `--release`
+with `--record`) passed every check of the engine but the mutant score,
+three times (on f5ba76f beside a CI run, on 33451b3 and on bb715b0 alone
+on the host): each left the equivalence proof of mutant 26 undecided and
+scored 25 of 30. The same check proved it in the recorded sign-off run and
+in CI. The sign-off command's verdict on this mutant is not repeatable
+with the same design, bench and configuration (run record "Mutant score
+and testbench time at closure", section Proof of mutant 26 and patience).
+The top's release run was not started, because its `levels` check reads
+the engine's verdict. No release is declared.
 
 ## Use
 
