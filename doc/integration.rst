@@ -399,12 +399,13 @@ Known limitations
   open.
 - The solution store is not cleared by a reset, and only the bank status
   table tells which of its words belong to banks tested since.
-- Both levels are signed off (SIGNOFF PASS), but their mutant scores, 26
+- Both levels gave SIGNOFF PASS in the recorded run, but their mutant scores, 26
   of 30 each, are the least that the specification's 85% allows, and four
   survivors stay at each level for the reasons given in the testbench
   notes. The engine's score depends on one equivalence proof that the
   sign-off command decides in some runs and not in others, so its release
-  runs failed and release 1.0 is not made. The README lists the open items
+  runs failed, the item stands in ``signoff/pending`` as a ``tool:`` row,
+  and release 1.0 is not made. The README lists the open items
   and weaknesses.
 - In flat timing of the closure layout the least slack of the assembled
   block is +0.085 ns (removal at the fast corner, from ``s_axi_aresetn``

@@ -208,15 +208,21 @@ release run, at patience 4, whole and alone on the host, took the
 sequential one. So patience is not what decides, and we do not know what
 does: the same design, bench and configuration give 26 of 30 in one run
 and 25 of 30 in another. We have not read how the check chooses. Patience
-stays at 4, with which the one whole run that recorded (7c05882) and every
-partial run passed.
+stays at 4, with which the one whole run that recorded (7c05882) and the
+partial runs passed. The CI run of bb715b0, with the engine's function
+checks alone on the host at patience 4, then failed the same way (25 of 30,
+sequential first stage): of the last seven runs that held the engine's
+whole function checks, six left the proof undecided.
 
 This is a fault of the sign-off command, not of the design or the bench:
 its verdict on one mutant is not repeatable. Three release runs of the
 engine failed on it, so release 1.0 is not made, and the top's release run,
-whose ``levels`` check reads the engine's verdict, was not started. No
-pending row stands for it, because a row under which nothing fails is
-itself a failure, and most runs pass; no own check stands in yet.
+whose ``levels`` check reads the engine's verdict, was not started. The
+item now stands in ``signoff/pending`` as a row whose reason starts with
+``tool:``. A run that proves the mutant fails on that row instead (a row
+under which nothing fails must be removed), so neither choice gives a
+repeatable verdict; the row follows what most runs give. No own check
+stands in for the proof yet.
 
 Weaknesses
 ----------

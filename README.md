@@ -15,13 +15,14 @@ The block is one hardened engine partition (`bira_engine`, three SRAMs)
 placed four times and a top level (`bira_top`, two SRAMs): 14 memories in
 all.
 
-Signed off at both levels: SIGNOFF PASS for `bira_engine` and for
+The recorded sign-off gave SIGNOFF PASS for `bira_engine` and for
 `bira_top` in one `make signoff` run from a clean checkout of commit
 7c05882, which rebuilt both levels from the sources, ran the sign-off
 command whole on each (recorded in `runs/signoff.csv`) and then the
-project's own checks. Release 1.0 is not made: the engine's release runs
-failed on a mutant whose verdict the sign-off command does not repeat (see
-Release 1.0).
+project's own checks. Since then the engine's mutant score stands as a
+`tool:` row in `signoff/pending`: the sign-off command's verdict on one
+equivalent mutant is not repeatable, and most later runs score 25 of 30.
+Release 1.0 is not made (see Release 1.0).
 
 ![bira_top routed](runs/bira_top_closure.png)
 
@@ -71,8 +72,8 @@ timing and budget, strict antenna, hand-off) ran in the same `make` call.
 | power, testbench workload | reported | engine 14.19 mW, top 61.85 mW with four engines | sign-off run, 7c05882 |
 | equivalence | proved | both levels without any don't-care | `make eq-engine eq-engine-placed eq-top`, c69650f |
 | coverage | 90% of lines and branches | engine 99.4% / 99.3%, top 99.4% / 98.9% | sign-off run, 7c05882 |
-| mutants over all modules | 85% | engine 86.7% (26 of 30), top 86.7% (26 of 30); control logic 19 of 20 and 17 of 20 | sign-off run, 7c05882 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, each whole, with `--record` | sign-off run, 7c05882 |
+| mutants over all modules | 85% | engine 86.7% (26 of 30), top 86.7% (26 of 30); control logic 19 of 20 and 17 of 20. The engine's is not repeatable: 25 of 30 in most later runs | sign-off run, 7c05882; CI of bb715b0 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, each whole, with `--record`; the engine's three release runs after it FAIL on mutants (25 of 30), now a `tool:` pending row | sign-off run, 7c05882; release runs f5ba76f, 33451b3, bb715b0 |
 
 In the same run the strict antenna deck found 0 markers on the top's merged
 GDS (31 rules), and `make handoff` wrote 66 files with both levels' sign-off
@@ -115,7 +116,8 @@ Closed:
 - The testbench's runs under the sign-off command's 40-second budget
   (38.8 s and 30.8 s in the sign-off run).
 
-Nothing stands in `signoff/pending`. Open, and weaknesses:
+One row stands in `signoff/pending`, a `tool:` row on the engine's mutant
+score (below). Open, and weaknesses:
 
 - The release run and release 1.0 (see below).
 - Both mutant scores are 26 of 30, the least that 85% allows: one more
@@ -131,12 +133,14 @@ Nothing stands in `signoff/pending`. Open, and weaknesses:
 - tool: the engine's mutant score depends on one equivalence proof
   (mutant 26, a column counter without its reset) that the sign-off
   command decides in some runs and not in others with the same inputs:
-  26 of 30 in the recorded run, in CI and in the partial runs at patience
-  4 and more, 25 of 30 in three release runs and at patience 2. No test can
-  catch the mutant, which the check itself proves equivalent when it
-  decides. No pending row stands for it, since a row under which nothing
-  fails fails the run, and no own check stands in yet. CI runs the
-  engine's function checks with the host to themselves.
+  26 of 30 in the recorded run and in some partial runs, 25 of 30 in three
+  release runs and in six of the last seven runs of the engine's function
+  checks (CI of bb715b0 among them). No test can catch the mutant, which
+  the check itself proves equivalent when it decides. The item stands in
+  `signoff/pending` as a `tool:` row, so the engine's level is OPEN in the
+  runs that leave the proof undecided; a run that proves it fails on the
+  row instead, since a row under which nothing fails must be removed. No
+  own check stands in for the proof yet.
 - The hold stage keeps a fixed 0.1 ns for sign-off's minimum-RC extraction
   rather than a derived margin, and the flat timing budget credits the
   engine with the early-to-late spread at its clock pin on outputs only
