@@ -174,6 +174,12 @@ the flat timing budget check. It needs the tools listed in
 [tools/README.rst](tools/README.rst) and the machine's `signoff` command,
 which is the project's sign-off.
 
+CI on a clean clone of a352120 (the commits after it change only this
+README): 13 steps passed, 0 failed, in 26 minutes, with the engine's mutant
+item OPEN on its `tool:` row (25 of 30) and the top's mutants passing
+(26 of 30). The issue's aim of about 20 minutes is not met: the engine's
+function checks now run before the layout steps instead of beside them.
+
 - `make signoff`: every level from the sources to GDS, the sign-off command
   whole on the engine and then the top (recorded in `runs/signoff.csv`), and
   the project's own checks (floorplan, scan shift, four-state, flat timing
