@@ -49,7 +49,8 @@
     "top": "bira_tb",
     "files": [
       "tb/bira_tb_pkg.sv",
-      "tb/bira_tb.sv"
+      "tb/bira_tb.sv",
+      "tb/bira_front_check.sv"
     ],
     "inc": [
       "tb"

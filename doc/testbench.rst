@@ -2,7 +2,8 @@ Limestone-BIRA testbench
 ========================
 
 The top-level testbench ``bira_tb`` checks ``bira_top`` at its ports against
-the interface page, and nothing else. It places the design once as ``dut``,
+the interface page; one check inside the engines, the column counter check,
+is bound into the design from the bench (section Column counter check). It places the design once as ``dut``,
 drives the four fail streams as the quadrants' BIST controllers would, runs an
 AXI4-Lite master on its own 58.75 MHz clock and plays the fuse programmer. A
 scoreboard model, written from the interface page, predicts every abort level,
@@ -22,6 +23,8 @@ Files
      - the runs, included into ``bira_tb``
    * - ``tb/bira_tb_pkg.sv``
      - record and register helpers, CRC-8, the analysis, the scoreboard model and the random generator
+   * - ``tb/bira_front_check.sv``
+     - the column counter check, bound into every engine's front end (section Column counter check)
    * - ``tb/sg13g2_slgcp_1.sv``
      - bench model of the kit's clock-gate cell
    * - ``tb/bira_tb.f``
@@ -521,6 +524,50 @@ and at the top ``pass_clear`` and the front end's ``logged1`` without reset
 (both reloaded one edge after the reset ends, and read only with flags that
 the reset clears) and an extra write of a parent pointer with its own value.
 These rest on reasoning.
+
+Column counter check
+--------------------
+
+The mutant that drops the reset of column 254's counter (engine) is
+equivalent, and the sign-off command's proof of it finishes in some runs and
+not in others (README, section What is closed and what is open). The column counter check stands
+in for that proof in every RTL run of the bench. ``tb/bira_front_check.sv``
+binds a checker into every instance of ``bira_front``, so a run holds it once
+for each of the four engines, for all 256 column counters of each. After
+each reset, it fails the run with an assertion when a column counter's value
+reaches a fail record's drop decision before the design has written that
+counter.
+
+The front end meets this as follows. The reset clears ``bank_open``, so the
+first valid record after it opens a bank. At the edge where an opening
+record enters S3, ``clear_all`` (``s2_opens``) enables the clock gate of
+every column, and ``col_load`` is 0, so all 256 counters are written. While
+the opening record is in S2, its column count is forced to 0 rather than
+read. Every later record reads ``col_counter[s2_col]`` in S2, after that
+edge, unless the record in S3 is accepted in the same column, in which case
+the count is forwarded from ``col_next``. A counter's reset value therefore
+never reaches ``dropped`` or ``rec_mr_col``, and so never an output.
+
+The checker takes a write from each counter's own gated clock, not from a
+copy of its enable, and samples at the edge where S3 takes the S2 count:
+the S2 record is a valid fail record, does not open a bank, and its count is
+not forwarded. The routed netlists of the gate-level runs have no
+``bira_front`` module, so there the bind places nothing.
+
+It was seen to fail on a copy of the RTL in which column 254's clock gate
+misses ``clear_all`` (``tests/faults/column_254_misses_clear.patch``, a
+deliberate test bug; the design is not changed). The sign-off command's
+bench check on that copy (``signoff run signoff/bira_engine.toml --only bench``
+in a scratch checkout with the patch applied) failed 8 of its 12 runs, each
+on this assertion, e.g. ``column 254 counter read for a drop decision before
+any write since reset`` in ``bira_tb.dut.u_eng1.u_front.u_column_check``.
+The same patch stands as a ``[[fault]]`` of the engine's sign-off
+configuration, so every whole engine run plants it again and its ``faults``
+check needs the bench to fail on it; the first such run
+(``--only faults``) passed, in 166 s.
+
+The check adds about 1 s to the twelve runs: 36.2 s against 35.3 s for the
+bench without it, both measured beside other sign-off runs on the host.
 
 Assumptions
 -----------

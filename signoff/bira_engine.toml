@@ -52,3 +52,12 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the engine keeps the scan controls of its abstract; test_mode only selects the reset bypass, which sits in the top, so nothing inside the engine reads it"
 
+
+# The testbench's column counter check (tb/bira_front_check.sv) stands in for
+# the engine's mutant item while that item has a tool: row. This fault plants
+# a column counter that misses the clear at a bank's first record; the check
+# must then fail the bench.
+[[fault]]
+name = "column_254_misses_clear"
+patch = "tests/faults/column_254_misses_clear.patch"
+fails = "bench"

@@ -32,3 +32,4 @@ rtl/top/bira_seq.sv
 rtl/top/bira_top.sv
 tb/bira_tb_pkg.sv
 tb/bira_tb.sv
+tb/bira_front_check.sv
