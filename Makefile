@@ -7,10 +7,14 @@ include tools/flat.mk
 SIGNOFF ?= signoff
 PYTHON ?= python3
 OPENROAD ?= openroad
-SIGNOFF_JOBS ?= 6
+# Cores of every sign-off command run, whole or partial (make signoff, make
+# release, CI), pinned here so that runs repeat and leave cores free: 6 on the
+# 15-core host, where CI runs two such lanes of 6 and 4 beside each other.
+SIGNOFF_JOBS = 6
 
 .PHONY: test ci model-test function-engine function-top layout-engine layout-top route-engine route-top \
-  early check-floorplan check-floorplan-top power-sources handoff strict-antenna signoff
+  early check-floorplan check-floorplan-top power-sources handoff strict-antenna signoff release \
+  mutant-proof-times
 
 # CI: everything that must hold at every landing
 test ci: model-test function-top function-engine route-engine eq-engine-placed early check-floorplan \
@@ -22,6 +26,7 @@ model-test:
 # RTL, testbench and mutants of each level
 function-engine:
 	$(SIGNOFF) run signoff/bira_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bira_engine.function
+	$(MAKE) --no-print-directory mutant-proof-times MUTANT_RUN=build/signoff/bira_engine.function
 
 function-top:
 	$(SIGNOFF) run signoff/bira_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bira_top.function
@@ -96,14 +101,32 @@ strict-antenna:
 # Every level from the committed sources to GDS, then the sign-off command on
 # the engine and on the top, each whole, and the project's own checks. Each
 # step runs even if one before it failed, and the target fails at the end.
-# SIGNOFF_FLAGS adds --release for a release run.
 SIGNOFF_FLAGS ?= --record
 
 signoff: route-top
 	$(MAKE) power-sources
 	status=0; \
 	$(SIGNOFF) run signoff/bira_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) mutant-proof-times || status=1; \
 	$(SIGNOFF) run signoff/bira_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for step in check-floorplan check-floorplan-top scan-engine scan-top xprop check-budget strict-antenna handoff; do \
 	  $(MAKE) $$step || status=1; done; \
 	exit $$status
+
+# Release runs on the layout that make signoff built: both levels whole with
+# the release bars, the top's whatever the engine's gives, then the hand-off
+# views from these runs.
+release:
+	status=0; \
+	$(SIGNOFF) run signoff/bira_engine.toml -j $(SIGNOFF_JOBS) --release || status=1; \
+	$(MAKE) mutant-proof-times || status=1; \
+	$(SIGNOFF) run signoff/bira_top.toml -j $(SIGNOFF_JOBS) --release || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
+
+# CPU time of the engine's equivalence proofs of the mutant that drops column
+# 254's counter reset, from the last engine run (the pending row's item)
+MUTANT_RUN ?= build/signoff/bira_engine
+
+mutant-proof-times:
+	$(PYTHON) scripts/mutant_proof_times.py $(MUTANT_RUN) 'u_front.g_column[254].counter_q is never reset'
