@@ -64,3 +64,33 @@ xprop-rtl:
 
 xprop-netlist: $(XPROP_ENGINE_NETLIST) $(XPROP_TOP_NETLIST)
 	$(call check_run,xprop_netlist,XPROP PASS,$(XPROP_ENGINE_NETLIST) $(XPROP_TOP_NETLIST) tb/xprop/xprop_tb.sv --top xprop_tb)
+
+# COLUMN COUNTER CHECK
+# Every run of the testbench, as the engine's design file lists them, on the
+# RTL in the simulator, with the column counter check that tb/bira_tb.f binds
+# into each engine's front end. The sign-off command's own bench cannot hold
+# that check, because its design check refuses a bench that reaches inside
+# the design. A run passes only on exit 0, with no ERROR line and BENCH PASS
+# as its last line; the target fails unless all twelve runs pass.
+COLUMN_DIR ?= $(CHECKS_DIR)/column
+COLUMN_RUNS ?= 12
+COLUMN_TIMEOUT ?= 300
+
+.PHONY: column-check
+
+column-check:
+	rm -rf $(COLUMN_DIR); mkdir -p $(COLUMN_DIR)
+	$(PYTHON) scripts/bench_plusargs.py designs/bira_engine.json > $(COLUMN_DIR)/runs.txt
+	@status=0; count=0; start=$$(date +%s); \
+	while read -r args; do \
+	  count=$$((count + 1)); log=$(COLUMN_DIR)/run$$count.log; \
+	  timeout $(COLUMN_TIMEOUT) $(SIM_CMD) --seed 1 $$args > $$log 2>&1; rc=$$?; \
+	  if [ $$rc -eq 0 ] && ! grep -q '^ERROR' $$log && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    echo "column-check: run $$count ($$args) passed"; \
+	  else \
+	    echo "column-check: run $$count ($$args) FAILED, exit $$rc, log $$log"; \
+	    grep '^ERROR' $$log | head -n 3; status=1; \
+	  fi; \
+	done < $(COLUMN_DIR)/runs.txt; \
+	if [ $$count -ne $(COLUMN_RUNS) ]; then echo "column-check: $$count runs, expected $(COLUMN_RUNS)"; status=1; fi; \
+	echo "column-check: exit $$status in $$(( $$(date +%s) - start )) s"; exit $$status
