@@ -17,7 +17,7 @@ SIGNOFF_JOBS = 6
   mutant-proof-times
 
 # CI: everything that must hold at every landing
-test ci: model-test function-top function-engine route-engine eq-engine-placed early check-floorplan \
+test ci: model-test column-check function-top function-engine route-engine eq-engine-placed early check-floorplan \
   route-top check-floorplan-top scan-engine scan-top xprop check-budget
 
 model-test:
@@ -109,7 +109,7 @@ signoff: route-top
 	$(SIGNOFF) run signoff/bira_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) mutant-proof-times || status=1; \
 	$(SIGNOFF) run signoff/bira_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	for step in check-floorplan check-floorplan-top scan-engine scan-top xprop check-budget strict-antenna handoff; do \
+	for step in column-check check-floorplan check-floorplan-top scan-engine scan-top xprop check-budget strict-antenna handoff; do \
 	  $(MAKE) $$step || status=1; done; \
 	exit $$status
 

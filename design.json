@@ -49,8 +49,7 @@
     "top": "bira_tb",
     "files": [
       "tb/bira_tb_pkg.sv",
-      "tb/bira_tb.sv",
-      "tb/bira_front_check.sv"
+      "tb/bira_tb.sv"
     ],
     "inc": [
       "tb"

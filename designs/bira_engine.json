@@ -43,8 +43,7 @@
       "rtl/top/bira_seq.sv",
       "rtl/top/bira_top.sv",
       "tb/bira_tb_pkg.sv",
-      "tb/bira_tb.sv",
-      "tb/bira_front_check.sv"
+      "tb/bira_tb.sv"
     ],
     "inc": [
       "tb"

@@ -2,8 +2,10 @@ Limestone-BIRA testbench
 ========================
 
 The top-level testbench ``bira_tb`` checks ``bira_top`` at its ports against
-the interface page; one check inside the engines, the column counter check,
-is bound into the design from the bench (section Column counter check). It places the design once as ``dut``,
+the interface page. In the project's own simulator runs, one check inside
+the engines, the column counter check, is bound into the design as well
+(section Column counter check); the sign-off command's runs of the bench do
+not hold it. It places the design once as ``dut``,
 drives the four fail streams as the quadrants' BIST controllers would, runs an
 AXI4-Lite master on its own 58.75 MHz clock and plays the fuse programmer. A
 scoreboard model, written from the interface page, predicts every abort level,
@@ -24,7 +26,7 @@ Files
    * - ``tb/bira_tb_pkg.sv``
      - record and register helpers, CRC-8, the analysis, the scoreboard model and the random generator
    * - ``tb/bira_front_check.sv``
-     - the column counter check, bound into every engine's front end (section Column counter check)
+     - the column counter check, bound into every engine's front end in the project's own runs (section Column counter check)
    * - ``tb/sg13g2_slgcp_1.sv``
      - bench model of the kit's clock-gate cell
    * - ``tb/bira_tb.f``
@@ -530,11 +532,11 @@ Column counter check
 
 The mutant that drops the reset of column 254's counter (engine) is
 equivalent, and the sign-off command's proof of it finishes in some runs and
-not in others (README, section What is closed and what is open). The column counter check stands
-in for that proof in every RTL run of the bench. ``tb/bira_front_check.sv``
-binds a checker into every instance of ``bira_front``, so a run holds it once
-for each of the four engines, for all 256 column counters of each. After
-each reset, it fails the run with an assertion when a column counter's value
+not in others (README, section What is closed and what is open). The column
+counter check stands in for that proof. ``tb/bira_front_check.sv`` binds a
+checker into every instance of ``bira_front``, so a run holds it once for
+each of the four engines, for all 256 column counters of each. After each
+reset, it fails the run with an assertion when a column counter's value
 reaches a fail record's drop decision before the design has written that
 counter.
 
@@ -551,23 +553,32 @@ never reaches ``dropped`` or ``rec_mr_col``, and so never an output.
 The checker takes a write from each counter's own gated clock, not from a
 copy of its enable, and samples at the edge where S3 takes the S2 count:
 the S2 record is a valid fail record, does not open a bank, and its count is
-not forwarded. The routed netlists of the gate-level runs have no
-``bira_front`` module, so there the bind places nothing.
+not forwarded. The routed netlists have no ``bira_front`` module, so a bind
+there would place nothing.
+
+Where it runs. The sign-off command's bench cannot hold the check: with the
+file in the bench's list, its design check failed (CI run of 2e8c7e0 in a
+clean clone), with ``fail bench/inside: 1 places where the bench reaches
+inside the design: tb/bira_front_check.sv:59 bind bira_front``, since a
+bench that it runs may not reach inside the design. So ``tb/bira_tb.f``,
+the list of the project's own simulator runs, names the file, and
+``make column-check`` runs all twelve runs of the engine's design file on
+the RTL in the simulator, with the check, and fails unless each exits 0
+with no error line and ``BENCH PASS`` last (about 16 s on an idle host).
+It runs in CI and in ``make signoff``. The command's own bench, coverage and
+mutant runs do not assert it, and its testbench time is as before.
 
 It was seen to fail on a copy of the RTL in which column 254's clock gate
 misses ``clear_all`` (``tests/faults/column_254_misses_clear.patch``, a
-deliberate test bug; the design is not changed). The sign-off command's
-bench check on that copy (``signoff run signoff/bira_engine.toml --only bench``
-in a scratch checkout with the patch applied) failed 8 of its 12 runs, each
-on this assertion, e.g. ``column 254 counter read for a drop decision before
-any write since reset`` in ``bira_tb.dut.u_eng1.u_front.u_column_check``.
-The same patch stands as a ``[[fault]]`` of the engine's sign-off
-configuration, so every whole engine run plants it again and its ``faults``
-check needs the bench to fail on it; the first such run
-(``--only faults``) passed, in 166 s.
-
-The check adds about 1 s to the twelve runs: 36.2 s against 35.3 s for the
-bench without it, both measured beside other sign-off runs on the host.
+deliberate test bug; the design is not changed). In a scratch checkout with
+the patch applied, ``make column-check`` failed 8 of its 12 runs, each on
+``column 254 counter read for a drop decision before any write since
+reset`` (for instance in ``bira_tb.dut.u_eng0.u_front.u_column_check``), and
+the sign-off command's bench, with the file then in its list, failed the
+same 8 runs on the same assertion. The patch stands as a ``[[fault]]`` of
+the engine's sign-off configuration with ``make column-check`` as its
+command and that message as what it must print, so every whole engine run
+plants it again.
 
 Assumptions
 -----------

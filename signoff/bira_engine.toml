@@ -53,11 +53,13 @@ names = ["test_mode"]
 reason = "the engine keeps the scan controls of its abstract; test_mode only selects the reset bypass, which sits in the top, so nothing inside the engine reads it"
 
 
-# The testbench's column counter check (tb/bira_front_check.sv) stands in for
-# the engine's mutant item while that item has a tool: row. This fault plants
-# a column counter that misses the clear at a bank's first record; the check
-# must then fail the bench.
+# The column counter check (make column-check: every testbench run in the
+# simulator with tb/bira_front_check.sv bound into each engine's front end)
+# stands in for the engine's mutant item while that item has a tool: row.
+# This fault plants a column counter that misses the clear at a bank's first
+# record; the check must then fail with its message.
 [[fault]]
 name = "column_254_misses_clear"
 patch = "tests/faults/column_254_misses_clear.patch"
-fails = "bench"
+command = "make column-check"
+says = "column 254 counter read for a drop decision before any write since reset"

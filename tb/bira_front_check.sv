@@ -4,7 +4,9 @@
 // Bound into every instance of the engine's front end (bira_front), so that a
 // run holds it once for each engine. After each reset, no column counter's
 // value may reach a fail record's drop decision before the design has written
-// that counter.
+// that counter. The project's own simulator runs hold it (tb/bira_tb.f, make
+// column-check); the sign-off command's bench may not reach inside the design
+// and leaves it out.
 //
 // How the front end meets this: the first valid record after a reset always
 // opens a bank (bank_open is cleared by the reset). At the edge where an
@@ -22,8 +24,8 @@
 // valid fail record, it does not open a bank, and its count is not forwarded.
 // Written flags and design registers are both updated after this sample.
 //
-// The netlists of the gate-level runs have no bira_front module, so there the
-// bind instantiates nothing.
+// The routed netlists have no bira_front module, so a bind there would place
+// nothing.
 module bira_front_check (
   input logic       clk,
   input logic       rst_n,
@@ -50,7 +52,7 @@ module bira_front_check (
   always @(posedge clk) begin
     if (rst_n && s2_valid && s2_fail && !s2_opens && !(s2_same_col && rec_accept)) begin
       assert (written[s2_col])
-        else $error("column %0d counter read for a drop decision before any write since reset", s2_col);
+        else $error("%m: column %0d counter read for a drop decision before any write since reset", s2_col);
     end
   end
 
