@@ -219,10 +219,32 @@ its verdict on one mutant is not repeatable. Three release runs of the
 engine failed on it, so release 1.0 is not made, and the top's release run,
 whose ``levels`` check reads the engine's verdict, was not started. The
 item now stands in ``signoff/pending`` as a row whose reason starts with
-``tool:``. A run that proves the mutant fails on that row instead (a row
-under which nothing fails must be removed), so neither choice gives a
-repeatable verdict; the row follows what most runs give. No own check
-stands in for the proof yet.
+``tool:``. We wrote here that a run that proves the mutant then fails on
+that row, since a row under which nothing fails must be removed. That was
+not seen, and it is wrong: for a ``tool:`` row the command prints a note and
+the item passes (section Correction: a tool: row under which nothing fails).
+No own check stood in for the proof at this commit.
+
+Correction: a tool: row under which nothing fails
+-------------------------------------------------
+
+An engine mutant run on a45a18c, with the row in ``signoff/pending``,
+proved mutant 26 (``signoff run signoff/bira_engine.toml -j 6 --only
+mutants``, its own ``--out``, beside a layout run and two bench runs; 6 min
+37 s). The item passed, and the command printed:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 396 s
+           note: nothing fails under the pending row bira_engine:mutants:all in signoff 1.6d: remove the row if its fault is mended
+
+The proofs of mutant 26 in that run (``make mutant-proof-times`` reads
+them from the run folder): the first stage was the combinational one
+(``dsat``, 0.04 s), and the spread proofs then finished in 17.62 s and
+12.30 s of CPU under their 23 s limit. So a run that proves the mutant is
+not failed by the row, and one that leaves it undecided reads OPEN on it.
+The README and the integration notes said otherwise and were corrected
+with this record.
 
 Weaknesses
 ----------
