@@ -8,8 +8,8 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 OPENROAD ?= openroad
 # Cores of every sign-off command run, whole or partial (make signoff, make
-# release, CI), pinned here so that runs repeat and leave cores free: 6 on the
-# 15-core host, where CI runs two such lanes of 6 and 4 beside each other.
+# release, CI), pinned here so that runs repeat and leave cores free: 6 of the
+# host's 15. CI runs two lanes side by side, which ask for at most 12.
 SIGNOFF_JOBS = 6
 
 .PHONY: test ci model-test function-engine function-top layout-engine layout-top route-engine route-top \
