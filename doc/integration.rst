@@ -11,11 +11,13 @@ engineers. What is seen at the ports and registers is specified in the
 power plan*.
 
 Figures name the run that made them. Unless stated otherwise they come from
-the ``make signoff`` run from a clean checkout of commit 7c05882, whose
-whole sign-off runs gave SIGNOFF PASS at both levels (runs/signoff.csv, run
-record "Mutant score and testbench time at closure"). That run rebuilt the
-closure layout of commit 73cf78b (run record "Hold, engine outputs and drop
-at closure") exactly.
+the ``make signoff`` run from a clean checkout of commit eb49f91, the
+release 1.0 commit, whose whole sign-off runs gave SIGNOFF PASS at both
+levels (runs/signoff.csv, run record "Release 1.0"), or from the earlier
+one on 7c05882, which gave the same figures. Both rebuilt the closure
+layout of commit 73cf78b (run record "Hold, engine outputs and drop at
+closure") exactly. The hand-off views of release 1.0 come from the release
+runs on the same checkout (``make release``).
 
 Outline and placement
 ---------------------
@@ -308,7 +310,7 @@ The BIST controller must ignore ``q<q>_abort`` for 9 cycles after it sends
 the last record of a bank. On an abort that refers to the running bank it
 stops that bank, closes it with a bare end marker and goes on with the next
 bank. The testbench measured 9 cycles at most over all runs (sign-off run,
-7c05882). The rules are stated in full in the *Limestone-BIRA interface*,
+7c05882, and again in the sign-off run of eb49f91). The rules are stated in full in the *Limestone-BIRA interface*,
 section Abort.
 
 The fuse programmer port is valid/ready on ``clk``. A word moves in a cycle
@@ -399,17 +401,24 @@ Known limitations
   open.
 - The solution store is not cleared by a reset, and only the bank status
   table tells which of its words belong to banks tested since.
-- Both levels gave SIGNOFF PASS in the recorded run, but their mutant scores, 26
-  of 30 each, are the least that the specification's 85% allows, and four
-  survivors stay at each level for the reasons given in the testbench
-  notes. The engine's score depends on one equivalence proof that the
-  sign-off command decides in some runs and not in others, so its release
-  runs failed, the item stands in ``signoff/pending`` as a ``tool:`` row,
-  and release 1.0 is not made. The README lists the open items
-  and weaknesses.
+- Both levels gave SIGNOFF PASS in the recorded runs, but their mutant
+  scores, 26 of 30 each, are the least that the specification's 85%
+  allows, and four survivors stay at each level for the reasons given in
+  the testbench notes. The engine's score depends on one equivalence proof
+  (mutant 26, column 254's counter without reset) that the sign-off command
+  decides in some runs and not in others. The item stands in
+  ``signoff/pending`` as a ``tool:`` row: in a run that proves the mutant,
+  the item passes and the command only prints a note on the row; in one
+  that leaves the proof undecided, the engine reads OPEN, and a release
+  run fails. The project's column counter check, which fails if a column
+  counter's reset value can reach a drop decision, stands in for the proof
+  (*Limestone-BIRA testbench*, section Column counter check). Release 1.0
+  keeps this row; both release runs on eb49f91 gave SIGNOFF PASS, the
+  engine's proving the mutant. The README lists the open items and
+  weaknesses.
 - In flat timing of the closure layout the least slack of the assembled
   block is +0.085 ns (removal at the fast corner, from ``s_axi_aresetn``
   and from the AXI reset synchronizer to a ``QCFG3`` register; sign-off run,
-  7c05882), and the budget check leaves
+  7c05882, and the same in the sign-off run of eb49f91), and the budget check leaves
   the top at least 0.047 ns and the engine 0.055 ns of hold at the engine
   pins.

@@ -633,7 +633,10 @@ idle machine and 32.4 s with a load average of 14, against 31.8 s for the
 earlier bench with a load average of 4 and the 40-second budget. In the
 sign-off run on 7c05882 it gave 38.8 s for the engine, whose run shared the
 host with the top's function checks (12 jobs on 15 cores), and 30.8 s for
-the top, which ran alone; 1.2 s of margin under load is thin. The time
+the top, which ran alone; 1.2 s of margin under load is thin. In the
+sign-off run of release 1.0 (eb49f91, alone on the host, 6 cores) it gave
+27.0 s for the engine and 28.3 s for the top, and 32.3 s in the engine's
+release run. The time
 goes to the engines' evaluation, so it follows the simulated cycles.
 
 .. list-table::

@@ -157,7 +157,8 @@ and cuts one channel row; its hold figures are after that stage. The RTL fix
 for the equivalence proofs is recorded in :doc:`equivalence_defined`.
 
 Function runs are read from the sign-off command's testbench and mutant
-checks.
+checks. Release 1.0 and the runs behind it are recorded in
+:doc:`release_1_0`.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +205,31 @@ checks.
      - 19 of 20
      - 35.5 (bb715b0)
      - FAIL on mutants
+   * - :doc:`release_1_0` (sign-off run)
+     - bira_engine
+     - eb49f91
+     - 26 of 30
+     - 19 of 20
+     - 27.0
+     - PASS
+   * - :doc:`release_1_0` (sign-off run)
+     - bira_top
+     - eb49f91
+     - 26 of 30
+     - 17 of 20
+     - 28.3
+     - PASS
+   * - :doc:`release_1_0` (release run)
+     - bira_engine
+     - eb49f91
+     - 26 of 30
+     - 19 of 20
+     - 32.3
+     - PASS (release bars)
+   * - :doc:`release_1_0` (release run)
+     - bira_top
+     - eb49f91
+     - 26 of 30
+     - 17 of 20
+     - 35.6
+     - PASS (release bars)
