@@ -143,6 +143,19 @@ mutant 26 proved: spread proof 13.73 s), and the top's function step,
 alone in its lane, took 1117 s and set the time. The CI run of 50467ae,
 with both function steps in one lane, had taken 23.7 minutes.
 
+CI on a clean clone of 564d6f3, whose changes after eb49f91 are documents
+alone, passed 14 steps, 0 failed, in 19 minutes 41 s. There the engine's
+proof of mutant 26 took the sequential first stage and did not finish, so
+its mutant item read OPEN on the row and the step passed:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 484 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent); ... [open: tool: ...]
+   mutant 26 (all): survived; rtl/engine/bira_front.sv:306: u_front.g_column[254].counter_q is never reset
+     proof26.log: CPU limit 20 s, last stage 'dprove -r -m -j -F 2 -V 0 -A 8 -E 500', last time 0.03 s; no result line (stopped at the limit or ended)
+     spread26.log: CPU limit 23 s, last stage 'pdr', last time 10.47 s; no result line (stopped at the limit or ended)
+
 A tool: row under which nothing fails
 -------------------------------------
 
@@ -164,9 +177,10 @@ What stays open
   the pinned 6 cores. It stopped at its limit in the other CI run of
   50467ae, which shared the host with a left-over run of an earlier CI, and
   in the three release runs before this one (f5ba76f, 33451b3, bb715b0).
-  The CI run of bb715b0 had also left it undecided, with the engine's
-  function checks alone on the host at 6 cores, so neither the core count
-  nor the load explains the choice of the proof's first stage. We have not
+  The CI runs of bb715b0 (the engine's function checks alone on the host
+  at 6 cores) and of 564d6f3 (the usual two lanes) also left it
+  undecided, so neither the core count nor the load explains the choice of
+  the proof's first stage. We have not
   read how the command makes it, and the row stays. The column
   counter check stands in (*Limestone-BIRA testbench*, section Column
   counter check); the command cannot hold it in its own bench, whose design

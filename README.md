@@ -158,10 +158,10 @@ score. Open, and weaknesses:
   (13.7 s) and in one CI run of 50467ae (15.3 s); undecided in another CI
   run of 50467ae (which shared the host with a left-over run of an earlier
   CI), where the first stage was the sequential one and the second stopped
-  at the limit, in three earlier release runs, and in the CI run of
-  bb715b0, which had the engine's function checks alone on the host at 6
-  cores; so neither the core count nor the load explains it, and the row
-  stays. The column counter check stands in; the command
+  at the limit, in three earlier release runs, in the CI run of bb715b0,
+  which had the engine's function checks alone on the host at 6 cores,
+  and in the CI run of 564d6f3 (sequential first stage again); so neither
+  the core count nor the load explains it, and the row stays. The column counter check stands in; the command
   cannot run it itself, because a bench that it runs may not reach inside
   the design. No test can catch the mutant, which is equivalent.
 - Both mutant scores are 26 of 30, the least that 85% allows: one more
@@ -196,10 +196,12 @@ check, and then the engine's function checks. It needs the tools listed in
 [tools/README.rst](tools/README.rst) and the machine's `signoff` command,
 which is the project's sign-off.
 
-CI on a clean clone of eb49f91 (the commits after it change only
-documents and run records): 14 steps passed, 0 failed, in 18.6 minutes,
-with the engine's mutant proof finishing (26 of 30) and the top's mutants
-passing (26 of 30). The top's function step (18.6 minutes) sets the time.
+CI on a clean clone of 564d6f3 (the commit after it changes only this
+README and the run record "Release 1.0"): 14 steps passed, 0 failed, in
+19.7 minutes, with the engine's mutant item OPEN on its `tool:` row (the
+proof of mutant 26 undecided, 25 of 30) and the top's mutants passing
+(26 of 30). On eb49f91 it had passed in 18.6 minutes with the proof
+finishing. The top's function step (18 to 20 minutes) sets the time.
 
 - `make signoff`: every level from the sources to GDS, the sign-off command
   whole on the engine and then the top (recorded in `runs/signoff.csv`), and
