@@ -320,6 +320,15 @@ Software starts an image through ``FUSE_CTRL``. Addresses count from 0, the
 image ends with an end word, and it holds at most 511 line words
 (*Limestone-BIRA interface*, section Fuse image).
 
+Software should build the image in this order:
+
+1. Wait until ``STATUS`` shows every engine idle and every ``QSTATE<q>``
+   shows no bank open.
+2. Write 1 to ``FUSE_CTRL`` and poll ``FUSE_STATUS`` until ``done``.
+3. In release 1.1, if ``incomplete`` (bit 3) is set, a bank was in test when
+   the formatter reached it: repeat from step 1. Release 1.0 has no such
+   flag, so there step 1 must hold for the whole run.
+
 The AXI4-Lite slave has a 12-bit address and 32-bit data and takes one read
 and one write at a time. Its register map, reset values and error responses
 are in the *Limestone-BIRA interface*, section AXI4-Lite registers.

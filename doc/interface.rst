@@ -368,12 +368,58 @@ The check code is the CRC-8 with generator x^8 + x^2 + x + 1 over bits 31:8
 of the word, most significant bit first, with a start value of 0.
 
 Software should start the formatter only when ``STATUS`` shows every engine
-idle. A bank whose result is written while the formatter reads that bank's
-words can appear with a mix of its old and new words, and the order of the
-two is free.
+idle and every ``QSTATE<q>`` shows no bank open. Release 1.1 keeps each bank
+of the image whole when results are still written, as described below. In
+release 1.0 a bank whose result is written while the formatter reads that
+bank's words can appear with a mix of its old and new words, and a repaired
+bank that is retested before the formatter reaches it is left out without a
+flag.
 
 The image holds at most 511 line words. If there are more, the formatter stops
 after 511, sends the end word with a count of 511 and sets the overflow flag.
+
+Whole banks (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A result's four store words are written in the cycles b+2, b+5, b+7 and b+11,
+where b is the cycle of its first beat at the collector. From the first of
+these writes to the last the collector flags a write window with the
+result's quadrant and bank. The formatter visits each bank once in address
+order, reads its status and then, for a repaired bank, its four words.
+
+- A bank whose status reads repaired while a write window names it, or whose
+  write window opens while its words are read, is a collision. The formatter
+  drops what it has read, waits for the window to close, and reads the bank
+  again from its status. The status table holds the new result's code from
+  the cycle after the last write, when the reread takes it. No bank in the
+  image therefore holds words of two results.
+- A bank whose status reads in test at its turn is left out and sets
+  ``FUSE_STATUS`` bit 3 (incomplete). The flag is sticky and cleared by a
+  start. With the flag clear, the image holds every bank whose status read
+  repaired at its turn, each with the words of one result.
+
+A visit without a collision takes one status cycle and, for a repaired bank,
+six load cycles, plus one cycle for each store write of another bank that
+takes the port. A collision adds at most 20 cycles to the formatter's run:
+the rest of the write window (at most 10 cycles after the status read), one
+wait cycle, the reread of status and words (7 cycles), and up to 2 cycles
+for writes of the next result that take the port during the reread.
+
+Each collision is caused by a different result of the same bank. A reread
+ends at most 9 cycles after the window closes, so a further collision needs
+the next result of that bank to write its first word within that time, which
+means its first beat follows the previous result's last beat by at most 6
+cycles. Results of a bank come only from its quadrant's engine, one at a
+time. The engine sends an overrun result only when no analysis is waiting or
+running, and a bank has one overrun bit, which is set again only when another
+test of the bank closes as overrun. An analyzed or aborted result needs an
+analysis that starts after the previous result's last beat. One bank can
+therefore cause at most two collisions in a row, an analyzed result and the
+overrun result sent after it, and the formatter's extra time is at most 40
+cycles for each bank that still has results on their way. A bank that keeps
+being retested while the formatter runs can delay it further, since each new
+result counts again. With the software sequence above no result is written
+during a run, so there is no collision and incomplete stays clear.
 
 The fuse port follows valid/ready: a word is transferred in a cycle in which
 ``fuse_valid`` and ``fuse_ready`` are both high. While ``fuse_valid`` is high
@@ -413,7 +459,8 @@ write with no strobe set changes nothing.
    * - 0x00C
      - ``FUSE_STATUS``
      - RO
-     - [0] busy, [1] done, [2] overflow, [24:16] line words of the last image
+     - [0] busy, [1] done, [2] overflow, [3] incomplete (release 1.1),
+       [24:16] line words of the last image
    * - 0x010 + 4q
      - ``QCFG<q>``
      - RW
@@ -441,7 +488,9 @@ bank opens and keeps it until that bank's result is written, so a write during
 a bank or its analysis affects only later banks.
 
 A start while the formatter is busy is ignored. ``done`` is cleared by a start
-and set when the end word has been transferred.
+and set when the end word has been transferred. In release 1.1,
+``incomplete`` is cleared by a start and set when a bank reads in test at its
+turn. Release 1.0 reads bit 3 as 0.
 
 Resets
 ------
