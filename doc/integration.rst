@@ -320,14 +320,19 @@ Software starts an image through ``FUSE_CTRL``. Addresses count from 0, the
 image ends with an end word, and it holds at most 511 line words
 (*Limestone-BIRA interface*, section Fuse image).
 
-Software should build the image in this order:
+Software should build the image in this order, once the BIST controllers
+have stopped:
 
-1. Wait until ``STATUS`` shows every engine idle and every ``QSTATE<q>``
-   shows no bank open.
-2. Write 1 to ``FUSE_CTRL`` and poll ``FUSE_STATUS`` until ``done``.
-3. In release 1.1, if ``incomplete`` (bit 3) is set, a bank was in test when
-   the formatter reached it: repeat from step 1. Release 1.0 has no such
-   flag, so there step 1 must hold for the whole run.
+1. Wait until every ``QSTATE<q>`` shows no bank open and then ``STATUS``
+   shows every engine idle.
+2. Write 1 to ``FUSE_CTRL`` and poll ``FUSE_STATUS`` until ``busy`` is
+   clear. If ``done`` is then 0, a reset cut the run short: after ``rst_n``
+   every bank reads as not tested until it is tested again.
+3. In release 1.1, if ``incomplete`` (bit 3) is set, a bank was in test or a
+   result was written during the run: repeat from step 1. The end word
+   carries the same flag in bit 29, and the fuse programmer must commit an
+   image only on an end word with a good check code and bit 29 clear.
+   Release 1.0 has no such flag, so there step 1 must hold for the whole run.
 
 The AXI4-Lite slave has a 12-bit address and 32-bit data and takes one read
 and one write at a time. Its register map, reset values and error responses

@@ -362,7 +362,8 @@ A line word:
      - check code
 
 The end word has 1 in bits 31:30, the number of line words in bits 17:8, the
-check code in bits 7:0 and zeros elsewhere.
+check code in bits 7:0 and zeros elsewhere. In release 1.1 bit 29 carries the
+incomplete flag.
 
 The check code is the CRC-8 with generator x^8 + x^2 + x + 1 over bits 31:8
 of the word, most significant bit first, with a start value of 0.
@@ -385,41 +386,49 @@ A result's four store words are written in the cycles b+2, b+5, b+7 and b+11,
 where b is the cycle of its first beat at the collector. From the first of
 these writes to the last the collector flags a write window with the
 result's quadrant and bank. The formatter visits each bank once in address
-order, reads its status and then, for a repaired bank, its four words.
+order, reads its status in one cycle (s) and then, for a repaired bank, loads
+its four words from s+1 until the fourth word's data returns, two cycles
+after its read. Line words are formed only after a load without a collision.
 
-- A bank whose status reads repaired while a write window names it, or whose
-  write window opens while its words are read, is a collision. The formatter
-  drops what it has read, waits for the window to close, and reads the bank
-  again from its status. The status table holds the new result's code from
-  the cycle after the last write, when the reread takes it. No bank in the
-  image therefore holds words of two results.
-- A bank whose status reads in test at its turn is left out and sets
-  ``FUSE_STATUS`` bit 3 (incomplete). The flag is sticky and cleared by a
-  start. With the flag clear, the image holds every bank whose status read
-  repaired at its turn, each with the words of one result.
+- A collision is a cycle of the status read (reading repaired) or of the load
+  in which the write window names the bank. The formatter drops what it has
+  read, waits until the window has closed, and reads the bank again from its
+  status, at the earliest in cycle b+13. The status table holds the new
+  result's code from cycle b+12. No bank in the image therefore holds words
+  of two results. A store write to the bank while its lines are formed or
+  sent is not a collision, because the words were already taken.
+- A bank whose status reads in test at its turn, including the status read
+  of a reread, is left out and sets ``FUSE_STATUS`` bit 3 (incomplete).
+- Incomplete is also set by test activity during the run: a cycle from the
+  first status read to the loading of the end word in which any bank is
+  open (``QSTATE``), any engine is busy (``STATUS``) or a result's last word
+  is written. The flag is cleared by a start and is final when the end word
+  is loaded. The end word carries it in bit 29, under the check code, so the
+  fuse programmer can refuse an incomplete image.
 
-A visit without a collision takes one status cycle and, for a repaired bank,
-six load cycles, plus one cycle for each store write of another bank that
-takes the port. A collision adds at most 20 cycles to the formatter's run:
-the rest of the write window (at most 10 cycles after the status read), one
-wait cycle, the reread of status and words (7 cycles), and up to 2 cycles
-for writes of the next result that take the port during the reread.
+With the flag clear, no bank was open, no engine was busy and no result was
+stored during the run, so the image is that of the status table and the
+store at its end, and it holds every bank whose status read repaired. With
+the flag set, each bank in the image still holds the lines of exactly one of
+its results, either the one in the store at the start or one stored during
+the run. After an overflow stop (below) later banks are not visited, so the
+flag says nothing about them and the image is cut short in any case.
 
-Each collision is caused by a different result of the same bank. A reread
-ends at most 9 cycles after the window closes, so a further collision needs
-the next result of that bank to write its first word within that time, which
-means its first beat follows the previous result's last beat by at most 6
-cycles. Results of a bank come only from its quadrant's engine, one at a
-time. The engine sends an overrun result only when no analysis is waiting or
-running, and a bank has one overrun bit, which is set again only when another
-test of the bank closes as overrun. An analyzed or aborted result needs an
-analysis that starts after the previous result's last beat. One bank can
-therefore cause at most two collisions in a row, an analyzed result and the
-overrun result sent after it, and the formatter's extra time is at most 40
-cycles for each bank that still has results on their way. A bank that keeps
-being retested while the formatter runs can delay it further, since each new
-result counts again. With the software sequence above no result is written
-during a run, so there is no collision and incomplete stays clear.
+Each collision is caused by a different result of the same bank. A visit has
+at most two. After a collision the reread can meet only a result whose first
+beat comes by b+17, and results of one bank come only from its quadrant's
+engine, one at a time. Two analyzed or aborted results of one engine are at
+least 21 cycles apart at their first beats, so the second collision can only
+come from an overrun result, and after it the status reads overrun and the
+visit ends. Note that the engine can send a bank's overrun result ahead of
+the result of an earlier test of that bank that waits for its analysis, so
+the bank's final status can be that earlier test's.
+
+A collision adds at most 20 cycles to the formatter's run, and each result
+written during the run takes the store port for 4 more. With ``fuse_ready``
+held high, a run in which R results are stored therefore takes at most
+24 x R cycles longer than a run over the same banks with the same lines and
+no result stored.
 
 The fuse port follows valid/ready: a word is transferred in a cycle in which
 ``fuse_valid`` and ``fuse_ready`` are both high. While ``fuse_valid`` is high
@@ -489,8 +498,8 @@ a bank or its analysis affects only later banks.
 
 A start while the formatter is busy is ignored. ``done`` is cleared by a start
 and set when the end word has been transferred. In release 1.1,
-``incomplete`` is cleared by a start and set when a bank reads in test at its
-turn. Release 1.0 reads bit 3 as 0.
+``incomplete`` is cleared by a start and set as described in section Whole
+banks. Release 1.0 reads bit 3 as 0.
 
 Resets
 ------
