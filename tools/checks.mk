@@ -54,16 +54,17 @@ scan-top:
 XPROP_RTL ?= $(RTL_COMMON) $(RTL_ENGINE) $(RTL_TOP)
 XPROP_ENGINE_NETLIST ?= $(ENGINE_NETLIST)
 XPROP_TOP_NETLIST ?= $(TOP_NETLIST)
+XPROP_BENCH ?= tb/xprop/xprop_tb.sv
 
 .PHONY: xprop xprop-rtl xprop-netlist
 
 xprop: xprop-rtl xprop-netlist
 
 xprop-rtl:
-	$(call check_run,xprop_rtl,XPROP PASS,$(XPROP_RTL) tb/xprop/xprop_tb.sv --top xprop_tb)
+	$(call check_run,xprop_rtl,XPROP PASS,$(XPROP_RTL) $(XPROP_BENCH) --top xprop_tb)
 
 xprop-netlist: $(XPROP_ENGINE_NETLIST) $(XPROP_TOP_NETLIST)
-	$(call check_run,xprop_netlist,XPROP PASS,$(XPROP_ENGINE_NETLIST) $(XPROP_TOP_NETLIST) tb/xprop/xprop_tb.sv --top xprop_tb)
+	$(call check_run,xprop_netlist,XPROP PASS,$(XPROP_ENGINE_NETLIST) $(XPROP_TOP_NETLIST) $(XPROP_BENCH) --top xprop_tb)
 
 # COLUMN COUNTER CHECK
 # Every run of the testbench, as the engine's design file lists them, on the

@@ -13,6 +13,10 @@ set engine_lib ""
 if {[info exists ::env(ENGINE_LIB)]} {
     set engine_lib $::env(ENGINE_LIB)
 }
+set rtl_root rtl
+if {[info exists ::env(RTL_ROOT)] && $::env(RTL_ROOT) ne ""} {
+    set rtl_root $::env(RTL_ROOT)
+}
 
 # LIBRARIES
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -60,19 +64,19 @@ set_design_rules -same_polarity
 # SOURCES
 # The top reads the engine as a black box, or as the cell of its Liberty
 # view once layout has written one.
-set sources [glob rtl/common/*.sv]
+set sources [glob $rtl_root/common/*.sv]
 if {$level eq "bira_engine"} {
-    lappend sources {*}[glob rtl/engine/*.sv]
+    lappend sources {*}[glob $rtl_root/engine/*.sv]
     if {$matrix_n ne ""} {
         read_rtl -top bira_engine -parameter MATRIX_N=$matrix_n $sources
     } else {
         read_rtl -top bira_engine $sources
     }
 } elseif {$engine_lib eq ""} {
-    lappend sources {*}[glob rtl/engine/*.sv rtl/top/*.sv]
+    lappend sources {*}[glob $rtl_root/engine/*.sv $rtl_root/top/*.sv]
     read_rtl -top bira_top -blackbox bira_engine $sources
 } else {
-    lappend sources {*}[glob rtl/top/*.sv]
+    lappend sources {*}[glob $rtl_root/top/*.sv]
     read_rtl -top bira_top $sources
 }
 
