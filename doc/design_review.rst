@@ -259,3 +259,169 @@ covers it.
      - medium
      - That row is cut over the south engines.
      - sign-off ``ir``; the flow's own drop report
+
+Release 1.1 review
+------------------
+
+The release 1.1 plan (whole bank results in the fuse image, as a functional
+ECO of the top) came with its own review, rows E1 to E5. Before the RTL
+patch was written, a reviewer who had no part in the change read the
+requirements, the plan and the interface page and worked collision cases
+through them, with short directed simulations of the release 1.0 RTL. Its
+findings are F1 to F8; the interface page, section Whole banks, now carries
+each fix. A second review of the patch, the ECO stage and its configuration
+followed while they were built, and its findings are I1 to I6. The
+testbench cases are in the ``fuse`` run (*Limestone-BIRA testbench*,
+section Release 1.1 collision cases).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A retest of a repaired bank opens just before the formatter reaches
+       it, so the bank reads in test and is skipped. Its result lands
+       later, and the image holds neither result with nothing to tell
+       software.
+     - critical
+     - A bank in test at its turn is left out and sets ``FUSE_STATUS`` bit
+       3 (incomplete), cleared by a start.
+     - ``test=fuse`` round 3 (quadrant 2): bank left out, flag and end word
+       bit 29 set, cleared by a start, full image at rest. Fails on the
+       release 1.0 RTL.
+   * - E2
+     - Keeping placement but not the clock tree lets an added flop sit on
+       the clock port's net ahead of the tree, 1.4 ns early.
+     - high
+     - ``[frozen]`` keeps ``clock_tree`` too, and lists only the removed
+       cells and added flops that the check reports. Each new flop hangs on
+       a leaf of the tree, at most 8 sinks.
+     - the ECO level's ``frozen`` check; its setup and hold at sign-off;
+       run record "Functional ECO for release 1.1"
+   * - E3
+     - Writes at b+2 to b+11 make a collision cost up to 11 cycles, and an
+       overrun result can follow an analyzed one of the same bank within 6
+       cycles.
+     - medium
+     - The bound is the rest of the window plus one reread, and termination
+       rests on the overrun result ending the visit.
+     - ``test=fuse`` round 2 (quadrant 1): analyzed then overrun result,
+       one collision, run time against the bound. A visit with two
+       collisions is not built in the bench.
+   * - E4
+     - The ECO level's levels check takes the engine's verdict on the same
+       GDS, and the engine's mutant proof is not repeatable.
+     - medium
+     - The ECO's runs follow an engine run on the same GDS, and the column
+       counter check stays among their steps.
+     - ``make signoff`` and ``make release``
+   * - E5
+     - The top's bench had 4.4 s left under 40 s, so new runs would break
+       the budget.
+     - medium
+     - The cases go into the ``fuse`` run, and the ECO level's bench keeps
+       at least 4 s of margin.
+     - the ECO level's bench time in its whole run
+   * - F1
+     - A clear incomplete flag did not mean a current image: a late result
+       of an earlier test, or an overrun result sent ahead of a waiting
+       analysis, gives the status a code that a later result overwrites.
+     - high
+     - Incomplete is also set by any bank open, any engine busy or any
+       result stored during the run. With the flag clear, the image is that
+       of the table and store at its end.
+     - ``test=fuse``: every round with results in flight expects the flag
+       set, every run at rest expects it clear
+   * - F2
+     - The argument for two collisions per visit assumed that an overrun
+       result waits for every analysis.
+     - medium
+     - The argument now rests on the overrun status ending the visit and
+       on 21 cycles between two analyzed results of one engine.
+     - interface page; ``test=fuse`` round 2 (quadrant 1)
+   * - F3
+     - Results of one bank can be stored out of test order, so the final
+       status can be that of the second of three tests.
+     - medium
+     - Stated on the interface page. The engine is unchanged.
+     - not covered: the bench model expects the last test's status, and the
+       E3 case keeps the two logs on different banks
+   * - F4
+     - Collision boundaries were not given to the cycle, and a port-level
+       bench could not predict which result it gets.
+     - medium
+     - A collision is defined by cycle, the reread's status read comes at
+       b+13 at the earliest, and each bank in the image holds the lines of
+       exactly one of its results.
+     - ``test=fuse`` rounds 1 and 2: each case bank is checked for lines of
+       neither result
+   * - F5
+     - The parts of the 20-cycle cost were wrong, and the cost could not be
+       checked at the ports.
+     - low
+     - At most 24 cycles for each result stored during a run, against a run
+       at rest, with the programmer ready.
+     - ``test=fuse``: each round's time against its run at rest
+   * - F6
+     - Software learns of an incomplete image only after the programmer has
+       taken it.
+     - high
+     - The end word carries the flag in bit 29 under the check code, and
+       the programmer must commit only on a clear bit.
+     - ``test=fuse``: end words against the model
+   * - F7
+     - After a reset during a run, polling for done never ends.
+     - low
+     - The integration notes poll for busy clear and treat done = 0 as a
+       cut run.
+     - integration notes only
+   * - F8
+     - After an overflow stop, later banks are not visited, so the flag says
+       nothing about them.
+     - low
+     - Stated on the interface page.
+     - not covered
+   * - I1
+     - The frozen check's start was the release database, which the sign-off
+       command cannot read (schema 0.139 against 0.129).
+     - high
+     - The start is the release's final DEF.
+     - the ECO level's ``frozen`` check
+   * - I2
+     - The floorplan check failed on any final DEF, on edge diodes at the
+       scan inputs and on the keep-out obstructions that the final report
+       deletes.
+     - medium
+     - The check's final mode leaves antenna diodes out of the scan input
+       loads and searches the routed wires inside the keep-out.
+     - ``make check-floorplan-eco``, seen to fail on a DEF with one wire in
+       the keep-out
+   * - I3
+     - ``make eco-src`` removed whatever folder it was given, and applied a
+       patch with fuzz.
+     - low
+     - The folder must be under ``build/``, and patches apply with no fuzz.
+     - ``make eco-src ECO_SRC=.`` stops
+   * - I4
+     - The interface counted activity up to the loading of the end word,
+       which the RTL leaves out.
+     - low
+     - The interface says the cycle before.
+     - interface page
+   * - I5
+     - ``make release`` did not run the column counter check.
+     - low
+     - It does.
+     - ``make release``
+   * - I6
+     - The except list names generated cells of one release build; a build
+       that renames them fails the frozen check.
+     - low
+     - The release rebuilds exactly (same netlists and power sources), and
+       the list must be taken again whenever the patch changes.
+     - ``make signoff`` from a clean checkout

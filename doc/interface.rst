@@ -400,9 +400,9 @@ after its read. Line words are formed only after a load without a collision.
 - A bank whose status reads in test at its turn, including the status read
   of a reread, is left out and sets ``FUSE_STATUS`` bit 3 (incomplete).
 - Incomplete is also set by test activity during the run: a cycle from the
-  first status read to the loading of the end word in which any bank is
-  open (``QSTATE``), any engine is busy (``STATUS``) or a result's last word
-  is written. The flag is cleared by a start and is final when the end word
+  first status read to the cycle before the end word is loaded in which any
+  bank is open (``QSTATE``), any engine is busy (``STATUS``) or a result's
+  last word is written. The flag is cleared by a start and is final when the end word
   is loaded. The end word carries it in bit 29, under the check code, so the
   fuse programmer can refuse an incomplete image.
 

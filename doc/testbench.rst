@@ -580,6 +580,151 @@ the engine's sign-off configuration with ``make column-check`` as its
 command and that message as what it must print, so every whole engine run
 plants it again.
 
+Release 1.1 collision cases
+---------------------------
+
+Release 1.1 adds the cases below to the ``fuse`` run, so the bench keeps its
+twelve runs. They check the rules of the interface page, section Whole
+banks, at the ports: the image on the fuse port, the end word,
+``FUSE_STATUS`` and the formatter's run time.
+
+After its release 1.0 checks the run resets the clk domain, which clears the
+bank table, so that each image holds only the banks of these cases. There
+are three rounds, with a second reset before round 2. A round starts the
+records of each quadrant at a fixed edge after a rising edge of the AXI
+clock, writes ``FUSE_CTRL`` at edge 160 and collects the image with the
+programmer always ready. Polling is held off meanwhile, because its AXI
+reads would move the start. Once ``STATUS`` shows every engine idle, and 64
+cycles later, the bench reads the table words of the case banks against the
+model and runs the formatter again on the same table, the run at rest.
+
+Every case bank is bank 16 of its quadrant. Its first result is four rows
+(300 to 303) and column 40, its second three rows (600 to 602) and columns
+50 and 60. Both have five lines, and each of the four store words differs
+between them, so a bank read partly from each result cannot match either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Round, quadrant
+     - Records
+     - Meets the formatter
+     - Expected
+   * - first write before the status read
+     - 1, q0
+     - both results back to back from edge 34
+     - the second result's word 0 is written 2 cycles before the status read
+     - second result
+   * - window opens during the load
+     - 1, q1 to q3, and 2, q0
+     - the same from edges 92, 151, 210 and 40
+     - the window opens on the read of word 0, 1, 2 and 3
+     - second result
+   * - analyzed, then overrun (E3)
+     - 2, q1
+     - first result, a bare end marker of bank 15, then one of bank 16, which opens as overrun, from edge 158
+     - the analyzed result is stored 3 cycles before the status read, the overrun window opens on the read of word 1
+     - bank left out (overrun at the reread), bank 15 in test
+   * - retest before the turn (E1)
+     - 3, q2
+     - first result in round 2 from edge 0, then the second from edge 260 of round 3
+     - the bank shows in test 2 cycles before its status read
+     - bank left out
+
+Each case is checked as follows:
+
+- Every case bank's lines equal the model's for the status that it has at
+  its turn. Otherwise the run names the bank and says whether it holds its
+  earlier result or lines of neither result, and then the whole image and
+  end word are compared.
+- ``FUSE_STATUS`` after the run shows done, the number of lines and
+  incomplete set, since results are stored during every round, and the end
+  word carries the same flag. A read right after the start of the run at
+  rest must show busy with incomplete clear, and after that run incomplete
+  stays clear.
+- The run time counts from the edge that takes the ``FUSE_CTRL`` write to
+  the edge that takes the end word. With C planned collisions and R results
+  sent by the round, a round may take at most 20 x C + 4 x R cycles more
+  than its run at rest, and at least C more, which shows that the planned
+  collisions were met. The overrun case counts as two collisions, the most
+  that one visit can have. The round with the retest must be at least 6
+  cycles shorter than its run at rest, less 4 for its one result, because
+  the skipped bank has no load.
+
+The leads follow the design's latencies. The formatter reads the status of
+bank 0 at edge 170, and a repaired bank's visit takes 15 cycles. The first
+result's first beat reaches the collector 74 edges after its records start
+(75 for quadrant 3), the second result's 74 edges after that, and the
+overrun result's 15 edges after the analyzed one. We found these in
+development runs with a probe that printed the formatter's status reads and
+the store writes, which the bench does not hold. The same probe showed every
+planned offset on the design under test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Store writes of the result, from the status read s
+     - Formatter
+   * - q0, round 1
+     - s-2, s+1, s+3, s+7
+     - reread from s+9
+   * - q1, round 1
+     - s+1, s+4, s+6, s+10
+     - reread from s+12
+   * - q2, round 1
+     - s+2, s+5, s+7, s+11
+     - reread from s+13
+   * - q3, round 1
+     - s+3, s+6, s+8, s+12
+     - reread from s+14
+   * - q0, round 2
+     - s+4, s+7, s+9, s+13
+     - reread from s+15
+   * - q1, round 2
+     - analyzed s-13 to s-4, overrun s+2 to s+11
+     - status reads overrun at s+13
+   * - q2, round 3
+     - none, in test from s-2
+     - status reads in test at s
+
+Round 1 took 320 cycles against 272 at rest, round 2 232 against 204 and
+round 3 170 against 204.
+
+A visit with two collisions is not built. It needs the bank's overrun test
+to open while its analyzed result is sent and after the status read, with
+both logs taken, and the bench model cannot tell from the ports when a log
+is free. The overrun case keeps bank 16 out of the second log and uses bank
+15 there, because with bank 16 in both logs the engine sends the overrun
+result first, the bank's final status is the waiting test's, and the bench
+model, which takes the last test, would not match.
+
+On the release 1.0 RTL the ``fuse`` run fails and the other eleven pass. In
+round 1 bank 16 of quadrant 0 has five lines of neither result, banks 16 of
+quadrants 1 to 3 hold their earlier result, incomplete is clear and the
+round is 3 cycles over its run at rest. In round 2 bank 16 of quadrant 0
+holds its earlier result, incomplete is clear and the round is 1 cycle over.
+In round 3 the end word and ``FUSE_STATUS`` show incomplete clear.
+
+The cases add 20 us to the ``fuse`` run, which now simulates 91 us. The
+sign-off bench of the release 1.1 level gave ``rtl_simulation_s`` of 26.7 s,
+and the release 1.0 top's, run right after it on the same host with a load
+average near 3, 29.2 s, with the ``fuse`` run at 2.49 s against 2.53 s. The
+difference is within the host's noise, which gave 24.2 s against 32.8 s and
+35.9 s against 27.1 s in two earlier pairs under load with a first version
+of the cases (97 us), so the added time is
+a fraction of a second. No whole run alone on the host has been made yet.
+
+The mutant check of the release 1.1 level, on this bench with
+``--only lock,design,bench,mutants``, caught 26 of 30 over all modules and
+17 of 20 in control logic. Six survivors are the engine's and the same as
+in the table above. The new one is in the formatter: the repaired test of
+the status step stuck at 1 in the logic of ``load_issued``, which then
+clears the load counter on every bank that is not loaded. The counter is
+read only in the load, and every way into the load clears it, so the
+mutant is equivalent (reasoning, the proof did not finish in time).
+
 Assumptions
 -----------
 
