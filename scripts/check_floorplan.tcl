@@ -1,6 +1,7 @@
 # Run from the project's root: LEVEL=bira_engine openroad -exit -no_splash scripts/check_floorplan.tcl
 # VARIANT names the flow variant (base or route). PLACED_DEF and FLOORPLAN_DEF
-# name other layouts, such as a bad case.
+# name other layouts, such as a bad case. FINAL=1 reads a final DEF, which
+# has antenna diodes on the scan inputs and no keep-out obstructions.
 
 # INPUTS
 set level $::env(LEVEL)
@@ -8,6 +9,7 @@ set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "base"}]
 set results build/flow/$level/results/ihp-sg13g2/$level/$variant
 set placed_def [expr {[info exists ::env(PLACED_DEF)] ? $::env(PLACED_DEF) : "$results/3_place.def"}]
 set floorplan_def [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : "$results/2_floorplan.def"}]
+set final [expr {[info exists ::env(FINAL)] && $::env(FINAL) eq "1"}]
 
 proc read_settings { path settings_name } {
   upvar $settings_name settings
@@ -335,8 +337,20 @@ if {$level eq "bira_top"} {
   if {$seam > 2.0} {
     fail "keep-out seam of $seam um is wider than 2 um"
   }
+  # A final DEF no longer holds the keep-out's obstructions, so its routed
+  # wires are searched instead, inside the seam as the obstructions were.
   set blocked {}
-  foreach obstruction [$block getObstructions] {
+  if {$final} {
+    set found [exec python3 scripts/keepout_wires.py $placed_def [expr {$keepout_left + $seam}] \
+      [expr {$keepout_bottom + $seam}] $die_right $die_top TopMetal2]
+    foreach {layer count} $found {
+      fail "$count routed segments on $layer in the keep-out"
+    }
+    if {$found eq ""} {
+      set blocked {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+    }
+  }
+  foreach obstruction [expr {$final ? {} : [$block getObstructions]}] {
     lassign [box_um [$obstruction getBBox]] left bottom right top
     if {[near $left [expr {$keepout_left + $seam}]] && [near $bottom [expr {$keepout_bottom + $seam}]] \
         && [near $right $die_right] && [near $top $die_top]} {
@@ -519,7 +533,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set engine [$block findInst "u_eng[expr {$chain / 2}]"]
     set engine_chain [expr {$chain % 2}]
     set fanout 0
-    set ins [lmap load [loads_through_buffers $net fanout] {load_name $load}]
+    set ins {}
+    foreach load [loads_through_buffers $net fanout] {
+      if {[catch {[[$load getInst] getMaster] getName} master]} {
+        set master ""
+      }
+      if {!$final || ![string match "sg13g2_antenna*" $master]} {
+        lappend ins [load_name $load]
+      }
+    }
     if {$ins ne [list "[$engine getName]/scan_in\[$engine_chain\]"]} {
       fail "scan_in\[$chain\] reaches '$ins', not [$engine getName]/scan_in\[$engine_chain\]"
     }

@@ -16,7 +16,7 @@ SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, SCRIPTS)
 import check_budget
 
-LEVELS = ("bira_engine", "bira_top")
+LEVELS = ["bira_engine", "bira_top"]
 ROLES = ("slow", "typ", "fast")
 SETUP_ROLE = "slow"
 
@@ -121,7 +121,7 @@ def spef_notes(level, corners, paths):
         if role != "typ" and body == typical[1]:
             note += ("; the typical extraction with its capacitance scaled by the unit, resistance as at typ, "
                      "since sign-off extracts once with one rule set")
-        if level == "bira_top":
+        if level != "bira_engine":
             note += "; top nets only, read each engine's file under u_eng0 to u_eng3 (read_spef -path)"
         notes[role] = note
     return notes
@@ -275,17 +275,17 @@ def plan(args):
         routed, signoff, modes, sdc_files, holds, corners = level_inputs(args, level)
         report = need(os.path.join(signoff, "report.json"), "signoff")
         levels[level] = {"signoff": signoff, "report": report, "modes": modes}
-        route_target = "route-engine" if level == "bira_engine" else "route-top"
+        route_target = {"bira_engine": "route-engine", "bira_top": "route-top"}.get(level, "eco")
         for role in ROLES:
             if role not in corners:
                 missing.append(f"{signoff}/parasitics/{role}_*.spef, sign-off's {role} corner (make signoff)")
         if not modes:
             missing.append(f"a [[mode]] in signoff/{level}.toml")
 
-        readers = ("bira_engine", "bira_top") if level == "bira_engine" else (level,)
+        readers = tuple(LEVELS) if level == "bira_engine" else (level,)
         files.append((f"{level}/{level}.gds", need(f"{routed}/6_final.gds", route_target), route_target,
                       "stream of the routed layout, memories merged" +
-                      (", engines included" if level == "bira_top" else ""), readers))
+                      (", engines included" if level != "bira_engine" else ""), readers))
         files.append((f"{level}/{level}.def", need(f"{routed}/6_final.def", route_target), route_target,
                       "routed layout that sign-off read", (level,)))
         files.append((f"{level}/{level}.v", need(f"{signoff}/layout/final.v", "signoff"), "signoff",
@@ -309,13 +309,13 @@ def plan(args):
 
         if level == "bira_engine":
             files.append(("bira_engine/bira_engine.lef", need(f"{routed}/bira_engine.lef", route_target),
-                          route_target, "abstract of the routed engine", ("bira_top",)))
+                          route_target, "abstract of the routed engine", (LEVELS[1],)))
             for role in ROLES:
                 note = f"timing model at {corners.get(role, role)}, from the routed engine's parasitics, " \
                        f"written without port drivers"
                 files.append((f"bira_engine/bira_engine_{role}.lib",
                               need(f"{routed}/bira_engine_{role}.lib", route_target), route_target, note,
-                              ("bira_top",)))
+                              (LEVELS[1],)))
         for sdc in sdc_files:
             levels[level].setdefault("sdc", []).append(need(sdc, "committed"))
 
@@ -422,8 +422,11 @@ def main():
     parser.add_argument("--flat-inputs", nargs="+", required=True, help="files that the flat runs read")
     parser.add_argument("--flat-top", nargs="+", required=True, help="ports.txt of each flat run of the top")
     parser.add_argument("--flat-engine", nargs="+", required=True, help="ports.txt of each run of the engine alone")
+    parser.add_argument("--top-level", default="bira_top", help="sign-off level of the top: bira_top or bira_top_eco")
+    parser.add_argument("--release", required=True, help="release that the views make up")
     parser.add_argument("--allow-unjudged", action="store_true")
     args = parser.parse_args()
+    LEVELS[1] = args.top_level
 
     out = os.path.normpath(args.out)
     partial = out + ".partial"
@@ -511,6 +514,16 @@ def main():
                          "tree": "dirty" if provenance.dirty else "clean",
                          "built_utc": utc(os.path.getmtime(path)), "sha256": sha256(path), "note": note})
 
+        # Release
+        path = os.path.join(partial, "RELEASE")
+        with open(path, "w") as stream:
+            stream.write(f"Limestone-BIRA release {args.release}\n"
+                         f"levels: {', '.join(f'{level} {verdicts[level]}' for level in LEVELS)}\n"
+                         f"commit: {provenance.head}{' with uncommitted changes' if provenance.dirty else ''}\n")
+        rows.append({"file": "RELEASE", "target": "handoff", "commit": provenance.head,
+                     "tree": "dirty" if provenance.dirty else "clean", "built_utc": utc(os.path.getmtime(path)),
+                     "sha256": sha256(path), "note": f"release {args.release}, the levels and their verdicts"})
+
         with open(os.path.join(partial, "manifest.csv"), "w", newline="") as stream:
             writer = csv.DictWriter(stream, fieldnames=list(rows[0]))
             writer.writeheader()
@@ -524,7 +537,7 @@ def main():
         shutil.rmtree(partial, ignore_errors=True)
         raise
 
-    print(f"handoff: {len(rows)} files in {out}, commit {provenance.head}"
+    print(f"handoff: release {args.release}, {len(rows)} files in {out}, commit {provenance.head}"
           f"{' with uncommitted changes' if provenance.dirty else ''}")
     for level in LEVELS:
         print(f"handoff: sign-off of {level} {verdicts[level]}")
