@@ -115,21 +115,27 @@ strict-antenna:
 # Every level from the committed sources to GDS, then the sign-off command on
 # the engine and on the release 1.0 top, each whole, the release 1.1 ECO on
 # that top and the ECO level whole, and the project's own checks of both
-# tops. Each step runs even if one before it failed, and the target fails at
-# the end.
+# tops. The strict antenna runs (one core, about 20 minutes each) go beside
+# the sign-off runs. Each step runs even if one before it failed, and the
+# target fails at the end.
 SIGNOFF_FLAGS ?= --record
 
 signoff: route-top
 	$(MAKE) power-sources
 	status=0; \
+	$(MAKE) strict-antenna > build/strict_antenna.log 2>&1 & antenna=$$!; \
 	$(SIGNOFF) run signoff/bira_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) mutant-proof-times || status=1; \
 	$(SIGNOFF) run signoff/bira_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco || status=1; \
+	$(MAKE) strict-antenna-eco > build/strict_antenna_eco.log 2>&1 & antenna_eco=$$!; \
 	$(SIGNOFF) run signoff/bira_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	for step in column-check check-floorplan check-floorplan-top scan-engine scan-top xprop check-budget strict-antenna \
-	    eco-checks handoff-1.0 handoff; do \
+	for step in column-check check-floorplan check-floorplan-top scan-engine scan-top xprop check-budget \
+	    check-floorplan-eco scan-eco xprop-eco check-budget-eco; do \
 	  $(MAKE) $$step || status=1; done; \
+	wait $$antenna || status=1; tail -n 5 build/strict_antenna.log; \
+	wait $$antenna_eco || status=1; tail -n 5 build/strict_antenna_eco.log; \
+	for step in handoff-1.0 handoff; do $(MAKE) $$step || status=1; done; \
 	exit $$status
 
 # Release runs on the layout that make signoff built: every level whole with
