@@ -341,7 +341,12 @@ are in the *Limestone-BIRA interface*, section AXI4-Lite registers.
 Hand-off views
 --------------
 
-``make handoff`` builds ``build/handoff`` after ``make signoff`` and fails,
+``make handoff`` builds the release 1.1 views in ``build/handoff``, with the
+ECO top (level ``bira_top_eco``, files under ``bira_top_eco/``) beside the
+engine's release 1.0 views, and ``make handoff-1.0`` builds the release 1.0
+views in ``build/handoff-1.0``. A file ``RELEASE`` names the release, the
+levels with their verdicts and the commit. Either target runs after
+``make signoff`` and fails,
 leaving no folder, if an input is missing. It also fails if a layout file or
 view differs from the one that a sign-off run read, so that netlists,
 parasitics and constraints always belong to the layout handed off.
@@ -353,7 +358,7 @@ it, whether the work tree was dirty, its sha256, and what it is.
 
    * - Folder
      - Contents
-   * - ``bira_top/``
+   * - ``bira_top/`` (1.0) or ``bira_top_eco/`` (1.1)
      - GDS with the engines and memories merged, routed DEF, netlist and
        netlist with supply pins, SPEF at slow, typical and fast, constraints
        of modes ``func`` and ``shift``, the sign-off report
@@ -369,7 +374,7 @@ it, whether the work tree was dirty, its sha256, and what it is.
        every mode and corner, with their boundary-path tables, the budget
        check's report and *Flat timing*
    * - top level
-     - these notes and the manifest
+     - these notes, ``RELEASE`` and the manifest
 
 We hand off the parasitics that sign-off extracted, one file a corner, and
 the netlists that it wrote from the same layout. The flow's own SPEF is one
