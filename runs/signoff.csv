@@ -29,3 +29,18 @@ bira_top,setup_slack_ns,0.697034
 bira_top,synth_cells,5004
 bira_top,timed_endpoints,7124
 bira_top,wire_length_um,961649
+bira_top_eco,bench_abort_cycles,0
+bira_top_eco,bench_analysis_cycles,336
+bira_top_eco,bench_fail_records_per_cycle,4
+bira_top_eco,cell_area_um2,157031
+bira_top_eco,core_area_um2,1.14917e+07
+bira_top_eco,die_area_um2,1.16397e+07
+bira_top_eco,excepted_endpoints,0
+bira_top_eco,exceptions,4
+bira_top_eco,hold_slack_ns,0.142738
+bira_top_eco,period_ns,8.51
+bira_top_eco,power_mw,61.8677
+bira_top_eco,setup_slack_ns,0.699165
+bira_top_eco,synth_cells,5132
+bira_top_eco,timed_endpoints,7136
+bira_top_eco,wire_length_um,996413

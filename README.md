@@ -21,14 +21,14 @@ about 400 cells of the east strip (run record "Functional ECO for release 1.1").
 
 | Target | Specification | Release 1.0 (run, commit) | Release 1.1 ECO level (run, commit) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | both levels, sign-off run and release runs, eb49f91 | 32 checks pass, record row written (whole run with `--record`, c7c3c2a); not yet from a clean checkout |
+| sign-off | SIGNOFF PASS | both levels, sign-off run and release runs, eb49f91 | SIGNOFF PASS, 31 checks, record row written (whole run with `--record`, c7c3c2a, CI running beside it); not yet from a clean checkout |
 | setup, slow corner, 8.51 ns | met | engine +0.571 ns, top +0.697 ns (sign-off run, eb49f91) | +0.699 ns (whole run, c7c3c2a) |
 | hold, fast corner | met | engine +0.130 ns, top +0.139 ns (sign-off run, eb49f91) | +0.143 ns (whole run, c7c3c2a) |
 | flat timing, four engines in place | no negative slack, budget met | least +0.085 ns, budget check passes (sign-off run, eb49f91) | least +0.059 ns (hold, `s_axi_araddr[5]` to `u_axi.read_addr[3]`), budget check passes (`make check-budget-eco`, c7c3c2a) |
 | abort latency | at most 11 cycles | 9 cycles (testbench, eb49f91) | unchanged (engine untouched) |
 | analysis latency | at most 2,000 cycles | 506 cycles at most over all runs (testbench, eb49f91) | unchanged |
 | fail records per cycle | 4 | 4.00 (testbench, eb49f91) | 4.00 (whole run, c7c3c2a) |
-| testbench time | 40 s, ECO level with 4 s margin | 27.0 / 28.3 s, 32.3 / 35.6 s in the release runs (eb49f91) | see the run record "Functional ECO for release 1.1" |
+| testbench time | 40 s, ECO level with 4 s margin | 27.0 / 28.3 s, 32.3 / 35.6 s in the release runs (eb49f91) | 31.7 s (whole run, c7c3c2a, with CI beside it, not alone) |
 | cells | engine ceiling 34,000, top 28,000 | 30,539 and 5,004 (sign-off run, eb49f91) | top 5,132 (whole run, c7c3c2a) |
 | static IR drop | 1.5% per level | 0.017% / 0.134% (sign-off run, eb49f91) | passes (whole run, c7c3c2a) |
 | DRC, LVS | clean | clean at both levels (sign-off run, eb49f91) | clean (whole run, c7c3c2a) |
@@ -57,10 +57,10 @@ as a functional ECO on the routed release 1.0 top (*Limestone-BIRA
 interface*, section Whole banks). The RTL and testbench changes are patches
 in `eco/`, applied to a copy under `build/eco/src`, so `make signoff` still
 rebuilds release 1.0 exactly. Seen so far, on c7c3c2a in the working build:
-the engine and the release 1.0 top SIGNOFF PASS, the ECO level whole with
-every check passing but `record`, which needed the level's first `--record`
-row (run record "Functional ECO for release 1.1"), and the project's own
-checks of the ECO layout. Open for the declaration: one `make signoff` and
+the engine and the release 1.0 top SIGNOFF PASS, the ECO level whole
+with `--record` SIGNOFF PASS (31 checks, frozen and goals included), and
+the project's own checks of the ECO layout. CI on a clean clone of ea5084f:
+15 steps passed, 0 failed, in 20.0 minutes. Open for the declaration: one `make signoff` and
 one `make release` from a clean checkout with all three levels SIGNOFF PASS.
 
 ## What is closed and what is open
