@@ -2,15 +2,8 @@
 # RESOLUTION is in um per pixel.
 set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 4.0}]
 set results build/flow/bira_top/results/ihp-sg13g2/bira_top/eco
-set platform /opt/orfs/flow/platforms/ihp-sg13g2
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
-
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach memory {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
-  read_lef $sram/$memory.lef
-}
-read_lef build/flow/bira_engine/results/ihp-sg13g2/bira_engine/route/bira_engine.lef
+source scripts/read_libraries.tcl
+read_libraries route
 read_def $results/6_final.def
 
 # ECO CELLS

@@ -129,3 +129,18 @@ proc remaining_start_cells { cells } {
   }
   return $remaining
 }
+
+# Stops the stage if a start cell (a list from remaining_start_cells) left its
+# place in STAGE; returns how many moved, which is then 0.
+proc require_unmoved { start stage } {
+  set moved 0
+  foreach {inst status location} $start {
+    if {[$inst getLocation] ne $location} {
+      incr moved
+    }
+  }
+  if {$moved > 0} {
+    error "eco: $moved start cells moved in $stage"
+  }
+  return $moved
+}

@@ -292,15 +292,7 @@ foreach {inst status location} $start {
 }
 check_placement -verbose
 
-set moved 0
-foreach {inst status location} $start {
-  if {[$inst getLocation] ne $location} {
-    incr moved
-  }
-}
-if {$moved > 0} {
-  error "eco: $moved start cells moved in legalization"
-}
+set moved [require_unmoved $start legalization]
 foreach inst [concat [lmap register $new_registers {lindex $register 0}] $new_cells] {
   foreach net [signal_nets_of $inst] {
     touch $net

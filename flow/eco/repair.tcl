@@ -87,15 +87,7 @@ foreach {inst status location} $start {
   $inst setDoNotTouch 0
 }
 check_placement -verbose
-set moved 0
-foreach {inst status location} $start {
-  if {[$inst getLocation] ne $location} {
-    incr moved
-  }
-}
-if {$moved > 0} {
-  error "eco: $moved start cells moved in the repair"
-}
+require_unmoved $start "the repair"
 
 # Nets of added and resized cells are routed again.
 set touched [dict create]
