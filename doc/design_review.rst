@@ -326,7 +326,9 @@ section Release 1.1 collision cases).
      - medium
      - The cases go into the ``fuse`` run, and the ECO level's bench keeps
        at least 4 s of margin.
-     - the ECO level's bench time in its whole run
+     - the ECO level's bench time in its whole run. Not met: 39.9 s in the
+       release run of d89a9f2, alone on the host (run record "Release
+       1.1"), 36.5 s with the bench alone
    * - F1
      - A clear incomplete flag did not mean a current image: a late result
        of an earlier test, or an overrun result sent ahead of a waiting

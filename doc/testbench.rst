@@ -714,7 +714,12 @@ average near 3, 29.2 s, with the ``fuse`` run at 2.49 s against 2.53 s. The
 difference is within the host's noise, which gave 24.2 s against 32.8 s and
 35.9 s against 27.1 s in two earlier pairs under load with a first version
 of the cases (97 us), so the added time is
-a fraction of a second. No whole run alone on the host has been made yet.
+a fraction of a second. The release run of d89a9f2, alone on the host,
+read 39.9 s for this bench and 29.0 s for the release 1.0 top's, with the
+``fuse`` run at 4.12 s against 1.75 s and the unchanged ``cases`` run at
+9.36 s against 6.09 s; a run of the bench alone (``--only``) read 36.5 s.
+The 4 s margin of the plan review's E5 is therefore not met (run record
+"Release 1.1").
 
 The mutant check of the release 1.1 level, on this bench with
 ``--only lock,design,bench,mutants``, caught 26 of 30 over all modules and

@@ -158,7 +158,9 @@ for the equivalence proofs is recorded in :doc:`equivalence_defined`.
 
 Function runs are read from the sign-off command's testbench and mutant
 checks. Release 1.0 and the runs behind it are recorded in
-:doc:`release_1_0`.
+:doc:`release_1_0`. The functional ECO of the top for release 1.1 is
+recorded in :doc:`eco_release_1_1`, with its layout change and timing before
+and after, and release 1.1 in :doc:`release_1_1`.
 
 .. list-table::
    :header-rows: 1
@@ -232,4 +234,39 @@ checks. Release 1.0 and the runs behind it are recorded in
      - 26 of 30
      - 17 of 20
      - 35.6
+     - PASS (release bars)
+   * - :doc:`eco_release_1_1` (whole run)
+     - bira_top_eco
+     - c7c3c2a
+     - 26 of 30
+     - 17 of 20
+     - 31.7
+     - PASS
+   * - :doc:`release_1_1` (first release call)
+     - bira_engine
+     - d89a9f2
+     - 25 of 30
+     - 19 of 20
+     - 35.4
+     - FAIL on mutants (tool: row)
+   * - :doc:`release_1_1` (release run)
+     - bira_engine
+     - d89a9f2
+     - 26 of 30
+     - 19 of 20
+     - 32.8
+     - PASS (release bars)
+   * - :doc:`release_1_1` (release run)
+     - bira_top
+     - d89a9f2
+     - 26 of 30
+     - 17 of 20
+     - 29.0
+     - PASS (release bars)
+   * - :doc:`release_1_1` (release run)
+     - bira_top_eco
+     - d89a9f2
+     - 26 of 30
+     - 17 of 20
+     - 39.9
      - PASS (release bars)

@@ -3,7 +3,7 @@ Functional ECO for release 1.1
 
 Release 1.1 changes the collector, the formatter and the bridge's
 FUSE_STATUS read (``eco/rtl.patch``), and leaves the engines, the ports, the
-memories and the clocks as they are. We made the change as a scripted
+memories and the clocks as they are. The change is made as a scripted
 functional ECO on the routed release 1.0 top, which ``make route-top``
 rebuilds, so the release's placement, clock tree and pins stay in place.
 All figures below come from one ``make eco`` on the working tree with the
@@ -224,9 +224,8 @@ Checks
      - not equivalent, exit 1 in 38 s
    * - sign-off ``lock``, ``design``, ``equiv``, ``rtl``
      - PASS
-   * - sign-off ``frozen`` as configured (start is the release's ``.odb``)
-     - ERROR, the check cannot read the database of the layout tool
-   * - sign-off ``frozen`` with the release's ``6_final.def`` as start
+   * - sign-off ``frozen``, start the release's routed database as DEF
+       (``route/6_final.def``)
      - PASS with the except list, 86 removed cells and 2 added flops
    * - sign-off timing groups
      - PASS
@@ -242,6 +241,33 @@ Checks
    * - floorplan and chain check on the final DEF (``make
        check-floorplan-eco``)
      - FLOORPLAN CHECK PASS, chains of 152 to 153 top flops
+   * - whole sign-off run of ``bira_top_eco`` with ``--record`` (commit
+       c7c3c2a, working build)
+     - SIGNOFF PASS, 31 passed; not applicable: rebuilt, faults, record
+   * - mutants of that run (bars 26 of 30 over all modules, 14 of 20 in
+       control logic)
+     - 26 of 30 and 17 of 20; the one new survivor, in the formatter's
+       ``load_issued`` logic, is argued equivalent in the testbench notes,
+       section "Release 1.1 collision cases" (its proof did not finish)
+   * - flat timing of the ECO top with the four engines (``make
+       check-budget-eco``)
+     - pass; least hold slack +0.059 ns, fast corner, on the output path
+       ``u_fmt.fuse_data[4]`` to ``fuse_data[4]`` (release 1.0: +0.109 ns);
+       see the note below the table
+   * - strict antenna deck on the ECO's merged GDS (``make
+       strict-antenna-eco``)
+     - 0 markers over 31 rules
+
+The output path to ``fuse_data[4]`` is the same in both layouts (the
+register, ``output1059`` and its wire, 1.469 ns against 1.468 ns of
+arrival). Its hold slack fell because the output delay is taken at the
+register of the clock tree's mean arrival, which the two added flops moved
+from ``u_seq.g_row[12].entries[15]`` to ``u_ingress1.g_in[0].data[0]``. The
+new register shares less of the tree with the formatter, so the
+reconvergence credit falls from 0.092 to 0.040 ns. The least input slack,
+``s_axi_araddr[5]`` to ``u_axi.read_addr[3]``, is +0.085 ns in both.
+(Flat timing reports of the clean-checkout run of d89a9f2, fast corner,
+func mode; the figures of c7c3c2a were the same.)
 
 The floorplan check was written for the placed DEF. A final DEF has edge
 diodes beside the engines' scan inputs and no keep-out obstructions, which
@@ -266,15 +292,20 @@ on 4 cores, ``lock``, ``design``, ``equiv``, ``rtl`` and ``frozen`` took
 What failed or was not checked
 ------------------------------
 
-- The sign-off ``frozen`` check fails as configured, since its start is
-  the release's ``.odb``, which the sign-off command's database reader
-  cannot open (schema 0.139 against 0.129). With the release's
-  ``6_final.def`` as start it passes.
-- The except list names the 86 removed gates of this patch. It must be
-  taken again from the check's failure whenever the patch changes.
-- Not run here: the testbench, coverage, mutants, gate-level simulation,
-  crossings, power and IR drop, LVS, density, flat timing with the engines,
-  the strict antenna deck, the four-state run and the hand-off views.
+- The sign-off ``frozen`` check reads its start from the release's routed
+  database written as DEF by the flow's final stage (``route/6_final.def``).
+  The database itself (``6_final.odb``) was the first start, and the check
+  stopped with an error: the sign-off command's database reader cannot open
+  the layout tool's schema (0.139 against 0.129).
+- The except list names the 86 removed gates of this patch by their
+  generated names. It must be taken again from the check's failure whenever
+  the patch changes.
+- The whole run of c7c3c2a ran beside other jobs on the host, so its bench
+  time (31.7 s) is not the alone-on-host figure that the review's E5 asks
+  for. The release run of d89a9f2, alone on the host, read 39.9 s, so the
+  4 s margin is not met (run record "Release 1.1").
+- The hand-off views were not built from these runs; they come from the
+  release runs (Release 1.1 record).
 - The antenna repair rounds of the fill stage never ran, since no net broke
   the rules, and the check that stops the stage on a start cell that moved
   was not seen to fail.

@@ -21,22 +21,22 @@ about 400 cells of the east strip (run record "Functional ECO for release 1.1").
 
 | Target | Specification | Release 1.0 (run, commit) | Release 1.1 ECO level (run, commit) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | both levels, sign-off run and release runs, eb49f91 | SIGNOFF PASS, 31 checks, record row written (whole run with `--record`, c7c3c2a, CI running beside it); not yet from a clean checkout |
-| setup, slow corner, 8.51 ns | met | engine +0.571 ns, top +0.697 ns (sign-off run, eb49f91) | +0.699 ns (whole run, c7c3c2a) |
-| hold, fast corner | met | engine +0.130 ns, top +0.139 ns (sign-off run, eb49f91) | +0.143 ns (whole run, c7c3c2a) |
-| flat timing, four engines in place | no negative slack, budget met | least +0.085 ns, budget check passes (sign-off run, eb49f91) | least +0.059 ns (hold, `s_axi_araddr[5]` to `u_axi.read_addr[3]`), budget check passes (`make check-budget-eco`, c7c3c2a) |
+| sign-off | SIGNOFF PASS | both levels, sign-off run and release runs, eb49f91; again in the release runs of d89a9f2 | SIGNOFF PASS with the release bars at all three levels (release runs, clean checkout of d89a9f2) |
+| setup, slow corner, 8.51 ns | met | engine +0.571 ns, top +0.697 ns (sign-off run, eb49f91) | +0.699 ns (release run, d89a9f2) |
+| hold, fast corner | met | engine +0.130 ns, top +0.139 ns (sign-off run, eb49f91) | +0.143 ns (release run, d89a9f2) |
+| flat timing, four engines in place | no negative slack, budget met | least +0.085 ns, budget check passes (sign-off run, eb49f91) | least +0.059 ns (hold, `u_fmt.fuse_data[4]` to `fuse_data[4]`, whose output reference register moved with the tree's mean arrival), budget check passes (`make check-budget-eco`, d89a9f2) |
 | abort latency | at most 11 cycles | 9 cycles (testbench, eb49f91) | unchanged (engine untouched) |
 | analysis latency | at most 2,000 cycles | 506 cycles at most over all runs (testbench, eb49f91) | unchanged |
-| fail records per cycle | 4 | 4.00 (testbench, eb49f91) | 4.00 (whole run, c7c3c2a) |
-| testbench time | 40 s, ECO level with 4 s margin | 27.0 / 28.3 s, 32.3 / 35.6 s in the release runs (eb49f91) | 31.7 s (whole run, c7c3c2a, with CI beside it, not alone) |
-| cells | engine ceiling 34,000, top 28,000 | 30,539 and 5,004 (sign-off run, eb49f91) | top 5,132 (whole run, c7c3c2a) |
-| static IR drop | 1.5% per level | 0.017% / 0.134% (sign-off run, eb49f91) | passes (whole run, c7c3c2a) |
-| DRC, LVS | clean | clean at both levels (sign-off run, eb49f91) | clean (whole run, c7c3c2a) |
-| power, workload | reported | 14.19 mW engine, 61.85 mW top (sign-off run, eb49f91) | 61.87 mW (whole run, c7c3c2a) |
-| coverage | 90% lines and branches | 99.4/99.3%, 99.4/98.9% (sign-off run, eb49f91) | passes (whole run, c7c3c2a) |
-| mutants | 85% all modules, 70% control | 26 of 30 at both levels (sign-off run, eb49f91) | 26 of 30, control 17 of 20 (whole run, c7c3c2a) |
-| strict antenna deck | no marker | 0 of 31 rules (eb49f91) | 0 of 31 rules (`make strict-antenna-eco`, c7c3c2a) |
-| ECO goals | cells moved 0 | | 0 moved, 413 added (at most 796), 1,206 nets rerouted (at most 1,592) (whole run, c7c3c2a) |
+| fail records per cycle | 4 | 4.00 (testbench, eb49f91) | 4.00 (release run, d89a9f2) |
+| testbench time | 40 s, ECO level with 4 s margin | 27.0 / 28.3 s, 32.3 / 35.6 s in the release runs (eb49f91) | 39.9 s, alone on the host: the 4 s margin is **not met** (release run, d89a9f2); 36.5 s with the bench alone (`--only`, d89a9f2) |
+| cells | engine ceiling 34,000, top 28,000 | 30,539 and 5,004 (sign-off run, eb49f91) | top 5,132 (release run, d89a9f2) |
+| static IR drop | 1.5% per level | 0.017% / 0.134% (sign-off run, eb49f91) | 0.121% / 0.134% (release run, d89a9f2) |
+| DRC, LVS | clean | clean at both levels (sign-off run, eb49f91) | clean (release run, d89a9f2) |
+| power, workload | reported | 14.19 mW engine, 61.85 mW top (sign-off run, eb49f91) | 61.87 mW (release run, d89a9f2) |
+| coverage | 90% lines and branches | 99.4/99.3%, 99.4/98.9% (sign-off run, eb49f91) | 99.45/98.96% (release run, d89a9f2) |
+| mutants | 85% all modules, 70% control | 26 of 30 at both levels (sign-off run, eb49f91) | 26 of 30, control 17 of 20 (release run, d89a9f2) |
+| strict antenna deck | no marker | 0 of 31 rules (eb49f91) | 0 of 31 rules (`make strict-antenna-eco`, d89a9f2) |
+| ECO goals | cells moved 0 | | 0 moved, 413 added (at most 796), 1,206 nets rerouted (at most 1,592) (release run, d89a9f2) |
 
 ## State
 
@@ -50,18 +50,22 @@ spread proof of mutant 26 stopped at its 23 s limit) and the top OPEN through
 its levels check, with every other check passing and `runs/signoff.csv`
 unchanged.
 
-Release 1.1 is built but not declared. It keeps every bank of the fuse image
+Release 1.1 is declared on d89a9f2. It keeps every bank of the fuse image
 whole while banks are still tested, flags an image that may be behind the
 status table (`FUSE_STATUS` bit 3, also bit 29 of the end word), and is made
 as a functional ECO on the routed release 1.0 top (*Limestone-BIRA
 interface*, section Whole banks). The RTL and testbench changes are patches
-in `eco/`, applied to a copy under `build/eco/src`, so `make signoff` still
-rebuilds release 1.0 exactly. Seen so far, on c7c3c2a in the working build:
-the engine and the release 1.0 top SIGNOFF PASS, the ECO level whole
-with `--record` SIGNOFF PASS (31 checks, frozen and goals included), and
-the project's own checks of the ECO layout. CI on a clean clone of ea5084f:
-15 steps passed, 0 failed, in 20.0 minutes. Open for the declaration: one `make signoff` and
-one `make release` from a clean checkout with all three levels SIGNOFF PASS.
+in `eco/`, applied to a copy under `build/eco/src`, so the frozen sources
+still rebuild release 1.0 exactly. On a clean checkout of d89a9f2, alone on
+the host, `make release` gave SIGNOFF PASS with the release bars for the
+engine, the release 1.0 top and the ECO level, the column counter check
+passed and both hand-offs were built; the project's own checks of both tops
+and the strict antenna deck passed before it (run record "Release 1.1"). The
+first `make release` call on that checkout read the engine FAIL on its
+`tool:` row (mutant 26 undecided) and was run again. The ECO level's bench
+read 39.9 s in its release run, so the plan review's 4 s margin (E5) is not
+met. CI of 3426590, the last commit before the release: passed in 18.8
+minutes.
 
 ## What is closed and what is open
 
@@ -83,6 +87,10 @@ Open, and weaknesses:
   run then fails, and E4 asks for it to be run again alone. `make
   column-check` stands in, since the command's bench may not reach inside
   the design.
+- The ECO level's testbench time: 39.9 s in its release run alone on the
+  host, 36.5 s with the bench alone, against the 40 s budget and the 4 s
+  margin that E5 asks for. The twelve runs' times move by half between
+  runs; a shorter bench, without removing a check, is still to be made.
 - All mutant scores are 26 of 30, the least that 85% allows.
 - Release 1.1: no bench case makes two collisions in one bank visit (the
   bound is argued on the interface page); results stored out of test order
