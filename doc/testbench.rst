@@ -647,8 +647,12 @@ Each case is checked as follows:
   the edge that takes the end word. With C planned collisions and R results
   sent by the round, a round may take at most 20 x C + 4 x R cycles more
   than its run at rest, and at least C more, which shows that the planned
-  collisions were met. The overrun case counts as two collisions, the most
-  that one visit can have. The round with the retest must be at least 6
+  collisions were met. Round 1 plans four collisions and round 2 two, one
+  in each of its case banks: the overrun case meets only the overrun
+  result's window. Up to d89a9f2 (release 1.1) round 2 counted three,
+  taking the overrun case as two collisions, the most that one visit can
+  have, which left its upper bound 20 cycles looser and its lower bound one
+  cycle lower than the cases plan. The round with the retest must be at least 6
   cycles shorter than its run at rest, less 4 for its one result, because
   the skipped bank has no load.
 
@@ -656,7 +660,7 @@ The leads follow the design's latencies. The formatter reads the status of
 bank 0 at edge 170, and a repaired bank's visit takes 15 cycles. The first
 result's first beat reaches the collector 74 edges after its records start
 (75 for quadrant 3), the second result's 74 edges after that, and the
-overrun result's 15 edges after the analyzed one. We found these in
+overrun result's 15 edges after the analyzed one. They were found in
 development runs with a probe that printed the formatter's status reads and
 the store writes, which the bench does not hold. The same probe showed every
 planned offset on the design under test:
@@ -699,6 +703,21 @@ is free. The overrun case keeps bank 16 out of the second log and uses bank
 15 there, because with bank 16 in both logs the engine sends the overrun
 result first, the bank's final status is the waiting test's, and the bench
 model, which takes the last test, would not match.
+
+A later probe run on the sources of d89a9f2 (a module bound into the
+formatter for these runs only, printing each reread, the write window of the
+case bank and the formatter's state there) confirmed one reread per case
+bank: four in round 1, two in round 2, none in round 3. It then tried a
+fourth case in round 2, quadrant 3: a first result stored before the run,
+then the second result, a bare end marker of bank 15 and one of bank 16
+(overrun), with leads from 150 to 270 edges. No lead gave two rereads. Up to
+lead 250 the analyzed result was stored before the bank's turn and only the
+overrun result's window met the visit; from lead 251 the bank showed in
+test at its turn (its overrun test had opened) and was left out. A second
+collision therefore needs the status to read repaired while the first
+window is open, that is an earlier result landing after the retest has
+opened, with three results of one bank timed to a few cycles; this case is
+still not built.
 
 On the release 1.0 RTL the ``fuse`` run fails and the other eleven pass. In
 round 1 bank 16 of quadrant 0 has five lines of neither result, banks 16 of

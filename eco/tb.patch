@@ -351,7 +351,7 @@ diff -ruN a/tb/bira_tb_tests.svh b/tb/bira_tb_tests.svh
 +
 +    pulse_rst(4);
 +    idle(10);
-+    collision_round('{16, 16, 16, 16}, '{CASE_COLLIDE, CASE_OVERRUN, CASE_FIRST, CASE_NONE}, '{40, 158, 0, 0}, 3);
++    collision_round('{16, 16, 16, 16}, '{CASE_COLLIDE, CASE_OVERRUN, CASE_FIRST, CASE_NONE}, '{40, 158, 0, 0}, 2);
 +
 +    // A retest that shows in test 2 cycles before the bank's turn
 +    collision_round('{16, 16, 16, 16}, '{CASE_NONE, CASE_NONE, CASE_RETEST, CASE_NONE}, '{0, 0, 260, 0}, 0);

@@ -210,6 +210,21 @@ this bench so far the figure has ranged from 26.7 s to 39.9 s. E5 stays
 open: no whole run alone has shown the 4 s margin, and meeting it reliably
 needs the existing runs made shorter, which this release does not do.
 
+After the release
+-----------------
+
+The commit after this record's first version changes one figure of the
+ECO level's bench (``eco/tb.patch``): round 2 of the collision cases now
+plans two collisions, as its cases make, instead of three (testbench notes,
+section Release 1.1 collision cases). The ``fuse`` run on the release 1.0
+RTL still fails, now with 14 errors, one more from that round's lower
+bound. The ECO level's function checks on the working tree with that patch
+(``--only lock,design,bench,coverage,mutants``, own output folder, nothing
+else running) passed: bench 30.2 s, coverage 99.45% of lines and 98.96% of
+branches, mutants 26 of 30 and 17 of 20 with the survivors above. The
+release runs above were made with the earlier bench; the layout, the RTL
+and the constraints are unchanged.
+
 What stays open
 ---------------
 

@@ -93,7 +93,8 @@ Open, and weaknesses:
   runs; a shorter bench, without removing a check, is still to be made.
 - All mutant scores are 26 of 30, the least that 85% allows.
 - Release 1.1: no bench case makes two collisions in one bank visit (the
-  bound is argued on the interface page); results stored out of test order
+  bound is argued on the interface page; a probe sweep of one more case
+  found no lead that makes a second collision); results stored out of test order
   (F3) and an overflow stop with a later bank in test (F8) are stated but not
   tested; the cases rest on the release latencies and must be tuned again if
   those move; the frozen except list names generated cells of the release
