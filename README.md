@@ -64,8 +64,9 @@ and the strict antenna deck passed before it (run record "Release 1.1"). The
 first `make release` call on that checkout read the engine FAIL on its
 `tool:` row (mutant 26 undecided) and was run again. The ECO level's bench
 read 39.9 s in its release run, so the plan review's 4 s margin (E5) is not
-met. CI of 3426590, the last commit before the release: passed in 18.8
-minutes.
+met. CI (`.ci/run`) on a clean clone of 0098552 with an empty home
+folder: 15 steps passed, 0 failed, in about 20 minutes (mutant 26 proved in
+the engine's step, 16.6 s).
 
 ## What is closed and what is open
 
