@@ -127,7 +127,7 @@ signoff: route-top
 	$(SIGNOFF) run signoff/bira_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) mutant-proof-times || status=1; \
 	$(SIGNOFF) run signoff/bira_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco || status=1; \
+	$(MAKE) eco eco-src || status=1; \
 	$(MAKE) strict-antenna-eco > build/strict_antenna_eco.log 2>&1 & antenna_eco=$$!; \
 	$(SIGNOFF) run signoff/bira_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for step in column-check check-floorplan check-floorplan-top scan-engine scan-top xprop check-budget \
@@ -147,6 +147,7 @@ release:
 	$(SIGNOFF) run signoff/bira_engine.toml -j $(SIGNOFF_JOBS) --release || status=1; \
 	$(MAKE) mutant-proof-times || status=1; \
 	$(SIGNOFF) run signoff/bira_top.toml -j $(SIGNOFF_JOBS) --release || status=1; \
+	$(MAKE) eco-src || status=1; \
 	$(SIGNOFF) run signoff/bira_top_eco.toml -j $(SIGNOFF_JOBS) --release || status=1; \
 	$(MAKE) column-check || status=1; \
 	$(MAKE) handoff-1.0 || status=1; \

@@ -225,10 +225,41 @@ branches, mutants 26 of 30 and 17 of 20 with the survivors above. The
 release runs above were made with the earlier bench; the layout, the RTL
 and the constraints are unchanged.
 
+A make signoff from a clean checkout
+------------------------------------
+
+``make signoff`` on a clean clone of ab88a3d, with its own empty build
+folder and home folder and nothing else running, rebuilt both levels and
+gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS bira_engine: 30 passed; not applicable: frozen, rebuilt, levels, record
+     spread26.log: CPU limit 23 s, last stage 'pdr', last time 14.74 s; Property proved.
+   SIGNOFF PASS bira_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   FAIL  design       2 of 4 items passed, 0 s
+           fail files: 25 named files do not exist: build/eco/src/rtl/common/bira_clock_gate.sv, ...
+   ERROR bench        0 of 1 items passed, 0 s
+
+The ECO level's configuration reads the patched copy under ``build/eco/src``,
+but ``make eco`` makes only its own copy (``build/eco_flow/src``), and in
+``make signoff`` the own checks that make the first one come after the ECO
+level's sign-off run. The working build and the release checkout already
+had that copy from earlier targets, so the fault did not show there. The
+run was stopped in the ECO level's layout checks, whose verdict could no
+longer change. ``make signoff`` and ``make release`` now make the copy
+ahead of the ECO level's run; on the same clone ``make eco-src`` and the
+level's ``lock``, ``design`` and ``bench`` checks then passed (bench 76 s of
+check time). ``runs/signoff.csv`` was unchanged by the two ``--record``
+runs. A whole ``make signoff`` with the fix has not been run.
+
 What stays open
 ---------------
 
 - E5, above: the ECO level's bench at 39.9 s in its release run.
+- No ``make signoff`` from a clean checkout has passed at the ECO level: the
+  one above stopped on the missing patched copy, now made by the target,
+  and was not run again.
 - The engine's mutant item stays a ``tool:`` row in ``signoff/pending``:
   the first release call left mutant 26 undecided, the second proved it
   (13.0 s of CPU). ``make column-check`` stands in, and passed in the

@@ -64,7 +64,11 @@ and the strict antenna deck passed before it (run record "Release 1.1"). The
 first `make release` call on that checkout read the engine FAIL on its
 `tool:` row (mutant 26 undecided) and was run again. The ECO level's bench
 read 39.9 s in its release run, so the plan review's 4 s margin (E5) is not
-met. CI (`.ci/run`) on a clean clone of 0098552 with an empty home
+met. A `make signoff` from a clean checkout of ab88a3d gave the engine and
+the release 1.0 top SIGNOFF PASS and the ECO level FAIL on its design check,
+because the target did not make the patched copy of the sources before that
+level's run. The target now makes it; a whole `make signoff` with the fix
+has not been run. CI (`.ci/run`) on a clean clone of 0098552 with an empty home
 folder: 15 steps passed, 0 failed, in about 20 minutes (mutant 26 proved in
 the engine's step, 16.6 s).
 
@@ -92,6 +96,8 @@ Open, and weaknesses:
   host, 36.5 s with the bench alone, against the 40 s budget and the 4 s
   margin that E5 asks for. The twelve runs' times move by half between
   runs; a shorter bench, without removing a check, is still to be made.
+- `make signoff` of release 1.1 from a clean checkout has not passed at the
+  ECO level (see State); its fix is untried in a whole run.
 - All mutant scores are 26 of 30, the least that 85% allows.
 - Release 1.1: no bench case makes two collisions in one bank visit (the
   bound is argued on the interface page; a probe sweep of one more case
