@@ -275,7 +275,7 @@ def plan(args):
         routed, signoff, modes, sdc_files, holds, corners = level_inputs(args, level)
         report = need(os.path.join(signoff, "report.json"), "signoff")
         levels[level] = {"signoff": signoff, "report": report, "modes": modes}
-        route_target = {"bira_engine": "route-engine", "bira_top": "route-top"}.get(level, "eco")
+        route_target = {"bira_engine": "route-engine", "bira_top": "route-top"}[level]
         for role in ROLES:
             if role not in corners:
                 missing.append(f"{signoff}/parasitics/{role}_*.spef, sign-off's {role} corner (make signoff)")
@@ -354,6 +354,7 @@ def plan(args):
 # off, or the netlists and parasitics of that run describe another layout.
 def judge(levels, files, allow):
     verdicts = {}
+    periods = {}
     read = {}
     for level, info in levels.items():
         with open(info["report"]) as stream:
@@ -361,6 +362,9 @@ def judge(levels, files, allow):
         if "verdict" not in report or "inputs" not in report:
             raise HandoffError(f"{info['report']}: no verdict or inputs, the sign-off run did not finish")
         verdicts[level] = report["verdict"]
+        if "period_ns" not in report.get("figures", {}):
+            raise HandoffError(f"{info['report']}: no period_ns figure")
+        periods[level] = report["figures"]["period_ns"]
         read[level] = {os.path.normpath(path): digest for path, digest in report["inputs"].items()}
 
     unjudged = {}
@@ -380,7 +384,7 @@ def judge(levels, files, allow):
         raise HandoffError("the layout is not the one that sign-off judged; run the sign-off command again "
                            "(make signoff), or set HANDOFF_UNJUDGED=allow to hand it off marked as such:\n  "
                            + "\n  ".join(lines))
-    return verdicts, unjudged
+    return verdicts, periods, unjudged
 
 
 def check_flat_age(files, flat_inputs, allow):
@@ -422,11 +426,9 @@ def main():
     parser.add_argument("--flat-inputs", nargs="+", required=True, help="files that the flat runs read")
     parser.add_argument("--flat-top", nargs="+", required=True, help="ports.txt of each flat run of the top")
     parser.add_argument("--flat-engine", nargs="+", required=True, help="ports.txt of each run of the engine alone")
-    parser.add_argument("--top-level", default="bira_top", help="sign-off level of the top: bira_top or bira_top_eco")
     parser.add_argument("--release", required=True, help="release that the views make up")
     parser.add_argument("--allow-unjudged", action="store_true")
     args = parser.parse_args()
-    LEVELS[1] = args.top_level
 
     out = os.path.normpath(args.out)
     partial = out + ".partial"
@@ -435,7 +437,7 @@ def main():
 
     try:
         levels, files, generated, flat_inputs = plan(args)
-        verdicts, unjudged = judge(levels, files, args.allow_unjudged)
+        verdicts, periods, unjudged = judge(levels, files, args.allow_unjudged)
         stale = check_flat_age(files, flat_inputs, args.allow_unjudged)
         engine_corners = level_inputs(args, "bira_engine")[5]
         for role in ROLES:
@@ -519,10 +521,11 @@ def main():
         with open(path, "w") as stream:
             stream.write(f"Limestone-BIRA release {args.release}\n"
                          f"levels: {', '.join(f'{level} {verdicts[level]}' for level in LEVELS)}\n"
+                         f"clk period: {', '.join(f'{level} {periods[level]:.2f} ns' for level in LEVELS)}\n"
                          f"commit: {provenance.head}{' with uncommitted changes' if provenance.dirty else ''}\n")
         rows.append({"file": "RELEASE", "target": "handoff", "commit": provenance.head,
                      "tree": "dirty" if provenance.dirty else "clean", "built_utc": utc(os.path.getmtime(path)),
-                     "sha256": sha256(path), "note": f"release {args.release}, the levels and their verdicts"})
+                     "sha256": sha256(path), "note": f"release {args.release}, the levels, their verdicts and clk periods"})
 
         with open(os.path.join(partial, "manifest.csv"), "w", newline="") as stream:
             writer = csv.DictWriter(stream, fieldnames=list(rows[0]))

@@ -192,6 +192,8 @@ module bira_tb;
   bit          fuse_hold = 0;
   logic [40:0] fuse_held;
   int          fuse_ready_percent = 70;
+  bit          fuse_capture = 0;         // collect the image instead of comparing it word by word
+  logic [31:0] fuse_seen[$];
   logic        axi_clk_en_last = 1'b0;
 
   // CLK-DOMAIN MONITOR
@@ -237,7 +239,15 @@ module bira_tb;
       fuse_hold = (fuse_valid === 1'b1) && !pin_fuse_ready;
       fuse_held = {fuse_addr, fuse_data};
       if (fuse_valid === 1'b1 && !fuse_active) fail("fuse_valid without a started image");
-      if (fuse_valid === 1'b1 && pin_fuse_ready && fuse_active) begin
+      if (fuse_valid === 1'b1 && pin_fuse_ready && fuse_active && fuse_capture) begin
+        if (fuse_addr !== fuse_index[8:0]) fail($sformatf("fuse word %0d at addr %0d", fuse_index, fuse_addr));
+        fuse_seen.push_back(fuse_data);
+        fuse_index++;
+        if (fuse_data[31:30] == 2'b01 || fuse_index > FUSE_MAX_LINES) begin
+          fuse_active = 0;
+          fuse_end_cycle = edge_now;
+        end
+      end else if (fuse_valid === 1'b1 && pin_fuse_ready && fuse_active) begin
         if (fuse_addr !== fuse_index[8:0] || fuse_data !== fuse_expected[fuse_index])
           fail($sformatf("fuse word %0d: addr %0d data %08h, expected %08h", fuse_index, fuse_addr, fuse_data,
                          fuse_expected[fuse_index]));
@@ -352,7 +362,7 @@ module bira_tb;
   int          axi_ticket_serving = 0;
   logic [15:0] qcfg_shadow[4] = '{QCFG_RESET, QCFG_RESET, QCFG_RESET, QCFG_RESET};
   int          read_response_cycle;
-  int          write_accept_cycle;
+  int          write_accept_cycle;     // clk edge that took the last write
   int          read_accept_cycle;
 
   // Callers take turns in the order that they asked.
@@ -423,7 +433,7 @@ module bira_tb;
         return;
       end
     end
-    write_accept_cycle = axi_cycle;
+    write_accept_cycle = cycle;
     s_axi_awvalid <= 1'b0;
     s_axi_wvalid <= 1'b0;
     s_axi_bready <= rng.chance(70);
@@ -626,6 +636,7 @@ module bira_tb;
 
   // RESULT CHECKS
   bit poll_stop = 0;
+  bit poll_hold = 0;       // no AXI reads while a run steers its own timing
   bit store_checks = 1;
   bit verbose = $test$plusargs("verbose");
   int poll_count = 0;
@@ -751,7 +762,7 @@ module bira_tb;
       bit any;
       any = 0;
       for (int q = 0; q < 4; q++) begin
-        if (model.closed[q].size() > 0 && cycle >= model.closed[q][0].close_cycle + 4) begin
+        if (!poll_hold && model.closed[q].size() > 0 && cycle >= model.closed[q][0].close_cycle + 4) begin
           any = 1;
           check_bank(q);
         end

@@ -181,13 +181,21 @@ package bira_tb_pkg;
     return value;
   endfunction
 
-  function automatic logic [31:0] fuse_end_word(int count);
+  function automatic logic [31:0] fuse_end_word(int count, bit incomplete);
     logic [31:0] value;
     value = '0;
     value[31:30] = 2'd1;
+    value[29] = incomplete;
     value[17:8] = count[9:0];
     value[7:0] = crc8(value[31:8]);
     return value;
+  endfunction
+
+  function automatic void result_lines(result_t res, int index, ref logic [31:0] lines[$]);
+    lines.delete();
+    if (res.status != STATUS_REPAIRED) return;
+    foreach (res.rows[k]) lines.push_back(fuse_line_word(0, index / 32, index % 32, res.rows[k]));
+    foreach (res.cols[k]) lines.push_back(fuse_line_word(1, index / 32, index % 32, res.cols[k]));
   endfunction
 
   // ANALYSIS OF A CLOSED BANK
@@ -583,6 +591,8 @@ package bira_tb_pkg;
     result_t  stored[128];
     bit       stored_valid[128];
     int       overrun_expected[4];  // banks that the test knows will open with both logs taken
+    bit       skipped[128];         // banks that read in test at the formatter's turn
+    bit       activity;             // a bank open, an engine busy or a result stored during the run
     bit       unpolled[4];          // closed banks go straight to the table, checked only at the end
     int       errors;
 
@@ -596,8 +606,10 @@ package bira_tb_pkg;
       for (int i = 0; i < 128; i++) begin
         status[i] = STATUS_NOT_TESTED;
         stored_valid[i] = 0;
+        skipped[i] = 0;
       end
       errors = 0;
+      activity = 0;
     endfunction
 
     function bit abort_state(int q);
@@ -681,7 +693,7 @@ package bira_tb_pkg;
       count = 0;
       overflow = 0;
       for (int i = 0; i < 128; i++) begin
-        if (status[i] == STATUS_REPAIRED) begin
+        if (status[i] == STATUS_REPAIRED && !skipped[i]) begin
           foreach (stored[i].rows[k]) begin
             if (count < FUSE_MAX_LINES) words.push_back(fuse_line_word(0, i / 32, i % 32, stored[i].rows[k]));
             else overflow = 1;
@@ -694,7 +706,12 @@ package bira_tb_pkg;
           end
         end
       end
-      words.push_back(fuse_end_word(words.size()));
+      words.push_back(fuse_end_word(words.size(), incomplete()));
+    endfunction
+
+    function bit incomplete();
+      foreach (skipped[i]) if (skipped[i]) return 1;
+      return activity;
     endfunction
   endclass
 

@@ -15,6 +15,7 @@ module bira_axi_bridge (
   input  logic            fmt_busy,
   input  logic            fmt_done,
   input  logic            fmt_overflow,
+  input  logic            fmt_incomplete,
   input  logic [8:0]      fmt_lines,
   output logic            fmt_start,
   input  logic [3:0][4:0] open_bank,
@@ -65,7 +66,7 @@ module bira_axi_bridge (
     if (addr == 10'h001) begin
       select_data = {28'd0, busy_flags};
     end else if (addr == 10'h003) begin
-      select_data = {7'd0, fmt_lines, 13'd0, fmt_overflow, fmt_done, fmt_busy};
+      select_data = {7'd0, fmt_lines, 12'd0, fmt_incomplete, fmt_overflow, fmt_done, fmt_busy};
     end else if (addr[9:2] == 8'h02) begin
       select_data = {23'd0, bank_open[addr[1:0]], 3'd0, open_bank[addr[1:0]]};
     end else if (addr[9:4] == 6'h02) begin

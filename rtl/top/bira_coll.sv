@@ -12,6 +12,8 @@ module bira_coll (
   output logic [1:0]      result_quadrant,
   output logic [4:0]      result_bank,
   output logic [2:0]      result_status,
+  output logic            write_window,    // from a result's first store write to its last
+  output logic [6:0]      write_bank,      // {quadrant, bank} of those writes
 
   input  logic            fmt_read,
   input  logic [8:0]      fmt_addr,
@@ -192,6 +194,26 @@ module bira_coll (
       result_valid <= write_next && write_word == 2'd3;
     end
   end
+
+  // WRITE WINDOW
+  // High from the cycle of a result's first store write (word 0) to the cycle
+  // of its last (word 3). write_addr holds the result's quadrant and bank
+  // through the window, so the formatter can tell that a bank it reads is
+  // being rewritten.
+  logic window;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window <= 1'b0;
+    end else if (write_next && write_word == 2'd0) begin
+      window <= 1'b1;
+    end else if (write_en && write_addr[1:0] == 2'd3) begin
+      window <= 1'b0;
+    end
+  end
+
+  assign write_window = window;
+  assign write_bank   = write_addr[8:2];
 
   assign result_quadrant = write_addr[8:7];
   assign result_bank     = write_addr[6:2];

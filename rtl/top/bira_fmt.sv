@@ -9,6 +9,12 @@ module bira_fmt (
   output logic [6:0]  entry_index,     // bank status table
   input  logic [2:0]  entry_status,
 
+  input  logic        write_window,    // the collector is writing a result
+  input  logic [6:0]  write_bank,      // of this {quadrant, bank}
+  input  logic        result_stored,   // a result's last word is written
+  input  logic [3:0]  bank_open,
+  input  logic [3:0]  engine_busy,
+
   output logic        store_read,
   output logic [8:0]  store_addr,
   input  logic        store_grant,
@@ -28,10 +34,12 @@ module bira_fmt (
   output logic        busy,
   output logic        done,
   output logic        overflow,
+  output logic        incomplete,
   output logic [8:0]  image_lines
 );
 
   localparam logic [2:0] STATUS_REPAIRED = 3'd2;
+  localparam logic [2:0] STATUS_IN_TEST  = 3'd6;
   localparam logic [8:0] LINE_LIMIT      = 9'd511;
 
   typedef enum logic [3:0] {
@@ -46,7 +54,8 @@ module bira_fmt (
     DRAIN_LOAD,
     DRAIN_SEND,
     END_LOAD,
-    END_SEND
+    END_SEND,
+    REREAD
   } state_t;
 
   function automatic logic [7:0] crc8(input logic [23:0] message);
@@ -70,6 +79,23 @@ module bira_fmt (
 
   assign busy        = state != IDLE;
   assign entry_index = bank_index;
+
+  // COLLISION
+  // The bank being read is also being written by the collector. Its words
+  // are then read again, status first, once the result's last word is in.
+  logic collide;
+
+  assign collide = write_window && write_bank == bank_index;
+
+  // INCOMPLETE IMAGE
+  // Any test activity during a run may leave the image behind the status
+  // table, so it marks the image as a bank in test does. The flag is final
+  // when the end word is loaded, which carries it.
+  logic activity;
+  logic watching;
+
+  assign activity = result_stored || bank_open != '0 || engine_busy != '0;
+  assign watching = state != IDLE && state != END_LOAD && state != END_SEND;
 
   // STORE READS
   logic [2:0] load_issued;
@@ -142,7 +168,7 @@ module bira_fmt (
     end
   end
 
-  assign end_word = {2'b01, 12'd0, 1'b0, line_count};
+  assign end_word = {2'b01, incomplete, 11'd0, 1'b0, line_count};
 
   // STAGE WRITES
   logic        stage_write;
@@ -211,8 +237,13 @@ module bira_fmt (
       load_issued <= '0;
       done        <= 1'b0;
       overflow    <= 1'b0;
+      incomplete  <= 1'b0;
       image_lines <= '0;
     end else begin
+      if (watching && activity) begin
+        incomplete <= 1'b1;
+      end
+
       case (state)
         IDLE: begin
           if (start) begin
@@ -222,27 +253,49 @@ module bira_fmt (
             batch_base <= '0;
             done       <= 1'b0;
             overflow   <= 1'b0;
+            incomplete <= 1'b0;
           end
         end
 
+        // A bank in test at its turn is left out and marks the image
+        // incomplete.
         STATUS: begin
-          if (entry_status == STATUS_REPAIRED) begin
+          if (entry_status == STATUS_REPAIRED && collide) begin
+            state <= REREAD;
+          end else if (entry_status == STATUS_REPAIRED) begin
             state       <= LOAD;
             load_issued <= '0;
-          end else if (bank_index == 7'd127) begin
-            state <= FINISH;
           end else begin
-            bank_index <= bank_index + 7'd1;
+            if (entry_status == STATUS_IN_TEST) begin
+              incomplete <= 1'b1;
+            end
+            if (bank_index == 7'd127) begin
+              state <= FINISH;
+            end else begin
+              bank_index <= bank_index + 7'd1;
+            end
           end
         end
 
         LOAD: begin
-          if (store_grant) begin
-            load_issued <= load_issued + 3'd1;
+          if (collide) begin
+            state <= REREAD;
+          end else begin
+            if (store_grant) begin
+              load_issued <= load_issued + 3'd1;
+            end
+            if (return_valid[1] && return_word[1] == 2'd3) begin
+              state <= EMIT;
+              line  <= '0;
+            end
           end
-          if (return_valid[1] && return_word[1] == 2'd3) begin
-            state <= EMIT;
-            line  <= '0;
+        end
+
+        // Wait for the end of the result's writes; the status table has the
+        // result's code one cycle after the last write, when STATUS reads it.
+        REREAD: begin
+          if (!collide) begin
+            state <= STATUS;
           end
         end
 

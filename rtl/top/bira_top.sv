@@ -291,6 +291,7 @@ module bira_top (
   logic            fmt_busy;
   logic            fmt_done;
   logic            fmt_overflow;
+  logic            fmt_incomplete;
   logic [8:0]      fmt_lines;
   logic [3:0][4:0] open_bank;
   logic [3:0]      bank_open;
@@ -315,6 +316,7 @@ module bira_top (
     .fmt_busy     (fmt_busy),
     .fmt_done     (fmt_done),
     .fmt_overflow (fmt_overflow),
+    .fmt_incomplete (fmt_incomplete),
     .fmt_lines    (fmt_lines),
     .fmt_start    (fmt_start),
     .open_bank    (open_bank),
@@ -334,6 +336,8 @@ module bira_top (
   logic [1:0]      result_quadrant;
   logic [4:0]      result_bank;
   logic [2:0]      result_status;
+  logic            write_window;
+  logic [6:0]      write_bank;
   logic [6:0]      entry_index;
   logic [2:0]      entry_status;
 
@@ -381,6 +385,8 @@ module bira_top (
     .result_quadrant (result_quadrant),
     .result_bank     (result_bank),
     .result_status   (result_status),
+    .write_window    (write_window),
+    .write_bank      (write_bank),
     .fmt_read        (fmt_read),
     .fmt_addr        (fmt_read_addr),
     .fmt_grant       (fmt_grant),
@@ -417,6 +423,11 @@ module bira_top (
     .start        (fmt_start),
     .entry_index  (entry_index),
     .entry_status (entry_status),
+    .write_window (write_window),
+    .write_bank   (write_bank),
+    .result_stored (result_valid),
+    .bank_open    (bank_open),
+    .engine_busy  (engine_busy),
     .store_read   (fmt_read),
     .store_addr   (fmt_read_addr),
     .store_grant  (fmt_grant),
@@ -433,6 +444,7 @@ module bira_top (
     .busy         (fmt_busy),
     .done         (fmt_done),
     .overflow     (fmt_overflow),
+    .incomplete   (fmt_incomplete),
     .image_lines  (fmt_lines)
   );
 

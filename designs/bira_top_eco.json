@@ -1,102 +1,0 @@
-{
-  "top": "bira_top",
-  "files": [
-    "build/eco/src/rtl/common/bira_clock_gate.sv",
-    "build/eco/src/rtl/common/bira_sram_1p256x32.sv",
-    "build/eco/src/rtl/common/bira_sram_1p512x32.sv",
-    "build/eco/src/rtl/common/bira_sram_2p256x16.sv",
-    "build/eco/src/rtl/common/bira_sync.sv",
-    "build/eco/src/rtl/engine/bira_compact.sv",
-    "build/eco/src/rtl/engine/bira_cover.sv",
-    "build/eco/src/rtl/engine/bira_ctrl.sv",
-    "build/eco/src/rtl/engine/bira_dedup.sv",
-    "build/eco/src/rtl/engine/bira_engine.sv",
-    "build/eco/src/rtl/engine/bira_front.sv",
-    "build/eco/src/rtl/engine/bira_log.sv",
-    "build/eco/src/rtl/engine/bira_match.sv",
-    "build/eco/src/rtl/engine/bira_reduce.sv",
-    "build/eco/src/rtl/engine/bira_result.sv",
-    "build/eco/src/rtl/top/bira_axi.sv",
-    "build/eco/src/rtl/top/bira_axi_bridge.sv",
-    "build/eco/src/rtl/top/bira_clkrst.sv",
-    "build/eco/src/rtl/top/bira_coll.sv",
-    "build/eco/src/rtl/top/bira_fmt.sv",
-    "build/eco/src/rtl/top/bira_ingress.sv",
-    "build/eco/src/rtl/top/bira_seq.sv",
-    "build/eco/src/rtl/top/bira_top.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 8.51,
-      "target_ns": 8.51
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "s_axi_aresetn",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "bira_tb",
-    "files": [
-      "build/eco/src/tb/bira_tb_pkg.sv",
-      "build/eco/src/tb/bira_tb.sv"
-    ],
-    "inc": [
-      "build/eco/src/tb"
-    ],
-    "data": [
-      "build/eco/src/tests/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=registers +phase=0",
-      "+test=directed +phase=1",
-      "+test=abort +phase=0",
-      "+test=overrun +phase=1",
-      "+test=resets +phase=0",
-      "+test=random +seed=1 +phase=1",
-      "+test=random +seed=2 +phase=0",
-      "+test=fuse +phase=1",
-      "+test=workload +phase=0",
-      "+test=tables +seed=3 +phase=1",
-      "+test=tables +seed=4 +phase=0",
-      "+test=cases"
-    ],
-    "defines": [
-      "FUNCTIONAL"
-    ]
-  },
-  "spec": "doc/spec.rst",
-  "model": "build/eco/src/model/bira_model.py",
-  "macros": [
-    "RM_IHPSG13_1P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_2P_256x16_c2_bm_bist",
-    "bira_engine"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "flow/bira_top/config.mk",
-    "sdc": [
-      "constraints/bira_top.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "area",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
