@@ -14,9 +14,6 @@ if {[info exists ::env(ENGINE_LIB)]} {
     set engine_lib $::env(ENGINE_LIB)
 }
 set rtl_root rtl
-if {[info exists ::env(RTL_ROOT)] && $::env(RTL_ROOT) ne ""} {
-    set rtl_root $::env(RTL_ROOT)
-}
 
 # LIBRARIES
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
