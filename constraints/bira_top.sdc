@@ -14,10 +14,14 @@ if {$mode ni {func shift layout}} {
 }
 
 # CLOCKS
+# CLK_PERIOD_NS (environment) times the functional clock at another period,
+# for the flat run at the specification's 8.51 ns.
 if {$mode eq "shift"} {
     set clk_period 40.0
+} elseif {[info exists ::env(CLK_PERIOD_NS)]} {
+    set clk_period $::env(CLK_PERIOD_NS)
 } else {
-    set clk_period 8.51
+    set clk_period 8.0
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 

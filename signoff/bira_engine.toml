@@ -28,15 +28,15 @@ sdc = ["constraints/bira_engine.sdc"]
 
 # Written engine budget: through ports may be wired straight to top ports.
 # Inputs change no earlier than 0.1 ns after the mean clock arrival, which is
-# 1.18% of the functional period.
+# 1.25% of the functional period.
 [[timing.port]]
 name = ["rst_n", "scan_*", "test_mode"]
-input_pct = [1.18, 65.0]
+input_pct = [1.25, 65.0]
 output_pct = [0.0, 65.0]
 
 [[timing.port]]
 name = ["*"]
-input_pct = [1.18, 50.0]
+input_pct = [1.25, 50.0]
 output_pct = [0.0, 50.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
@@ -63,3 +63,8 @@ name = "column_254_misses_clear"
 patch = "tests/faults/column_254_misses_clear.patch"
 command = "make column-check"
 says = "column 254 counter read for a drop decision before any write since reset"
+
+# Release 2.0 speed grade: 125 MHz, within the specification's 8.51 ns
+[[goal]]
+figure = "period_ns"
+max = 8.0

@@ -44,3 +44,8 @@ names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[
          "s_axi_wstrb[2]", "s_axi_wstrb[3]", "s_axi_wdata[3]", "s_axi_wdata[7]",
          "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "every register is a 32-bit word at an aligned address, and the writable fields (FUSE_CTRL bit 0, QCFG bits 2:0, 6:4, 11:8 and 15:12) leave bits 3, 7 and 31 to 16 unused, so the byte offset, those data bits and the upper strobes are not read (Limestone-BIRA interface, register map)"
+
+# Release 2.0 speed grade: 125 MHz, within the specification's 8.51 ns
+[[goal]]
+figure = "period_ns"
+max = 8.0

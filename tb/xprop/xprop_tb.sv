@@ -2,7 +2,7 @@
 
 module xprop_tb;
 
-  localparam real PERIOD_NS = 8.51;
+  localparam real PERIOD_NS = 8.0;
   localparam int  RESET_CYCLES = 8;      // 4 cycles of axi_clk, the minimum of both resets
   localparam int  CHECK_FROM = 5;        // both resets are in effect by then
   localparam int  RUN_CYCLES = 1200;
