@@ -11,6 +11,9 @@ FLAT_TOP_NETLIST ?= $(TOP_ROUTED)/6_final.v
 FLAT_TOP_SPEF ?= $(TOP_ROUTED)/6_final.spef
 FLAT_ENGINE_NETLIST ?= $(ENGINE_ROUTED)/6_final.v
 FLAT_ENGINE_SPEF ?= $(ENGINE_ROUTED)/6_final.spef
+# Functional clock period of the constraints, when it is not theirs
+FLAT_PERIOD ?=
+flat_period = $(if $(FLAT_PERIOD),CLK_PERIOD_NS=$(FLAT_PERIOD))
 
 flat_runs = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(1)-$(mode)-$(corner)/ports.txt))
 FLAT_TOP_REPORTS = $(call flat_runs,bira_top)
@@ -26,7 +29,7 @@ $(FLAT_DIR)/%/ports.txt: scripts/flat_timing.tcl constraints/bira_top.sdc constr
 	@test -n "$(LAYPNR)" || { echo "flat-timing: laypnr is not on PATH"; exit 1; }
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	LEVEL=$(word 1,$(subst -, ,$*)) SIGNOFF_MODE=$(word 2,$(subst -, ,$*)) CORNER=$(word 3,$(subst -, ,$*)) \
+	$(flat_period) LEVEL=$(word 1,$(subst -, ,$*)) SIGNOFF_MODE=$(word 2,$(subst -, ,$*)) CORNER=$(word 3,$(subst -, ,$*)) \
 	  OUT=$(@D) THREADS=$(FLAT_THREADS) \
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) ENGINE_SPEF=$(FLAT_ENGINE_SPEF) \
@@ -34,5 +37,5 @@ $(FLAT_DIR)/%/ports.txt: scripts/flat_timing.tcl constraints/bira_top.sdc constr
 	  || { tail -n 20 $(@D).log; rm -f $@; exit 1; }
 
 check-budget: flat-timing
-	$(or $(PYTHON),python3) scripts/check_budget.py --engine-netlist $(FLAT_ENGINE_NETLIST) \
+	$(flat_period) $(or $(PYTHON),python3) scripts/check_budget.py --engine-netlist $(FLAT_ENGINE_NETLIST) \
 	  $(FLAT_TOP_REPORTS) --alone $(FLAT_ENGINE_REPORTS)
