@@ -92,6 +92,12 @@ check-floorplan-top:
 	LEVEL=bira_top VARIANT=$(ROUTE_VARIANT) FINAL=1 PLACED_DEF=$(TOP_ROUTED)/6_final.def \
 	  $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
+# Flat timing and budgets at the specification's clock, which release 2.0
+# meets with the time that a longer period leaves inside
+.PHONY: check-budget-spec
+check-budget-spec:
+	$(MAKE) --no-print-directory check-budget FLAT_DIR=build/flat_spec FLAT_PERIOD=8.51
+
 # Stricter antenna deck on the top's merged GDS, which sign-off's antenna
 # check cannot see into the engines (about 20 minutes on one core)
 strict-antenna:
@@ -115,7 +121,8 @@ signoff: route-top
 	$(SIGNOFF) run signoff/bira_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) mutant-proof-times || status=1; \
 	$(SIGNOFF) run signoff/bira_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	for step in column-check check-floorplan check-floorplan-top scan-engine scan-top xprop check-budget; do \
+	for step in column-check check-floorplan check-floorplan-top scan-engine scan-top xprop check-budget \
+	    check-budget-spec; do \
 	  $(MAKE) $$step || status=1; done; \
 	wait $$antenna || status=1; tail -n 5 build/strict_antenna.log; \
 	$(MAKE) handoff || status=1; \
