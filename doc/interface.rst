@@ -9,7 +9,9 @@ for the fuse programmer. Everything on this page is seen at the ports of
 ``bira_top`` and is enough to verify the block from.
 
 All ports are synchronous to ``clk`` except the AXI4-Lite slave, which runs on
-``axi_clk``. A cycle is one period of ``clk`` (8.51 ns) unless stated.
+``axi_clk``. A cycle is one period of ``clk`` unless stated. The specification
+allows ``clk`` up to 117.5 MHz (8.51 ns), and release 2.0 is a speed grade at
+125 MHz (8.00 ns).
 
 Ports
 -----
@@ -26,7 +28,7 @@ Ports
      - in
      - 1
      -
-     - main clock, 117.5 MHz
+     - main clock, 125 MHz in release 2.0
    * - ``rst_n``
      - in
      - 1
@@ -112,7 +114,8 @@ The AXI4-Lite clock is ``clk`` divided by two, made inside the block by a
 clock gate that passes the ``clk`` pulse after each cycle in which
 ``axi_clk_en`` is high. The chip's clock divider drives ``axi_clk_en`` high in
 every second ``clk`` cycle, in the cycle before each rising edge of its
-58.75 MHz clock, so that ``axi_clk`` rises with the AXI master's clock.
+clock at half the rate of ``clk`` (62.5 MHz in release 2.0), so that
+``axi_clk`` rises with the AXI master's clock.
 ``axi_clk_en`` must alternate: a cycle high, a cycle low. Every ``s_axi_*``
 port is sampled and driven on the rising edge of ``axi_clk``.
 
@@ -361,26 +364,27 @@ A line word:
    * - 7:0
      - check code
 
-The end word has 1 in bits 31:30, the number of line words in bits 17:8, the
-check code in bits 7:0 and zeros elsewhere. In release 1.1 bit 29 carries the
-incomplete flag.
+The end word has 1 in bits 31:30, the incomplete flag (section Whole banks)
+in bit 29, the number of line words in bits 17:8, the check code in bits 7:0
+and zeros elsewhere.
 
 The check code is the CRC-8 with generator x^8 + x^2 + x + 1 over bits 31:8
 of the word, most significant bit first, with a start value of 0.
 
 Software should start the formatter only when ``STATUS`` shows every engine
-idle and every ``QSTATE<q>`` shows no bank open. Release 1.1 keeps each bank
-of the image whole when results are still written, as described below. In
-release 1.0 a bank whose result is written while the formatter reads that
-bank's words can appear with a mix of its old and new words, and a repaired
-bank that is retested before the formatter reaches it is left out without a
-flag.
+idle and every ``QSTATE<q>`` shows no bank open. A run that overlaps test
+activity still keeps every bank of the image whole, and it marks the image
+as incomplete (section Whole banks).
 
 The image holds at most 511 line words. If there are more, the formatter stops
 after 511, sends the end word with a count of 511 and sets the overflow flag.
 
-Whole banks (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~
+The fuse port follows valid/ready: a word is transferred in a cycle in which
+``fuse_valid`` and ``fuse_ready`` are both high. While ``fuse_valid`` is high
+and ``fuse_ready`` low, ``fuse_data`` and ``fuse_addr`` hold.
+
+Whole banks
+~~~~~~~~~~~
 
 A result's four store words are written in the cycles b+2, b+5, b+7 and b+11,
 where b is the cycle of its first beat at the collector. From the first of
@@ -411,8 +415,8 @@ stored during the run, so the image is that of the status table and the
 store at its end, and it holds every bank whose status read repaired. With
 the flag set, each bank in the image still holds the lines of exactly one of
 its results, either the one in the store at the start or one stored during
-the run. After an overflow stop (below) later banks are not visited, so the
-flag says nothing about them and the image is cut short in any case.
+the run. After an overflow stop later banks are not visited, so the flag
+says nothing about them and the image is cut short in any case.
 
 Each collision is caused by a different result of the same bank. A visit has
 at most two. After a collision the reread can meet only a result whose first
@@ -429,10 +433,6 @@ written during the run takes the store port for 4 more. With ``fuse_ready``
 held high, a run in which R results are stored therefore takes at most
 24 x R cycles longer than a run over the same banks with the same lines and
 no result stored.
-
-The fuse port follows valid/ready: a word is transferred in a cycle in which
-``fuse_valid`` and ``fuse_ready`` are both high. While ``fuse_valid`` is high
-and ``fuse_ready`` low, ``fuse_data`` and ``fuse_addr`` hold.
 
 AXI4-Lite registers
 -------------------
@@ -468,8 +468,8 @@ write with no strobe set changes nothing.
    * - 0x00C
      - ``FUSE_STATUS``
      - RO
-     - [0] busy, [1] done, [2] overflow, [3] incomplete (release 1.1),
-       [24:16] line words of the last image
+     - [0] busy, [1] done, [2] overflow, [3] incomplete, [24:16] line words
+       of the last image
    * - 0x010 + 4q
      - ``QCFG<q>``
      - RW
@@ -497,9 +497,8 @@ bank opens and keeps it until that bank's result is written, so a write during
 a bank or its analysis affects only later banks.
 
 A start while the formatter is busy is ignored. ``done`` is cleared by a start
-and set when the end word has been transferred. In release 1.1,
-``incomplete`` is cleared by a start and set as described in section Whole
-banks. Release 1.0 reads bit 3 as 0.
+and set when the end word has been transferred. ``incomplete`` is cleared by
+a start and set as described in section Whole banks.
 
 Resets
 ------
@@ -540,3 +539,14 @@ Scan
 In mode shift, ``scan_en`` = 1 and ``test_mode`` = 1, and the tester clocks
 ``clk`` at 25 MHz. Every register is on one of the eight chains from
 ``scan_in[i]`` to ``scan_out[i]``, and every clock gate is open.
+
+Earlier releases
+----------------
+
+Release 1.0 had no write window. A bank whose result was written while the
+formatter read its words could appear in the image with a mix of old and
+new words, and a repaired bank that showed in test at its turn was left out
+without a flag. ``FUSE_STATUS`` bit 3 and bit 29 of the end word read as 0.
+
+Release 1.1 has the behaviour of this page. It was made as a functional ECO
+of the routed release 1.0 top, with the same ports, memories and clocks.

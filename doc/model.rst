@@ -39,7 +39,9 @@ illegal ``QCFG`` set) and reset behaviour are outside the model.
 
 The formatter takes only banks whose entry in the bank status table is
 repaired, and a reset clears that table, so banks that were not tested in a
-run never reach the fuse image, whatever the store holds.
+run never reach the fuse image, whatever the store holds. The model forms
+the image at rest, with no bank in test and no result stored during the
+run, so its end word has the incomplete flag clear.
 
 Exhaustive optimum
 ------------------
@@ -310,5 +312,6 @@ Not covered by case files
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The case format has no field for the abort level, the overrun status, a
-configuration change during a run, an out-of-range ``QCFG`` write or the
-``FUSE_STATUS`` overflow flag. Those are left to directed testbench runs.
+configuration change during a run, an out-of-range ``QCFG`` write, the
+``FUSE_STATUS`` overflow flag or a result stored while the formatter runs.
+Those are left to directed testbench runs.

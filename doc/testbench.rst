@@ -7,9 +7,13 @@ the engines, the column counter check, is bound into the design as well
 (section Column counter check); the sign-off command's runs of the bench do
 not hold it. It places the design once as ``dut``,
 drives the four fail streams as the quadrants' BIST controllers would, runs an
-AXI4-Lite master on its own 58.75 MHz clock and plays the fuse programmer. A
-scoreboard model, written from the interface page, predicts every abort level,
-bank status, store word and fuse word.
+AXI4-Lite master on its own clock at half the rate of ``clk`` and plays the
+fuse programmer. A scoreboard model, written from the interface page,
+predicts every abort level, bank status, store word and fuse word.
+
+The bench is the one of release 1.1, held unchanged for release 2.0. Its
+files ``tb/bira_tb.sv``, ``tb/bira_tb_pkg.sv`` and ``tb/bira_tb_tests.svh``
+are locked and must not change.
 
 Files
 -----
@@ -54,7 +58,10 @@ The model follows the interface page step by step:
   ``MATRIX_N`` = 24, a maximum matching by augmenting paths, then the
   row-heavy cover and, failing that, the column-heavy cover;
 - the store words, the fuse line words, the end word and their CRC-8 follow
-  the field tables of the interface page.
+  the field tables of the interface page;
+- the fuse image leaves out the banks that a collision case puts in test at
+  their turn, and the end word carries the incomplete flag when the case
+  stores results during the run, since the model has no formatter timing.
 
 The configuration that the model gives a bank is the last ``QCFG<q>`` value
 that the bench wrote with an OKAY response. The bench keeps every such write
@@ -108,7 +115,7 @@ Checks in every cycle
    * - ``q<q>_abort``
      - equals the model's abort state after the record sampled 9 edges earlier, and 0 for 9 edges after a ``rst_n`` reset acted
    * - ``fuse_valid``, ``fuse_data``, ``fuse_addr``
-     - low while ``rst_n`` is in effect, held while ``fuse_ready`` is low, never high without a started image, each word equal to the expected one at the expected address
+     - low while ``rst_n`` is in effect, held while ``fuse_ready`` is low, never high without a started image, each word equal to the expected one at the expected address (in the collision cases, each word at the expected address and the image compared after the run)
    * - ``s_axi_*``
      - ready and valid low while ``s_axi_aresetn`` is in effect, ``awready`` equal to ``wready``, responses held until taken, no response without a request
    * - ``axi_clk_en``
@@ -331,7 +338,7 @@ bench's own generator, so both simulators draw the same traffic.
    * - ``+test=random +seed=1 +phase=1``, ``+test=random +seed=2 +phase=0``
      - 16 random banks per quadrant with gaps, random legal and illegal configuration writes, ``QSTATE`` reads, fuse image
    * - ``+test=fuse +phase=1``
-     - 68 banks with 8 repaired lines each, an overflowing image, a stalled programmer, a start while busy, a second image at full speed
+     - 68 banks with 8 repaired lines each, an overflowing image, a stalled programmer, a start while busy, a second image at full speed, then the collision cases below
    * - ``+test=workload +phase=0``
      - three banks of 2,100 records per quadrant, one record per cycle on all four streams, every result checked
    * - ``+test=tables +seed=3 +phase=1``, ``+test=tables +seed=4 +phase=0``
@@ -583,12 +590,12 @@ plants it again.
 Release 1.1 collision cases
 ---------------------------
 
-Release 1.1 adds the cases below to the ``fuse`` run, so the bench keeps its
-twelve runs. They check the rules of the interface page, section Whole
-banks, at the ports: the image on the fuse port, the end word,
+The ``fuse`` run ends with the cases below, which came with release 1.1, so
+the bench keeps its twelve runs. They check the rules of the interface page,
+section Whole banks, at the ports: the image on the fuse port, the end word,
 ``FUSE_STATUS`` and the formatter's run time.
 
-After its release 1.0 checks the run resets the clk domain, which clears the
+After its image checks the run resets the clk domain, which clears the
 bank table, so that each image holds only the banks of these cases. There
 are three rounds, with a second reset before round 2. A round starts the
 records of each quadrant at a fixed edge after a rising edge of the AXI
@@ -696,6 +703,10 @@ planned offset on the design under test:
 Round 1 took 320 cycles against 272 at rest, round 2 232 against 204 and
 round 3 170 against 204.
 
+The leads rest on these latencies, and the bench is locked, so release 2.0
+must keep every cycle count that a port, a store write or a status change
+shows.
+
 A visit with two collisions is not built. It needs the bank's overrun test
 to open while its analyzed result is sent and after the status read, with
 both logs taken, and the bench model cannot tell from the ports when a log
@@ -719,35 +730,41 @@ window is open, that is an earlier result landing after the retest has
 opened, with three results of one bank timed to a few cycles; this case is
 still not built.
 
-On the release 1.0 RTL the ``fuse`` run fails and the other eleven pass. In
-round 1 bank 16 of quadrant 0 has five lines of neither result, banks 16 of
-quadrants 1 to 3 hold their earlier result, incomplete is clear and the
-round is 3 cycles over its run at rest. In round 2 bank 16 of quadrant 0
-holds its earlier result, incomplete is clear and the round is 1 cycle over.
-In round 3 the end word and ``FUSE_STATUS`` show incomplete clear.
+When the cases were added (4c09338), the bench failed the ``fuse`` run on
+the release 1.0 RTL and passed the other eleven. In round 1 bank 16 of
+quadrant 0 had five lines of neither result, banks 16 of quadrants 1 to 3
+held their earlier result, incomplete was clear and the round was 3 cycles
+over its run at rest. In round 2 bank 16 of quadrant 0 held its earlier
+result, incomplete was clear and the round was 1 cycle over. In round 3 the
+end word and ``FUSE_STATUS`` showed incomplete clear. With the two planned
+collisions of round 2 (0098552) the ``fuse`` run on that RTL failed with 14
+errors, one more from that round's lower bound.
 
-The cases add 20 us to the ``fuse`` run, which now simulates 91 us. The
-sign-off bench of the release 1.1 level gave ``rtl_simulation_s`` of 26.7 s,
-and the release 1.0 top's, run right after it on the same host with a load
-average near 3, 29.2 s, with the ``fuse`` run at 2.49 s against 2.53 s. The
-difference is within the host's noise, which gave 24.2 s against 32.8 s and
-35.9 s against 27.1 s in two earlier pairs under load with a first version
-of the cases (97 us), so the added time is
-a fraction of a second. The release run of d89a9f2, alone on the host,
-read 39.9 s for this bench and 29.0 s for the release 1.0 top's, with the
-``fuse`` run at 4.12 s against 1.75 s and the unchanged ``cases`` run at
-9.36 s against 6.09 s; a run of the bench alone (``--only``) read 36.5 s.
-The 4 s margin of the plan review's E5 is therefore not met (run record
-"Release 1.1").
+The cases add 20 us to the ``fuse`` run, which simulates 91 us. In release
+1.1 this bench ran on the patched top, beside the release 1.0 top's bench.
+At 4c09338 the patched top's sign-off bench gave ``rtl_simulation_s`` of
+26.7 s, and the release 1.0 top's, run right after it on the same host with
+a load average near 3, 29.2 s, with the ``fuse`` run at 2.49 s against
+2.53 s. The difference was within the host's noise, which gave 24.2 s
+against 32.8 s and 35.9 s against 27.1 s in two earlier pairs under load
+with a first version of the cases (97 us), so the added time is a fraction
+of a second. The release run of d89a9f2, alone on the host, read 39.9 s for
+this bench and 29.0 s for the release 1.0 top's, with the ``fuse`` run at
+4.12 s against 1.75 s and the unchanged ``cases`` run at 9.36 s against
+6.09 s, and a run of the bench alone (``--only``) read 36.5 s. The 4 s margin
+of the plan review's E5 was therefore not met (run record "Release 1.1").
+The function checks of 0098552, with nothing else running, read 30.2 s.
 
-The mutant check of the release 1.1 level, on this bench with
-``--only lock,design,bench,mutants``, caught 26 of 30 over all modules and
-17 of 20 in control logic. Six survivors are the engine's and the same as
-in the table above. The new one is in the formatter: the repaired test of
-the status step stuck at 1 in the logic of ``load_issued``, which then
-clears the load counter on every bank that is not loaded. The counter is
-read only in the load, and every way into the load clears it, so the
-mutant is equivalent (reasoning, the proof did not finish in time).
+The mutant check of the patched top on this bench, with
+``--only lock,design,bench,mutants`` at 4c09338, caught 26 of 30 over all
+modules and 17 of 20 in control logic, and the release runs of d89a9f2 and
+the function checks of 0098552 gave the same scores. Six survivors were the
+engine's and the same as in the table above. The new one was in the
+formatter: the repaired test of the status step stuck at 1 in the logic of
+``load_issued``, which then clears the load counter on every bank that is
+not loaded. The counter is read only in the load, and every way into the
+load clears it, so the mutant is equivalent (reasoning, the proof did not
+finish in time).
 
 Assumptions
 -----------
@@ -794,19 +811,22 @@ read takes about 16 cycles of ``clk`` through the clock-domain bridge, and a
 poll may wait for the other quadrants' reads, so the figure is up to about
 100 cycles above the true store write.
 
-The twelve runs simulate 994 us together, where they simulated 1,233 us
-before the shorter case spacing, the polls without store reads at the end of
-each case, the back-to-back AXI transfers, the shared counter sweep and the
-shorter reset traffic. Sign-off's ``rtl_simulation_s`` gave 24.7 s on an
-idle machine and 32.4 s with a load average of 14, against 31.8 s for the
-earlier bench with a load average of 4 and the 40-second budget. In the
+Before the collision cases were added, the twelve runs simulated 994 us
+together, against 1,233 us before the shorter case spacing, the polls
+without store reads at the end of each case, the back-to-back AXI
+transfers, the shared counter sweep and the shorter reset traffic.
+Sign-off's ``rtl_simulation_s`` gave 24.7 s on an idle machine and 32.4 s
+with a load average of 14, against 31.8 s for the earlier bench with a load
+average of 4 and the 40-second budget. In the
 sign-off run on 7c05882 it gave 38.8 s for the engine, whose run shared the
 host with the top's function checks (12 jobs on 15 cores), and 30.8 s for
 the top, which ran alone; 1.2 s of margin under load is thin. In the
 sign-off run of release 1.0 (eb49f91, alone on the host, 6 cores) it gave
 27.0 s for the engine and 28.3 s for the top, and 32.3 s in the engine's
-release run. The time
-goes to the engines' evaluation, so it follows the simulated cycles.
+release run. The time goes to the engines' evaluation, so it follows the
+simulated cycles. The collision cases then added 20 us to the ``fuse`` run,
+and the bench's times with them are given in section Release 1.1 collision
+cases.
 
 .. list-table::
    :header-rows: 1
