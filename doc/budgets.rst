@@ -16,27 +16,74 @@ Budget rule
 All port delays count from the mean clock arrival at the engine's registers,
 as the sign-off helper gives it (``at_mean_arrival clk``). Before clock tree
 synthesis that is the ideal clock edge. The clock uncertainty of 0.255 ns is
-charged to the engine side.
+charged to the engine side. Every budget is a share of the period, so it
+follows the period of the release.
 
-- A registered port gets half of the period outside the engine: 4.255 ns in
-  mode ``func`` (8.51 ns) and 20 ns in mode ``shift`` (40 ns). Inside, an
-  input must reach its register, setup included, within 4.0 ns, and an output
-  must reach its pin within 4.0 ns.
-- A through port gets 65% of the period outside: 5.53 ns in ``func`` and 26 ns
-  in ``shift``. Inside, 2.72 ns remain in ``func``. These are ``rst_n``,
-  ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``, which the top can
-  connect to its own ports with no register between (the reset through the
-  test bypass of its synchronizer, the scan controls directly, and the chain
-  ends if the engine's chain is the first or the last part of a top chain).
-  The top's own port budget of 40% (3.40 ns) then leaves 2.13 ns for the top's
-  wire.
+- A registered port gets half of the period outside the engine, which is the
+  top's share. Inside, an input must reach its register, setup included, and
+  an output its pin, within the rest of the period less the uncertainty.
+- A through port gets 65% of the period outside and the rest, less the
+  uncertainty, inside. These are ``rst_n``, ``scan_en``, ``test_mode``,
+  ``scan_in`` and ``scan_out``, which the top can connect to its own ports
+  with no register between (the reset through the test bypass of its
+  synchronizer, the scan controls directly, and the chain ends if the
+  engine's chain is the first or the last part of a top chain). The top's
+  own port budget of 40% of the period then comes off the outside share, and
+  the rest is the top's wire.
+- In mode ``shift`` (40 ns) a registered port gets 20 ns outside and a
+  through port 26 ns.
 - The minimum input delay is 0.05 ns and the minimum output delay 0 for every
-  port in both modes.
+  port in both modes. The engine's sign-off configuration writes the budget
+  as shares of the period, and sign-off holds the constraints to it. Its
+  input minimum is 1.25% of the period (0.1 ns at 8.00 ns), which the 0.05 ns
+  of the constraints meets. Releases 1.0 and 1.1 used 1.18% (0.1 ns at
+  8.51 ns).
 - Every output is closed against a load of 20 fF. In place the top drives
   none of them further than a buffer of its own (``sg13g2_buf_4``) and an
   antenna diode, both fixed within 15 um of the pin, so the load stays at
   6.8 to 9.9 fF (flat timing of the closure layout, commit 73cf78b). The floorplan check holds the
   buffers and the budget check holds each load.
+
+In mode ``func`` the rule gives these times, in ns. Release 2.0 runs ``clk``
+at 8.00 ns, and releases 1.0 and 1.1 ran it at the specification's 8.51 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of a boundary path
+     - Rule
+     - Release 2.0
+     - Releases 1.0 and 1.1
+   * - registered port, outside (top)
+     - 50% of the period
+     - 4.00
+     - 4.255
+   * - registered port, inside (engine)
+     - period - outside - 0.255
+     - 3.745
+     - 4.00
+   * - through port, outside (top)
+     - 65% of the period
+     - 5.20
+     - 5.53
+   * - through port, inside (engine)
+     - period - outside - 0.255
+     - 2.545
+     - 2.72
+   * - through port, the top's wire behind its own port
+     - 65% - 40% of the period
+     - 2.00
+     - 2.13
+   * - fail stream port to the top's first register, and the top's last
+       register to the abort port
+     - period - 4.25 - 0.255
+     - 3.495
+     - 4.005
+
+The fail streams and aborts have an absolute delay of 4.25 ns at the top's
+ports, so the top's paths behind them lose the whole of a shorter period.
+Every other inside time grows with the period, so an engine that meets its
+budgets at 8.00 ns meets those of 8.51 ns too.
 
 .. list-table::
    :header-rows: 1
@@ -46,21 +93,18 @@ charged to the engine side.
      - Width
      - Face (R0)
      - Class
-     - Max delay func / shift (ns)
      - Path inside the engine
    * - ``fail_valid``, ``fail_data``
      - in
      - 1, 34
      - west, south end
      - registered
-     - 4.255 / 20
      - input register of ``u_front``
    * - ``abort``
      - out
      - 1
      - west, south end
      - registered
-     - 4.255 / 20
      - abort output register
    * - ``cfg_spare_rows``, ``cfg_spare_cols``, ``cfg_thr_rows``,
        ``cfg_thr_cols``
@@ -68,49 +112,42 @@ charged to the engine side.
      - 3, 3, 4, 4
      - east, north end
      - registered
-     - 4.255 / 20
      - configuration input registers
    * - ``res_ready``
      - in
      - 1
      - east, north end
      - registered
-     - 4.255 / 20
      - input register of ``u_result``
    * - ``res_valid``, ``res_data``, ``stat_busy``
      - out
      - 1, 8, 1
      - east, north end
      - registered
-     - 4.255 / 20
      - output registers
    * - ``rst_n``
      - in
      - 1
      - east, north end
      - through
-     - 5.53 / 26
      - reset tree to every reset pin, recovery and removal
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
      - east, north end
      - through
-     - 5.53 / 26
      - scan enable tree to every scan register and clock gate
    * - ``scan_in``
      - in
      - 2
      - east, north end
      - through
-     - 5.53 / 26
      - first register of each chain
    * - ``scan_out``
      - out
      - 2
      - east, north end
      - through
-     - 5.53 / 26
      - last register of each chain
 
 ``scan_en`` is held at 0 in mode ``func`` and at 1 in mode ``shift`` by case
@@ -140,13 +177,13 @@ tracks that long boundary nets will use.
    * - wire repeated by ``sg13g2_buf_4`` every 250 um
      - 0.91 ns per mm
 
-The outline is not fixed yet. The first floorplan of the specification has
-engines of about 1,100 um on a side, but the first synthesis points to about
-1,450 um (2.1 mm2 at 52%), so we take that, with 40 um channels and the same
-arrangement. Each entry is the longest single register-to-register hop
-outside the engine, with the top's own pipeline stages in place. We take
-0.65 ns per mm and add the launch register, or the setup of the capturing
-register.
+When the budgets were set the outline was not fixed. The first floorplan of
+the specification has engines of about 1,100 um on a side, but the first
+synthesis points to about 1,450 um (2.1 mm2 at 52%), so we take that, with
+40 um channels and the same arrangement. Each entry is the longest single
+register-to-register hop outside the engine, with the top's own pipeline
+stages in place. We take 0.65 ns per mm and add the launch register, or the
+setup of the capturing register. The budget is that of 8.00 ns.
 
 .. list-table::
    :header-rows: 1
@@ -160,40 +197,44 @@ register.
      - top-side pins at the channel crossing to the strip (results)
      - 1.7 mm
      - 1.4 ns
-     - 4.255 ns
+     - 4.00 ns
    * - ``u_eng1`` (southwest, R0)
      - configuration registers in the AXI corridor to the top-side pins at
        the crossing
      - 3.0 mm
      - 2.3 ns
-     - 4.255 ns
+     - 4.00 ns
    * - ``u_eng2`` (south-centre, R0)
      - top-side pins to the strip
      - 0.3 mm
      - 0.5 ns
-     - 4.255 ns
+     - 4.00 ns
    * - ``u_eng3`` (north-centre, R0)
      - quadrant 3's channel stage to the quadrant-side pins at the crossing
      - 0.75 mm
      - 0.8 ns
-     - 4.255 ns
+     - 4.00 ns
    * - every placement
      - top port ``rst_n`` (through the test bypass) or ``scan_en`` to the
-       engine pin at the crossing, after the top's port budget of 3.40 ns
+       engine pin at the crossing, after the top's port budget of 3.20 ns
      - 2.5 mm
-     - 5.3 ns
-     - 5.53 ns
+     - 5.1 ns
+     - 5.20 ns
 
 Inside the engine, the port registers must be placed within about 200 um of
-their pins, which gives 0.27 + 0.13 + 0.25 = 0.65 ns against 4.0 ns. This
+their pins, which gives 0.27 + 0.13 + 0.25 = 0.65 ns against 3.745 ns. This
 holds for the first and last register of each scan chain too, against
-2.72 ns, so the chains must start and end at the top-side pins. The reset and
-scan enable trees are the long paths inside: about 8,200 sinks at a fan-out
-of 8 need five levels of buffers across the 1.45 mm core, about 1.8 ns plus a
-recovery or setup time of 0.2 to 0.25 ns, against 2.72 ns.
+2.545 ns, so the chains must start and end at the top-side pins. The reset
+and scan enable trees are the long paths inside: about 8,200 sinks at a
+fan-out of 8 need five levels of buffers across the 1.45 mm core, about
+1.8 ns plus a recovery or setup time of 0.2 to 0.25 ns, against 2.545 ns.
+The reset recovery from ``rst_n`` was the engine's worst setup path in the
+flow's reports at its first route (run record "First route of the engine").
 
-On registered ports both sides keep about 2 ns or more. We split the period
-evenly rather than give the top more, for these reasons:
+On registered ports the top keeps at least 1.7 ns of its 4.00 ns (the
+configuration hop to ``u_eng1``) and the engine about 3.1 ns of its
+3.745 ns. We split the period evenly rather than give the top more, for
+these reasons:
 
 - The margin covers the offset between the top's clock tree and the engine's
   own tree, which flat timing sees and the budgets do not.
@@ -201,13 +242,13 @@ evenly rather than give the top more, for these reasons:
   time on the same nets.
 - The same split holds in mode ``shift``, where only scan paths are timed.
 
-The through ports are tight on both sides, with about 0.25 ns outside and
-0.7 ns inside. In sign-off mode ``func`` only ``scan_out``, and ``rst_n`` from
+The through ports are tight on both sides, with about 0.1 ns outside and
+0.5 ns inside. In sign-off mode ``func`` only ``scan_out``, and ``rst_n`` from
 the synchronizer, are timed at the functional period, because the scan
-controls are constant there. The layout constraints time all of them at
-8.51 ns, which is stricter than sign-off needs. If the top cannot meet the
-chain ends, it adds a register to its own segment of each chain next to the
-engine pins.
+controls are constant there. The layout constraints time all of them at the
+functional period, which is stricter than sign-off needs. If the top cannot
+meet the chain ends, it adds a register to its own segment of each chain next
+to the engine pins.
 
 Each side repairs its own hold. The engine must meet hold at its input
 registers for data that changes 0.05 ns after its mean clock arrival, and the
@@ -226,6 +267,28 @@ kept 0.146 ns there, so the minimum is now 0.05 ns. The closure layout then
 leaves the top at least 0.047 ns and the engine at least 0.055 ns of hold
 at every engine pin (flat timing, commit 73cf78b, run record "Hold, engine
 outputs and drop at closure").
+
+Margins at 8.00 ns
+------------------
+
+Release 1.0 left 0.571 ns of setup in the engine and 0.697 ns in the top at
+8.51 ns, and the budget check left the engine 0.420 ns and the top 1.045 ns
+of setup (``make signoff`` of release 1.0, run record "Release 1.0"). The
+0.51 ns cut to 8.00 ns falls on a path as follows:
+
+- A register-to-register path inside either level loses all of it.
+- Each side of a registered boundary path loses half, 0.255 ns.
+- A through port loses 0.1785 ns inside the engine (35%) and 0.3315 ns
+  outside (65%). Behind a top port, 0.1275 ns of that falls on the top's
+  wire.
+- The top's paths behind the fail-stream and abort ports lose all of it.
+
+With the layouts of release 1.0, no setup slack would fall by more than
+0.51 ns, which leaves the engine at least 0.061 ns and the top at least
+0.187 ns. The budget check's margins would fall by at most 0.255 ns on the
+engine's side and 0.3315 ns on the top's, to at least 0.165 ns and 0.71 ns.
+These figures are derived, not measured, and the sign-off runs of release 2.0
+replace them. Hold is not affected, because it does not depend on the period.
 
 Clock latency target
 --------------------
@@ -254,8 +317,9 @@ Each level has one constraint file (``constraints/bira_engine.sdc`` and
 ``constraints/bira_top.sdc``), and the mode is chosen by the variable
 ``SIGNOFF_MODE``:
 
-- ``func``: ``clk`` at 8.51 ns, ``axi_clk`` on the gate output of
-  ``u_clkrst.u_axi_gate``, ``scan_en`` and ``test_mode`` held at 0.
+- ``func``: ``clk`` at 8.00 ns (8.51 ns in releases 1.0 and 1.1),
+  ``axi_clk`` on the gate output of ``u_clkrst.u_axi_gate``, ``scan_en`` and
+  ``test_mode`` held at 0.
 - ``shift``: ``clk`` at 40 ns, ``scan_en`` and ``test_mode`` held at 1, no
   ``axi_clk`` because the open gate passes ``clk``, and every port at 40% of
   the period at the top.

@@ -427,3 +427,62 @@ section Release 1.1 collision cases).
      - The release rebuilds exactly (same netlists and power sources), and
        the list must be taken again whenever the patch changes.
      - ``make signoff`` from a clean checkout
+
+Release 2.0 review
+------------------
+
+The release 2.0 plan (the release 1.1 function closed at 125 MHz) was
+reviewed once against the requirements, the plan and the released run
+records, for faults against the budgets and the limits. The budgets
+recomputed at 8.00 ns hold (*Engine port budgets*), and so does the argument
+that sign-off at 8.00 ns covers the specification's 8.51 ns. The rows are
+covered by runs of release 2.0, which had not been made when the rows were
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Only ``target_ns`` moves to 8.0. The sign-off command passes
+       ``period_ns``, still 8.51, to every testbench run, so the bench, the
+       gate-level runs and the power workload run at 8.51 ns, and the power
+       check, which holds the workload's clock within 1% of the signed-off
+       period, fails at both levels.
+     - high
+     - ``period_ns`` and ``target_ns`` of 8.0 in both design files and the
+       ``clk`` period of 8.0 in both constraint files, changed in one
+       commit.
+     - the whole sign-off runs of release 2.0 at both levels, whose bench,
+       gate-level runs and power run are at 8.00 ns
+   * - G2
+     - The engine's outline is frozen under the die-area goal (401 um2
+       spare), and the floorplan check holds its start utilization to
+       52 +/- 1%, which leaves about 2% of the cell area. Timing-driven
+       mapping at 8.00 ns can grow the netlist by about 5% and start the
+       engine at 54%, so CI fails after layout work.
+     - high
+     - Synthesis keeps its area-driven mapping and timing is closed in
+       layout. The start utilization and cell count of the first 8.00 ns
+       synthesis are read before any layout. Past 53%, the outline is
+       derived again at 52% and the die-area goals are listed as pending
+       with the new figures.
+     - the floorplan check on the first 8.00 ns synthesis; the engine's
+       goal of at most 34,000 synthesized cells (``synth_cells``)
+   * - G3
+     - The specification's limits accept ``clk`` up to 8.51 ns, and the
+       locked pending row ``*`` matches every key, so a release 2.0 run at
+       8.51 ns would pass without a target of the project's own.
+     - low
+     - None in the limits, which are the specification's at 117.5 MHz. The
+       grade is held by a goal ``period_ns`` of at most 8.0 in both
+       sign-off configurations, and ``period_ns`` is read from each release
+       2.0 run record.
+     - the goal ``period_ns`` in ``signoff/bira_engine.toml`` and
+       ``signoff/bira_top.toml``; ``period_ns`` in each release 2.0 run
+       record

@@ -2,9 +2,10 @@ Floorplan and power plan
 ========================
 
 Both levels are laid out by the stock flow with our own hooks in ``flow/``.
-Every size below is computed by the hooks from the synthesized netlist or
-from the engine's abstract, so a new netlist changes the numbers without an
-edit. The figures are those of the run record "Second placement".
+Every size below, except the engine's frozen outline, is computed by the
+hooks from the synthesized netlist or from the engine's abstract, so a new
+netlist changes the numbers without an edit. The figures are those of the run
+record "Second placement".
 
 Engine
 ------
@@ -38,6 +39,12 @@ engine a little taller than wide, which the top needs for its AXI corridor
 (see below). The first estimate of 1.1 to 1.3 mm2 per engine was low,
 because the engine holds 7,458 registers against the 3,500 expected, mostly
 in the duplicate table, the tag tables and the column counters.
+
+At the RTL freeze the outline was sized this way from the netlist of that
+time, and it has been held since, so that a change of the RTL cannot move the
+die. The frozen core is 1306.56 x 1440.18 um and the die 1319.04 x
+1455.30 um. A new netlist then changes the start utilization, which the
+floorplan check holds to 52 +/- 1%.
 
 Macros
 ~~~~~~
@@ -244,6 +251,52 @@ chip would give, not over every strap.
 
 ``scripts/power_sources.py`` writes both lists from the final layouts into
 the files that the sign-off configurations include (``make power-sources``).
+
+Release 2.0
+-----------
+
+Release 2.0 closes the release 1.1 function at 8.00 ns (125 MHz) on the same
+floorplan (*Limestone-BIRA specification*, section Periods and port delays).
+The outline, the 52% start utilization, the pin edges, the layers and the
+power grid stay as above, and so do the die-area goals of both levels.
+
+The engine's frozen outline leaves little room for a larger netlist. The
+macros are those of the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - frozen core
+     - 1,881,682 um2
+   * - frozen die, against the specification's die-area goal of 1,920,000 um2
+     - 1,919,599 um2 (401 um2 spare)
+   * - cells at exactly 52% (0.52 x core - macros)
+     - 761,514 um2
+   * - room before the floorplan check's bound of 53% (1% of the core)
+     - 18,817 um2
+   * - the same as a share of the cells
+     - 2.5% at 52.0%, 2.2% with the cells of the table above (52.1%)
+
+About 2% of the cell area is therefore left. Timing-driven mapping at
+8.00 ns can grow the netlist by about 5% (*Design review*, section Release
+2.0 review), which would start the engine at 54.0% and fail the check only
+after layout work had begun. We keep to these rules:
+
+- Synthesis keeps its area-driven mapping, and timing is closed in layout.
+- The start utilization and the cell count of the first 8.00 ns synthesis
+  are read before any layout. The count is read against the ceiling of
+  34,000 cells. Release 1.0 synthesized to 30,539 cells (sign-off run of
+  release 1.0), 11% below it, so the start utilization binds first.
+- If a change that a timing report justifies still takes the engine past
+  53%, the outline is derived again at 52% as above, and the top's outline
+  follows from the engine's height. The die-area goals of both levels are
+  then listed in ``signoff/pending`` with the derived figures, because the
+  goals are the specification's and stay as they are.
+
+The top's own logic fills a small part of the strip, and its utilization is
+set by the outline, so the grade puts no area bound on the top.
 
 Scan
 ----

@@ -100,9 +100,10 @@ Four-state run after reset
 --------------------------
 
 The bench ``tb/xprop/xprop_tb.sv`` places ``bira_top`` with every input at a
-known value. ``clk`` runs at 8.51 ns and ``axi_clk_en`` alternates from the
-first cycle. ``scan_en``, ``test_mode``, the fail streams and ``scan_in`` stay
-at 0, and ``fuse_ready``, ``s_axi_bready`` and ``s_axi_rready`` stay at 1.
+known value. ``clk`` runs at the release 2.0 period of 8.00 ns (8.51 ns in
+releases 1.0 and 1.1), and ``axi_clk_en`` alternates from the first cycle. ``scan_en``, ``test_mode``, the fail
+streams and ``scan_in`` stay at 0, and ``fuse_ready``, ``s_axi_bready`` and
+``s_axi_rready`` stay at 1.
 The run goes as follows:
 
 1. Both resets are low for the first 8 cycles of ``clk`` (4 of ``axi_clk``,
@@ -145,6 +146,8 @@ functional mode.
 
 Results
 ~~~~~~~
+
+These runs were made at 8.51 ns, before release 2.0.
 
 .. list-table::
    :header-rows: 1

@@ -2,12 +2,13 @@ Limestone-BIRA specification
 ============================
 
 Limestone-BIRA is the built-in redundancy analyzer of the SRAM compiler test
-die, in IHP SG13G2 at 117.5 MHz. It is built as one hardened engine partition,
-``bira_engine``, placed four times (one per quadrant), and a top level,
-``bira_top``, that holds bank sequencing and status, an AXI4-Lite slave, the
-result collector with its solution store, and the fuse-image formatter. What
-is seen at the ports is in the interface page; this page gives the structure,
-pipelines, clocking, budgets and floorplan.
+die, in IHP SG13G2 at 117.5 MHz, with a 125 MHz speed grade from release 2.0.
+It is built as one hardened engine partition, ``bira_engine``, placed four
+times (one per quadrant), and a top level, ``bira_top``, that holds bank
+sequencing and status, an AXI4-Lite slave, the result collector with its
+solution store, and the fuse-image formatter. What is seen at the ports is
+in the interface page; this page gives the structure, pipelines, clocking,
+budgets and floorplan.
 
 Levels
 ------
@@ -38,19 +39,94 @@ synchronizer behind ``bira_sync``.
 Clocks and modes
 ----------------
 
-- ``clk`` is the main clock, 8.51 ns. The engines and most of the top run on
-  it.
+- ``clk`` is the main clock. The engines and most of the top run on it.
 - ``axi_clk`` is ``clk`` gated by ``u_clkrst.u_axi_gate`` with the port strobe
-  ``axi_clk_en``. It is a generated clock of 17.02 ns on the gate's output and
-  shares the clk root. Paths between the two clocks are timed as ordinary
-  synchronous paths.
+  ``axi_clk_en``. It is a generated clock of twice the ``clk`` period on the
+  gate's output and shares the clk root. Paths between the two clocks are
+  timed as ordinary synchronous paths.
 - Mode ``func`` has ``scan_en`` = 0 and ``test_mode`` = 0. Mode ``shift`` has
-  ``scan_en`` = 1 and ``test_mode`` = 1, and ``clk`` at 40 ns. Every clock
-  gate takes ``scan_en`` as its test enable, so the axi_clk registers shift on
-  ``clk``.
-- Uncertainty is 0.255 ns for setup and 0.05 ns for hold in both modes. The
-  corners are slow_1p08V_125C for setup, typ_1p20V_25C, and fast_1p32V_m40C
-  for hold.
+  ``scan_en`` = 1 and ``test_mode`` = 1. Every clock gate takes ``scan_en``
+  as its test enable, so the axi_clk registers shift on ``clk``.
+- The corners are slow_1p08V_125C for setup, typ_1p20V_25C, and
+  fast_1p32V_m40C for hold.
+
+Periods and port delays
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's limits are the targets of releases 1.0 and 1.1, and they
+stay as they are. Release 2.0 is the release 1.1 function closed at 125 MHz.
+Its periods are shorter than the limits, which are ceilings, so the grade
+meets them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification (releases 1.0 and 1.1)
+     - Release 2.0
+   * - ``clk`` in mode ``func``, slow corner (1.08 V, 125 C)
+     - 8.51 ns (117.5 MHz)
+     - 8.00 ns (125 MHz)
+   * - ``axi_clk``, ``clk`` divided by 2
+     - 17.02 ns (58.75 MHz)
+     - 16.00 ns (62.5 MHz)
+   * - ``clk`` in mode ``shift``
+     - 40 ns (25 MHz)
+     - 40 ns (25 MHz)
+   * - clock uncertainty, setup and hold, both modes
+     - 0.255 ns and 0.05 ns
+     - 0.255 ns and 0.05 ns
+   * - on-chip variation, early and late
+     - 5%
+     - 5%
+   * - hold
+     - met at the fast corner
+     - met at the fast corner
+   * - fail streams in, aborts out (absolute)
+     - 4.25 ns
+     - 4.25 ns
+   * - AXI4-Lite in and out, 40% of the ``axi_clk`` period
+     - 6.808 ns
+     - 6.40 ns
+   * - fuse programmer in and out, 35% of the ``clk`` period
+     - 2.9785 ns
+     - 2.80 ns
+   * - ``axi_clk_en``, ``rst_n``, scan controls and chain ends, 40% of the
+       ``clk`` period
+     - 3.404 ns
+     - 3.20 ns
+   * - abort latency
+     - at most 11 cycles
+     - at most 11 cycles
+   * - analysis latency
+     - at most 2,000 cycles
+     - at most 2,000 cycles
+   * - fail records taken per cycle, four streams
+     - 4
+     - 4
+
+In mode ``shift`` every port delay of the top is 40% of the shift period in
+both columns. The outline, the 52% start utilization, the pin edges, the
+routing layers and the shares of the IR-drop limit are the same for both.
+
+The grade is a later target. The project's own files hold it, not the
+specification:
+
+- ``period_ns`` and ``target_ns`` of 8.0 in ``design.json`` and
+  ``designs/bira_engine.json``. The sign-off command passes ``period_ns`` to
+  every testbench run, so the bench, its gate-level runs and the power
+  workload run at 8.00 ns.
+- The ``clk`` period of 8.0 in ``constraints/bira_engine.sdc`` and
+  ``constraints/bira_top.sdc``, from which every delay that is a share of the
+  period follows.
+- A goal ``period_ns`` of at most 8.0 in ``signoff/bira_engine.toml`` and
+  ``signoff/bira_top.toml``.
+
+A block signed off at 8.00 ns also meets the limits at 8.51 ns. Every port
+delay that is a share of the period leaves more time inside the block at the
+slower clock, the absolute ones are the same, and hold does not depend on the
+period. The engine's port budgets are derived at both periods in *Engine port
+budgets*.
 
 Resets
 ------

@@ -68,3 +68,8 @@ says = "column 254 counter read for a drop decision before any write since reset
 [[goal]]
 figure = "period_ns"
 max = 8.0
+
+# The limits' cell ceiling, which the size check alone reads with room above it
+[[goal]]
+figure = "synth_cells"
+max = 34000
