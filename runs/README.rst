@@ -270,3 +270,24 @@ and after, and release 1.1 in :doc:`release_1_1`.
      - 17 of 20
      - 39.9
      - PASS (release bars)
+   * - :doc:`release_1_1` (make signoff)
+     - bira_engine
+     - cfb979c
+     - 26 of 30
+     - 19 of 20
+     - 32.6
+     - PASS
+   * - :doc:`release_1_1` (make signoff)
+     - bira_top
+     - cfb979c
+     - 26 of 30
+     - 17 of 20
+     - 36.3
+     - PASS
+   * - :doc:`release_1_1` (make signoff)
+     - bira_top_eco
+     - cfb979c
+     - 26 of 30
+     - 17 of 20
+     - 32.2
+     - PASS

@@ -251,15 +251,68 @@ longer change. ``make signoff`` and ``make release`` now make the copy
 ahead of the ECO level's run; on the same clone ``make eco-src`` and the
 level's ``lock``, ``design`` and ``bench`` checks then passed (bench 76 s of
 check time). ``runs/signoff.csv`` was unchanged by the two ``--record``
-runs. A whole ``make signoff`` with the fix has not been run.
+runs.
+
+The whole make signoff with the fix
+-----------------------------------
+
+``make signoff`` on a clean clone of cfb979c (the fix above), with an empty
+build folder and home folder and nothing else on the host, at the pinned 6
+sign-off cores. The lock that this run compared was one that holds only the
+two limits files as they stood at release 1.1, which equal
+``signoff/bira_engine.limits.toml`` and ``signoff/bira_top.limits.toml`` of
+that commit. The current lock also holds the release 1.1 testbench, which
+``tb/`` of cfb979c does not match, because there the change is still a
+patch. The target exited 0 after 1 h 50 min:
+
+.. code-block:: text
+
+   SIGNOFF PASS bira_engine: 30 passed; not applicable: frozen, rebuilt, levels, record
+     spread26.log: CPU limit 23 s, last stage 'pdr', last time 16.74 s; Property proved.
+   SIGNOFF PASS bira_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS bira_top_eco: 31 passed; not applicable: rebuilt, faults, record
+   column-check: exit 0 in 18 s
+   FLOORPLAN CHECK PASS   (engine, release 1.0 top, ECO top)
+   SCAN PASS              (engine, release 1.0 top, ECO top)
+   XPROP PASS             (RTL and netlist, release 1.0 and patched copy)
+   check_budget: PASS, 0 violations in 6 reports and the output loads   (both tops)
+   strict antenna deck: 31 rules, 0 markers   (both tops)
+   handoff: release 1.0, 67 files; handoff: release 1.1, 67 files
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup (ns)
+     - Hold (ns)
+     - Mutants, all / control
+     - Bench (s)
+   * - ``bira_engine``
+     - +0.571
+     - +0.130
+     - 26 of 30 / 19 of 20
+     - 32.6
+   * - ``bira_top``
+     - +0.697
+     - +0.139
+     - 26 of 30 / 17 of 20
+     - 36.3
+   * - ``bira_top_eco``
+     - +0.699
+     - +0.143
+     - 26 of 30 / 17 of 20
+     - 32.2
+
+The engine proved mutant 26 in this run, so its ``tool:`` row only printed
+its note. The figures equal those of the release runs, and
+``runs/signoff.csv`` was left unchanged by the three ``--record`` runs. The
+ECO level's bench read 32.2 s, within the 4 s margin of E5 in this run, but
+the release run of d89a9f2 read 39.9 s, so E5 stays open.
 
 What stays open
 ---------------
 
 - E5, above: the ECO level's bench at 39.9 s in its release run.
-- No ``make signoff`` from a clean checkout has passed at the ECO level: the
-  one above stopped on the missing patched copy, now made by the target,
-  and was not run again.
 - The engine's mutant item stays a ``tool:`` row in ``signoff/pending``:
   the first release call left mutant 26 undecided, the second proved it
   (13.0 s of CPU). ``make column-check`` stands in, and passed in the
