@@ -14,6 +14,8 @@ proc report_stage_timing { stage } {
   report_tns -max >> $report
   report_tns -min >> $report
   report_design_area >> $report
+  report_checks -path_delay max -scenes slow -group_path_count 5000 -format end \
+    > $::env(REPORTS_DIR)/${stage}_endpoints.rpt
 
   set channel [open $report a]
   foreach corner {slow fast} {
