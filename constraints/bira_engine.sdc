@@ -69,10 +69,20 @@ set through_delay [expr {0.65 * $clk_period}]
 # minimum is split between the two.
 set input_hold_delay 0.05
 
+# Layout repairs the hold of the data inputs against a minimum 0.2 ns below
+# the budget's. In place, the top's tree and its on-chip variation took up to
+# 0.25 ns of hold from the engine's side of scan_in[1] in the first 8.00 ns
+# layout, more than the margin that the hold repair keeps.
+if {$mode eq "layout"} {
+    set data_hold_delay [expr {$input_hold_delay - 0.2}]
+} else {
+    set data_hold_delay $input_hold_delay
+}
+
 # Quadrant side
 set stream_inputs [get_ports {fail_valid fail_data[*]}]
 set_input_delay {*}$outside -max $port_delay $stream_inputs
-set_input_delay {*}$outside -min $input_hold_delay $stream_inputs
+set_input_delay {*}$outside -min $data_hold_delay $stream_inputs
 set_output_delay {*}$outside -max $port_delay [get_ports abort]
 set_output_delay {*}$outside -min 0.0 [get_ports abort]
 
@@ -80,13 +90,14 @@ set_output_delay {*}$outside -min 0.0 [get_ports abort]
 set top_inputs [get_ports {cfg_* res_ready}]
 set top_outputs [get_ports {res_valid res_data[*] stat_*}]
 set_input_delay {*}$outside -max $port_delay $top_inputs
-set_input_delay {*}$outside -min $input_hold_delay $top_inputs
+set_input_delay {*}$outside -min $data_hold_delay $top_inputs
 set_output_delay {*}$outside -max $port_delay $top_outputs
 set_output_delay {*}$outside -min 0.0 $top_outputs
 
 # Reset and scan
 set through_inputs [get_ports {rst_n scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -max $through_delay $through_inputs
-set_input_delay {*}$outside -min $input_hold_delay $through_inputs
+set_input_delay {*}$outside -min $input_hold_delay [get_ports {rst_n scan_en test_mode}]
+set_input_delay {*}$outside -min $data_hold_delay [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $through_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
