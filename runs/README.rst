@@ -136,6 +136,24 @@ estimates.
      - 0.0985
      - 0
      - 7,961,327 (69%)
+   * - :doc:`closure_2_0` (8.00 ns)
+     - bira_engine
+     - GDS (flow's final report)
+     - 0.38
+     - 0.00
+     - 0.14
+     - 0.0985
+     - 0
+     - 1,081,426 (57%)
+   * - :doc:`closure_2_0` (8.00 ns)
+     - bira_top
+     - GDS (flow's final report)
+     - 0.29
+     - 0.00
+     - 0.11
+     - 0.0936
+     - 0
+     - 7,963,359 (69%)
 
 The first runs were made on the RTL with ``MATRIX_N`` = 32 before it was
 committed; the second on commit ``fdf5b0b`` with the flow settings of the
@@ -160,7 +178,8 @@ Function runs are read from the sign-off command's testbench and mutant
 checks. Release 1.0 and the runs behind it are recorded in
 :doc:`release_1_0`. The functional ECO of the top for release 1.1 is
 recorded in :doc:`eco_release_1_1`, with its layout change and timing before
-and after, and release 1.1 in :doc:`release_1_1`.
+and after, and release 1.1 in :doc:`release_1_1`. The 8.00 ns grade of
+release 2.0 is closed in :doc:`closure_2_0` (8.51 ns up to that record).
 
 .. list-table::
    :header-rows: 1
