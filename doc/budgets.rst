@@ -268,6 +268,16 @@ leaves the top at least 0.047 ns and the engine at least 0.055 ns of hold
 at every engine pin (flat timing, commit 73cf78b, run record "Hold, engine
 outputs and drop at closure").
 
+The first 8.00 ns layout left the engine 29 ps short of its share at
+``scan_in[1]`` in mode ``shift``. In place the top's tree and the variation
+on its longer insertion took up to 0.25 ns of hold from the engine's side,
+more than the routed repair keeps in hand. The budget stays at 0.05 ns, and
+the engine's layout constraints repair the hold of ``fail_*``, ``cfg_*``,
+``res_ready`` and ``scan_in`` against a minimum 0.2 ns below it. The reset
+and the scan controls keep 0.05 ns, to leave the reset recovery alone. The
+second layout leaves the engine at least 0.083 ns and the top at least
+0.078 ns of hold at every engine pin (run record "Closure at 8.00 ns").
+
 Margins at 8.00 ns
 ------------------
 
@@ -287,8 +297,12 @@ With the layouts of release 1.0, no setup slack would fall by more than
 0.51 ns, which leaves the engine at least 0.061 ns and the top at least
 0.187 ns. The budget check's margins would fall by at most 0.255 ns on the
 engine's side and 0.3315 ns on the top's, to at least 0.165 ns and 0.71 ns.
-These figures are derived, not measured, and the sign-off runs of release 2.0
-replace them. Hold is not affected, because it does not depend on the period.
+These figures are derived, not measured. The second 8.00 ns layout, on
+which release 2.0 is built, measured setup +0.250 ns in the engine and
++0.289 ns in the top at sign-off, and budget-check margins of at least
+0.166 ns (engine) and 1.379 ns (top) at the slow corner (run record "Closure
+at 8.00 ns"). Hold does not depend on the period; the new layout changed it
+as above.
 
 Clock latency target
 --------------------
