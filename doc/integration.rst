@@ -11,13 +11,11 @@ engineers. What is seen at the ports and registers is specified in the
 power plan*.
 
 Figures name the run that made them. Unless stated otherwise they come from
-the ``make signoff`` run from a clean checkout of commit eb49f91, the
-release 1.0 commit, whose whole sign-off runs gave SIGNOFF PASS at both
-levels (runs/signoff.csv, run record "Release 1.0"), or from the earlier
-one on 7c05882, which gave the same figures. Both rebuilt the closure
-layout of commit 73cf78b (run record "Hold, engine outputs and drop at
-closure") exactly. The hand-off views of release 1.0 come from the release
-runs on the same checkout (``make release``).
+the ``make signoff`` run from a clean checkout of commit 113e37a, the
+release 2.0 layout at 8.00 ns, whose whole sign-off runs gave SIGNOFF PASS
+at both levels (runs/signoff.csv, run records "Closure at 8.00 ns" and
+"Release 2.0"). That run rebuilt the layout of the closure record exactly.
+Releases 1.0 and 1.1 have their own records.
 
 Outline and placement
 ---------------------
@@ -54,7 +52,7 @@ Pins and layers
 Pins on the north and south edges are on Metal2, and pins on the west and
 east edges and on the notch's west face are on Metal3. The fuse data pins on
 the notch's south face are on Metal2. Positions are those of the routed top
-on the current flow settings (pin placement is scripted, see *Floorplan and
+of release 2.0 (pin placement is scripted, see *Floorplan and
 power plan*, section Pins).
 
 .. list-table::
@@ -67,19 +65,19 @@ power plan*, section Pins).
    * - ``q0_*`` (36 pins)
      - west
      - Metal3
-     - y 2610.3 to 2973.2
+     - y 2610.3 to 2748.1
    * - ``q1_*`` (36)
      - west
      - Metal3
-     - y 44.1 to 383.5
+     - y 238.1 to 383.5
    * - ``q2_*`` (36), ``q3_*`` (36)
      - south, at the vertical channel
      - Metal2
-     - x 1360.8 to 1498.1
+     - x 1357.9 to 1494.2
    * - ``clk``, ``rst_n``
      - south
      - Metal2
-     - x 3038.9 and 3069.6
+     - x 3038.9 and 3042.7
    * - ``s_axi_*`` (107), ``axi_clk_en``
      - north, between the engines and the notch
      - Metal2
@@ -87,7 +85,7 @@ power plan*, section Pins).
    * - ``scan_*``, ``test_mode`` (18)
      - east, below the notch
      - Metal3
-     - y 210.4 to 1994.6
+     - y 267.5 to 1994.6
    * - ``fuse_valid``, ``fuse_ready``, ``fuse_addr``
      - notch, west face (x 2915.6)
      - Metal3
@@ -136,28 +134,32 @@ their drops add. The chip's own drop up to the feed points is outside it.
      - Power, testbench workload, typical corner
    * - ``bira_top`` grid
      - 1.5%
-     - 0.134% (1.6 mV)
-     - 61.85 mW, four engines included
+     - 0.151% (1.8 mV)
+     - 65.30 mW at 8.00 ns, four engines included
    * - ``bira_engine`` grid
      - 1.5%
-     - 0.017%
-     - 14.19 mW for one engine
+     - 0.018%
+     - 14.91 mW at 8.00 ns for one engine
 
 Clocks
 ------
 
-``clk`` is the only clock input. It runs at 8.51 ns (117.5 MHz) at the slow
-corner (1.08 V, 125 C) in functional mode and at 40 ns (25 MHz) in scan
-shift. The block assumes a driver no weaker than ``sg13g2_buf_4`` at the pin.
+``clk`` is the only clock input. Release 2.0 is closed at 8.00 ns (125 MHz)
+at the slow corner (1.08 V, 125 C) in functional mode, and at 40 ns (25 MHz)
+in scan shift. The specification's 8.51 ns (117.5 MHz) is met as well: the
+flat timing of the 2.0 layout at 8.51 ns passes the budget check with least
+setup slack +0.769 ns and hold slack +0.097 ns (run record "Closure at
+8.00 ns"). The block assumes a driver no weaker than ``sg13g2_buf_4`` at the pin.
 
 The AXI4-Lite clock is made inside the block. The chip's clock divider drives
 ``axi_clk_en``, a ``clk``-domain strobe that is high in the ``clk`` cycle
-before each rising edge of its 58.75 MHz clock and low in the other, so it
+before each rising edge of its 62.5 MHz clock (half of ``clk``) and low in
+the other, so it
 alternates in every cycle. The clock gate ``u_clkrst.u_axi_gate``
 (``sg13g2_slgcp_1``) passes the ``clk`` pulse that follows each high cycle,
-so ``axi_clk`` (17.02 ns) rises with the AXI master's clock and shares the
+so ``axi_clk`` (16.00 ns) rises with the AXI master's clock and shares the
 ``clk`` tree. ``axi_clk_en`` is timed like the other control inputs. It must
-settle no later than 3.404 ns (40% of the period) after the block's mean
+settle no later than 3.20 ns (40% of the period) after the block's mean
 clock arrival, and it may change at that arrival (minimum delay 0). It must also alternate
 while ``s_axi_aresetn`` is asserted, since that reset needs ``axi_clk`` to
 run.
@@ -178,25 +180,26 @@ earlier by the insertion delay below.
      - Typical
      - Fast
    * - top registers on ``clk``
-     - 3.233
-     - 1.989
-     - 1.283
+     - 2.783
+     - 1.767
+     - 1.173
    * - top registers on ``axi_clk``
-     - 3.137
-     - 1.934
-     - 1.243
-   * - engine ``clk`` pins, late (flat timing)
-     - 1.724 to 1.795
-     - 1.101 to 1.158
-     - 0.729 to 0.777
-   * - engine registers, late (flat timing)
-     - 3.172 to 3.242
-     - 2.031 to 2.087
-     - 1.357 to 1.406
+     - 2.750
+     - 1.755
+     - 1.163
+   * - engine ``clk`` pins, late
+     - 1.545 to 1.609
+     - 0.991 to 1.031
+     - 0.661 to 0.686
+   * - engine registers, late
+     - 2.891 to 2.955
+     - 1.867 to 1.908
+     - 1.271 to 1.296
 
-The top rows come from the top's sign-off timing, and the engine rows from
-the engine clock table of a flat timing run (``make flat-timing``) on the same
-layout. The skew among the top's registers is 0.400 ns at the slow corner.
+All rows come from the flat timing runs (``make flat-timing``) of the 2.0
+layout at 8.00 ns: the top rows are the mean over the top's own registers
+that the runs print, and the engine rows the engine clock table of each
+run.
 
 Resets
 ------
@@ -252,11 +255,11 @@ Capture runs at the functional period and is covered by functional timing.
      - Order from ``scan_in[2q+k]``
      - Length
    * - 2q+k (q = 0 to 3, k = 0 or 1)
-     - chain k of ``u_eng<q>`` (3,729 flops), then 152 top flops, to
-       ``scan_out[2q+k]``
-     - 3,881
+     - chain k of ``u_eng<q>`` (3,729 flops), then 152 top flops (153 on
+       chains 0 and 4), to ``scan_out[2q+k]``
+     - 3,881 or 3,882
 
-That is 31,048 scan flops in all. The lengths are those of the layout's
+That is 31,050 scan flops in all. The lengths are those of the layout's
 stitch reports, and the scan shift simulation of the routed netlists found
 every chain whole at exactly that length (*Scan shift and four-state
 simulations*).
@@ -328,11 +331,11 @@ have stopped:
 2. Write 1 to ``FUSE_CTRL`` and poll ``FUSE_STATUS`` until ``busy`` is
    clear. If ``done`` is then 0, a reset cut the run short: after ``rst_n``
    every bank reads as not tested until it is tested again.
-3. In release 1.1, if ``incomplete`` (bit 3) is set, a bank was in test or a
-   result was written during the run: repeat from step 1. The end word
-   carries the same flag in bit 29, and the fuse programmer must commit an
-   image only on an end word with a good check code and bit 29 clear.
-   Release 1.0 has no such flag, so there step 1 must hold for the whole run.
+3. If ``incomplete`` (bit 3) is set, a bank was in test or a result was
+   written during the run: repeat from step 1. The end word carries the
+   same flag in bit 29, and the fuse programmer must commit an image only
+   on an end word with a good check code and bit 29 clear. Release 1.0 has
+   no such flag, so there step 1 must hold for the whole run.
 
 The AXI4-Lite slave has a 12-bit address and 32-bit data and takes one read
 and one write at a time. Its register map, reset values and error responses
@@ -341,13 +344,12 @@ are in the *Limestone-BIRA interface*, section AXI4-Lite registers.
 Hand-off views
 --------------
 
-``make handoff`` builds the release 1.1 views in ``build/handoff``, with the
-ECO top (level ``bira_top_eco``, files under ``bira_top_eco/``) beside the
-engine's release 1.0 views, and ``make handoff-1.0`` builds the release 1.0
-views in ``build/handoff-1.0``. A file ``RELEASE`` names the release, the
-levels with their verdicts and the commit. Either target runs after
-``make signoff`` and fails,
-leaving no folder, if an input is missing. It also fails if a layout file or
+``make handoff`` builds the release 2.0 views in ``build/handoff``. A file
+``RELEASE`` names the release, the levels with their verdicts, the ``clk``
+period that each level's sign-off run read and the commit. The views of
+releases 1.0 and 1.1 are built by the same target at their own commits (see
+the README). The target runs after ``make signoff`` and fails, leaving no
+folder, if an input is missing. It also fails if a layout file or
 view differs from the one that a sign-off run read, so that netlists,
 parasitics and constraints always belong to the layout handed off.
 ``manifest.csv`` lists every file with the make target and commit that built
@@ -358,7 +360,7 @@ it, whether the work tree was dirty, its sha256, and what it is.
 
    * - Folder
      - Contents
-   * - ``bira_top/`` (1.0) or ``bira_top_eco/`` (1.1)
+   * - ``bira_top/``
      - GDS with the engines and memories merged, routed DEF, netlist and
        netlist with supply pins, SPEF at slow, typical and fast, constraints
        of modes ``func`` and ``shift``, the sign-off report
@@ -431,13 +433,11 @@ Known limitations
   that leaves the proof undecided, the engine reads OPEN, and a release
   run fails. The project's column counter check, which fails if a column
   counter's reset value can reach a drop decision, stands in for the proof
-  (*Limestone-BIRA testbench*, section Column counter check). Release 1.0
-  keeps this row; both release runs on eb49f91 gave SIGNOFF PASS, the
-  engine's proving the mutant. The README lists the open items and
+  (*Limestone-BIRA testbench*, section Column counter check). Every
+  release keeps this row. In the ``make signoff`` run of 113e37a the
+  engine proved the mutant. The README lists the open items and
   weaknesses.
-- In flat timing of the closure layout the least slack of the assembled
-  block is +0.085 ns (removal at the fast corner, from ``s_axi_aresetn``
-  and from the AXI reset synchronizer to a ``QCFG3`` register; sign-off run,
-  7c05882, and the same in the sign-off run of eb49f91), and the budget check leaves
-  the top at least 0.047 ns and the engine 0.055 ns of hold at the engine
-  pins.
+- In flat timing of the 2.0 layout at 8.00 ns the least slack of the
+  assembled block is +0.259 ns of setup and +0.097 ns of hold, and the
+  budget check leaves the top at least 0.078 ns and the engine 0.083 ns of
+  hold at the engine pins (``make signoff`` of 113e37a).
