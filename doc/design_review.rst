@@ -435,9 +435,12 @@ The release 2.0 plan (the release 1.1 function closed at 125 MHz) was
 reviewed once against the requirements, the plan and the released run
 records, for faults against the budgets and the limits. The budgets
 recomputed at 8.00 ns hold (*Engine port budgets*), and so does the argument
-that sign-off at 8.00 ns covers the specification's 8.51 ns. The rows are
-covered by runs of release 2.0, which had not been made when the rows were
-written.
+that sign-off at 8.00 ns covers the specification's 8.51 ns. The covering
+runs were made on commit 113e37a: the first 8.00 ns synthesis started the
+engine at 51.9% in the floorplan check with 30,668 cells, and the whole
+sign-off runs of both levels in ``make signoff`` passed with ``period_ns``
+8.0, their bench, gate-level runs and power at 8.00 ns, and both goals on
+the period (run records "Closure at 8.00 ns" and "Release 2.0").
 
 .. list-table::
    :header-rows: 1

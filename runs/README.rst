@@ -310,3 +310,17 @@ release 2.0 is closed in :doc:`closure_2_0` (8.51 ns up to that record).
      - 17 of 20
      - 32.2
      - PASS
+   * - :doc:`release_2_0` (make signoff, 8.00 ns)
+     - bira_engine
+     - 113e37a
+     - 26 of 30
+     - 19 of 20
+     - 35.6
+     - PASS
+   * - :doc:`release_2_0` (make signoff, 8.00 ns)
+     - bira_top
+     - 113e37a
+     - 26 of 30
+     - 17 of 20
+     - 30.7
+     - PASS

@@ -1,0 +1,92 @@
+Release 2.0
+===========
+
+Release 2.0 is the release 1.1 function, merged into the sources, closed at
+8.00 ns (125 MHz) at both levels on the release 1.0 floorplan. The layout
+is the second one of the run record "Closure at 8.00 ns" (commit 113e37a).
+This record gives the runs from a clean checkout of that commit.
+
+.. image:: bira_top_2_0.png
+   :width: 60%
+
+How the runs were made
+----------------------
+
+A clean clone of 113e37a beside the project's lock (the two limits files and
+the locked testbench), with its own empty build folder and an empty home
+folder, on a host with 15 cores and 47 GB and no other job running. The
+sign-off command ran at the pinned 6 cores. ``make signoff`` rebuilt both
+levels from the sources; their final DEFs had the same checksums as those of
+the working build behind the closure record.
+
+make signoff
+------------
+
+The target exited 0 after 1 h 15 min:
+
+.. code-block:: text
+
+   SIGNOFF PASS bira_engine: 30 passed; not applicable: frozen, rebuilt, levels, record
+     spread26.log: CPU limit 23 s, last stage 'pdr', last time 17.58 s; Property proved.
+   SIGNOFF PASS bira_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   column-check: exit 0 in 24 s
+   FLOORPLAN CHECK PASS   (engine at 51.9% start utilization, top, top's final DEF)
+   SCAN PASS              (engine 2 chains; top 8 chains, 31050 scan flops)
+   XPROP PASS             (RTL and netlists)
+   check_budget: PASS, 0 violations in 6 reports and the output loads   (8.00 ns)
+   check_budget: PASS, 0 violations in 6 reports and the output loads   (8.51 ns)
+   strict antenna deck: 31 rules, 0 markers
+   handoff: release 2.0, 67 files in build/handoff
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``bira_engine``
+     - ``bira_top``
+   * - ``period_ns``
+     - 8.0
+     - 8.0
+   * - setup / hold slack (ns)
+     - +0.250 / +0.130
+     - +0.289 / +0.090
+   * - synthesized cells
+     - 30,668
+     - 5,145
+   * - power at 8.00 ns (mW)
+     - 14.91
+     - 65.30
+   * - static IR drop
+     - 0.018%
+     - 0.151%
+   * - testbench time (s)
+     - 35.6
+     - 30.7
+   * - coverage, lines / branches
+     - 99.40% / 99.32%
+     - 99.45% / 98.96%
+   * - mutants, all / control
+     - 26 of 30 / 19 of 20
+     - 26 of 30 / 17 of 20
+   * - abort / analysis latency (cycles, at most)
+     - 9 / 506
+     - 9 / 506
+
+Both goals on ``period_ns`` (at most 8.0) and the engine's goal on
+synthesized cells (at most 34,000) passed. Flat timing of the four engines
+in place reads least setup +0.259 ns and hold +0.097 ns at 8.00 ns, and
++0.769 ns and +0.097 ns at 8.51 ns. The ``--record`` runs wrote the 2.0
+figures into ``runs/signoff.csv``, which was committed after the run
+(a8d3d17). Because of that file the hand-off's manifest marks the tree as
+having uncommitted changes.
+
+What stays open
+---------------
+
+- The engine's mutant item stays a ``tool:`` row in ``signoff/pending``.
+  This run proved mutant 26 (17.6 s of CPU), so the row only printed its
+  note. ``make column-check`` stands in.
+- E5 (4 s of testbench time margin) stays open: the bench is locked for this
+  release. It read 35.6 s at the engine and 30.7 s at the top in this run.
+- F3 and F8 stay untested, no bench case makes two collisions in one bank
+  visit, and mutant scores sit at 26 of 30, the least that 85% allows.
