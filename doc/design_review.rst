@@ -272,7 +272,11 @@ findings are F1 to F8; the interface page, section Whole banks, now carries
 each fix. A second review of the patch, the ECO stage and its configuration
 followed while they were built, and its findings are I1 to I6. The
 testbench cases are in the ``fuse`` run (*Limestone-BIRA testbench*,
-section Release 1.1 collision cases).
+section Release 1.1 collision cases). The ECO targets that rows E and I
+name (``make eco``, ``make eco-src`` and the ECO level's checks) are those of
+release 1.1 at commit cfb979c. They left the head when the change was merged
+into the sources for release 2.0, and the rows stand as the record of that
+release.
 
 .. list-table::
    :header-rows: 1
