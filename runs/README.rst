@@ -324,3 +324,17 @@ release 2.0 is closed in :doc:`closure_2_0` (8.51 ns up to that record).
      - 17 of 20
      - 30.7
      - PASS
+   * - :doc:`release_2_0` (release run, 8.00 ns)
+     - bira_engine
+     - 113e37a
+     - 26 of 30
+     - 19 of 20
+     - 36.8
+     - PASS (release bars)
+   * - :doc:`release_2_0` (release run, 8.00 ns)
+     - bira_top
+     - 113e37a
+     - 26 of 30
+     - 17 of 20
+     - 29.1
+     - PASS (release bars)

@@ -4,7 +4,8 @@ Release 2.0
 Release 2.0 is the release 1.1 function, merged into the sources, closed at
 8.00 ns (125 MHz) at both levels on the release 1.0 floorplan. The layout
 is the second one of the run record "Closure at 8.00 ns" (commit 113e37a).
-This record gives the runs from a clean checkout of that commit.
+This record gives the runs from a clean checkout of that commit, on which
+release 2.0 is declared.
 
 .. image:: bira_top_2_0.png
    :width: 60%
@@ -79,6 +80,39 @@ in place reads least setup +0.259 ns and hold +0.097 ns at 8.00 ns, and
 figures into ``runs/signoff.csv``, which was committed after the run
 (a8d3d17). Because of that file the hand-off's manifest marks the tree as
 having uncommitted changes.
+
+make release
+------------
+
+``make release`` on the same checkout, straight after, exited 0 after
+57 min:
+
+.. code-block:: text
+
+   SIGNOFF PASS bira_engine: 31 passed; not applicable: frozen, rebuilt, levels
+     spread26.log: CPU limit 23 s, last stage 'pdr', last time 15.87 s; Property proved.
+   SIGNOFF PASS bira_top: 31 passed; not applicable: frozen, rebuilt, faults
+   column-check: exit 0 in 18 s
+   handoff: release 2.0, 67 files in build/handoff
+   handoff: sign-off of bira_engine PASS
+   handoff: sign-off of bira_top PASS
+
+Both runs carried the release bars and compared their figures with the
+2.0 ``runs/signoff.csv`` (``record``, 17 of 17 items at each level), with
+``period_ns`` 8.0 at both. Testbench time was 36.8 s at the engine and
+29.1 s at the top, and the mutant scores were those of ``make signoff``.
+The hand-off's ``RELEASE`` file reads:
+
+.. code-block:: text
+
+   Limestone-BIRA release 2.0
+   levels: bira_engine PASS, bira_top PASS
+   clk period: bira_engine 8.00 ns, bira_top 8.00 ns
+   commit: 113e37a5bb0fa08bf21694761a195b5b14c4324e with uncommitted changes
+
+The uncommitted change is ``runs/signoff.csv`` as the ``make signoff``
+run wrote it, the file that was then committed in a8d3d17. Release 2.0 is
+declared on 113e37a.
 
 What stays open
 ---------------

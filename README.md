@@ -1,138 +1,125 @@
 # Limestone-BIRA
 
 Limestone-BIRA is the built-in redundancy analyzer of an SRAM compiler test
-die in IHP SG13G2 at 117.5 MHz. Four BIST controllers, one per quadrant,
-stream fail records at one per cycle. For every tested bank (up to 1,024 rows
-by 256 columns, 4 spare rows and 4 spare columns) the block counts fails by
-line, logs the fails that no must-repair line covers, and finds a repair by
+die in IHP SG13G2. Four BIST controllers, one per quadrant, stream fail
+records at one per cycle. For every tested bank (up to 1,024 rows by 256
+columns, 4 spare rows and 4 spare columns) the block counts fails by line,
+logs the fails that no must-repair line covers, and finds a repair by
 must-repair reduction, compaction into a 24 x 24 matrix, maximum bipartite
 matching and minimum vertex covers. Results go to a solution store that
 software reads over AXI4-Lite, and a formatter sends a fuse image with CRC-8
-check codes to the fuse programmer. The block is one hardened engine
-partition (`bira_engine`, three SRAMs) placed four times and a top level
-(`bira_top`, two SRAMs), 14 memories in all.
+check codes to the fuse programmer, keeping every bank of the image whole
+while banks are still tested. The block is one hardened engine partition
+(`bira_engine`, three SRAMs) placed four times and a top level (`bira_top`,
+two SRAMs), 14 memories in all. The specification asks for 117.5 MHz;
+release 2.0 is a speed grade at 125 MHz.
 
-<img src="runs/bira_top_routed.png" width="480" alt="Routed release 1.0 top: four engines, the top logic in the east strip, the keep-out in the northeast corner">
+<img src="doc/bira_top_small.png" width="480" alt="Routed release 2.0 top: four engines, the top logic in the east strip, the keep-out in the northeast corner">
 
-The released layout (release 1.0, 3888.00 x 2993.76 um). Release 1.1 changes
-about 400 cells of the east strip (run record "Functional ECO for release 1.1").
+The release 2.0 layout at 8.00 ns (3888.00 x 2993.76 um, run record
+"Closure at 8.00 ns").
 
 ## Targets
 
-| Target | Specification | Release 1.0 (run, commit) | Release 1.1 ECO level (run, commit) |
+| Target | Specification | Release 2.0 grade | Release 2.0 figure (run, commit) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | both levels, sign-off run and release runs, eb49f91; again in the release runs of d89a9f2 | SIGNOFF PASS with the release bars at all three levels (release runs, clean checkout of d89a9f2) |
-| setup, slow corner, 8.51 ns | met | engine +0.571 ns, top +0.697 ns (sign-off run, eb49f91) | +0.699 ns (release run, d89a9f2) |
-| hold, fast corner | met | engine +0.130 ns, top +0.139 ns (sign-off run, eb49f91) | +0.143 ns (release run, d89a9f2) |
-| flat timing, four engines in place | no negative slack, budget met | least +0.085 ns, budget check passes (sign-off run, eb49f91) | least +0.059 ns (hold, `u_fmt.fuse_data[4]` to `fuse_data[4]`, whose output reference register moved with the tree's mean arrival), budget check passes (`make check-budget-eco`, d89a9f2) |
-| abort latency | at most 11 cycles | 9 cycles (testbench, eb49f91) | unchanged (engine untouched) |
-| analysis latency | at most 2,000 cycles | 506 cycles at most over all runs (testbench, eb49f91) | unchanged |
-| fail records per cycle | 4 | 4.00 (testbench, eb49f91) | 4.00 (release run, d89a9f2) |
-| testbench time | 40 s, ECO level with 4 s margin | 27.0 / 28.3 s, 32.3 / 35.6 s in the release runs (eb49f91) | 39.9 s, alone on the host: the 4 s margin is **not met** (release run, d89a9f2); 36.5 s with the bench alone (`--only`, d89a9f2) |
-| cells | engine ceiling 34,000, top 28,000 | 30,539 and 5,004 (sign-off run, eb49f91) | top 5,132 (release run, d89a9f2) |
-| static IR drop | 1.5% per level | 0.017% / 0.134% (sign-off run, eb49f91) | 0.121% / 0.134% (release run, d89a9f2) |
-| DRC, LVS | clean | clean at both levels (sign-off run, eb49f91) | clean (release run, d89a9f2) |
-| power, workload | reported | 14.19 mW engine, 61.85 mW top (sign-off run, eb49f91) | 61.87 mW (release run, d89a9f2) |
-| coverage | 90% lines and branches | 99.4/99.3%, 99.4/98.9% (sign-off run, eb49f91) | 99.45/98.96% (release run, d89a9f2) |
-| mutants | 85% all modules, 70% control | 26 of 30 at both levels (sign-off run, eb49f91) | 26 of 30, control 17 of 20 (release run, d89a9f2) |
-| strict antenna deck | no marker | 0 of 31 rules (eb49f91) | 0 of 31 rules (`make strict-antenna-eco`, d89a9f2) |
-| ECO goals | cells moved 0 | | 0 moved, 413 added (at most 796), 1,206 nets rerouted (at most 1,592) (release run, d89a9f2) |
+| clk, func, slow corner | 8.51 ns | 8.00 ns | period_ns 8.0 at both levels (make signoff, 113e37a) |
+| setup / hold at sign-off | met | met | engine +0.250 / +0.130 ns, top +0.289 / +0.090 ns (make signoff, 113e37a) |
+| flat timing, four engines in place, budget check | met | met at 8.00 ns | least setup +0.259 ns, hold +0.097 ns; budget check passes (make signoff, 113e37a) |
+| the same at the specification's clock | met at 8.51 ns | | least setup +0.769 ns, hold +0.097 ns; passes (`make check-budget-spec`, make signoff, 113e37a) |
+| abort latency | at most 11 cycles | 11 | 9 cycles (testbench, make signoff, 113e37a) |
+| analysis latency | at most 2,000 cycles | 2,000 | 506 cycles at most over all runs (testbench, make signoff, 113e37a) |
+| fail records per cycle | 4 | 4 | 4.00 (testbench, make signoff, 113e37a) |
+| testbench time | 40 s | 40 s | engine 35.6 s, top 30.7 s (make signoff, 113e37a) |
+| cells | engine 34,000 | engine 34,000 | engine 30,668, top 5,145 (make signoff, 113e37a) |
+| engine start utilization | 52 +/- 1% | 52 +/- 1% | 51.9% (floorplan check, 113e37a) |
+| static IR drop | 1.5% per level | 1.5% | engine 0.018%, top 0.151% (make signoff, 113e37a) |
+| DRC, LVS, strict antenna deck | clean | clean | clean at both levels; strict deck 0 markers of 31 rules (make signoff, 113e37a) |
+| power, workload at 8.00 ns | reported | reported | engine 14.91 mW, top 65.30 mW (make signoff, 113e37a) |
+| coverage | 90% lines and branches | 90% | engine 99.40/99.32%, top 99.45/98.96% (make signoff, 113e37a) |
+| mutants | 85% all modules, 70% control | same | 26 of 30 at both levels, control 19 and 17 of 20 (make signoff, 113e37a) |
 
 ## State
 
-Release 1.0 is declared on eb49f91: in one `make signoff` from a clean
-checkout, alone on the host at the pinned 6 sign-off cores, both levels gave
-SIGNOFF PASS, and both release runs (`make release`) did too (run record
-"Release 1.0"). A `make signoff` of that released code can still end SIGNOFF
-OPEN at every level on the engine's `tool:` row: one from a clean checkout of
-6d754c6, alone on the host, gave the engine OPEN on mutants (25 of 30; the
-spread proof of mutant 26 stopped at its 23 s limit) and the top OPEN through
-its levels check, with every other check passing and `runs/signoff.csv`
-unchanged.
+Release 2.0 is built on 113e37a: the release 1.1 function, merged into the
+sources, at 8.00 ns. From a clean checkout of that commit, alone on the host
+at the pinned 6 sign-off cores, `make signoff` gave SIGNOFF PASS at both
+levels with `period_ns` 8.0 and every own check passed, and `make release`
+then gave SIGNOFF PASS with the release bars at both levels, the column
+counter check passed and the 2.0 hand-off views were built. Release 2.0 is
+declared on 113e37a (run record "Release 2.0"). The closure took two
+layouts: the period change alone met timing, and one change to the engine's
+layout constraints mended a 29 ps budget miss on its `scan_in` hold (run
+record "Closure at 8.00 ns"). The figures above are those of the `make
+signoff` run, whose `--record` runs wrote `runs/signoff.csv` (committed in
+a8d3d17). CI (`.ci/run`) runs at every landing.
 
-Release 1.1 is declared on d89a9f2. It keeps every bank of the fuse image
-whole while banks are still tested, flags an image that may be behind the
-status table (`FUSE_STATUS` bit 3, also bit 29 of the end word), and is made
-as a functional ECO on the routed release 1.0 top (*Limestone-BIRA
-interface*, section Whole banks). The RTL and testbench changes are patches
-in `eco/`, applied to a copy under `build/eco/src`, so the frozen sources
-still rebuild release 1.0 exactly. On a clean checkout of d89a9f2, alone on
-the host, `make release` gave SIGNOFF PASS with the release bars for the
-engine, the release 1.0 top and the ECO level, the column counter check
-passed and both hand-offs were built; the project's own checks of both tops
-and the strict antenna deck passed before it (run record "Release 1.1"). The
-first `make release` call on that checkout read the engine FAIL on its
-`tool:` row (mutant 26 undecided) and was run again. The ECO level's bench
-read 39.9 s in its release run, so the plan review's 4 s margin (E5) is not
-met. A `make signoff` from a clean checkout of ab88a3d gave the engine and
-the release 1.0 top SIGNOFF PASS and the ECO level FAIL on its design check,
-because the target did not make the patched copy of the sources before that
-level's run. The target now makes it; a whole `make signoff` with the fix
-has not been run. CI (`.ci/run`) on a clean clone of 0098552 with an empty home
-folder: 15 steps passed, 0 failed, in about 20 minutes (mutant 26 proved in
-the engine's step, 16.6 s).
+Release 1.1 is declared on d89a9f2 and release 1.0 on eb49f91. Release 1.1
+was a functional ECO of the routed release 1.0 top that kept the fuse image's
+banks whole and added the incomplete flag (`FUSE_STATUS` bit 3, bit 29 of
+the end word); its RTL and testbench changes are now merged into the
+sources. A `make signoff` from a clean checkout of cfb979c (release 1.1 with
+its make fix) passed at all three levels, with the own checks and both
+hand-offs (run record "Release 1.1"). Release 1.0's record is "Release 1.0".
+
+To rebuild an earlier release, check out its commit (eb49f91 for 1.0,
+cfb979c for 1.1) in a folder beside a lock that holds only the two limits
+files of `signoff/`, since the testbench that the sign-off command now
+compares did not exist in that form there, and run `make signoff`, then
+`make release`. Release 1.1 builds its top as the ECO level
+`bira_top_eco` beside the release 1.0 top.
 
 ## What is closed and what is open
 
-Closed: specification, interface and review tables (R1 to R13, S1 to S5, C1
-to C5, and for release 1.1 E1 to E5, F1 to F8 and I1 to I6, each with the
-test or run that covers it or a plain "not covered"); RTL of both levels
-frozen at b3fc343 with one later change (ec3fcf0); the self-checking
-testbench and reference model; both levels routed to GDS; equivalence,
-flat timing with the budget check, scan shift, four-state runs and the
-strict antenna deck at both tops; hand-off views with a manifest; the column
-counter check that stands in for the engine's open mutant proof.
+Closed: specification and interface; review tables (R1 to R13, S1 to S5, C1
+to C5, E1 to E5, F1 to F8, I1 to I6 and G1 to G3, each with its test or run
+or a plain "not covered"); RTL of both levels with the release 1.1 change
+merged; the self-checking testbench (locked) and reference model; both
+levels routed to GDS at 8.00 ns; equivalence, flat timing with the budget
+check at 8.00 and 8.51 ns, scan shift, four-state runs and the strict
+antenna deck; hand-off views with a manifest that names the release and its
+clock; the column counter check that stands in for the engine's open mutant
+proof.
 
 Open, and weaknesses:
 
 - tool: the engine's mutant score depends on one proof (mutant 26, column
   254's counter without its reset) that the sign-off command decides in some
   runs and not in others with the same inputs. Undecided, the engine reads
-  OPEN at 25 of 30 and every top above it OPEN through `levels`; a release
-  run then fails, and E4 asks for it to be run again alone. `make
-  column-check` stands in, since the command's bench may not reach inside
-  the design.
-- The ECO level's testbench time: 39.9 s in its release run alone on the
-  host, 36.5 s with the bench alone, against the 40 s budget and the 4 s
-  margin that E5 asks for. The twelve runs' times move by half between
-  runs; a shorter bench, without removing a check, is still to be made.
-- `make signoff` of release 1.1 from a clean checkout has not passed at the
-  ECO level (see State); its fix is untried in a whole run.
+  OPEN at 25 of 30 and the top above it OPEN through `levels`, and a release
+  run then fails and is run again (E4). `make column-check` stands in, since
+  the command's bench may not reach inside the design.
+- E5: the testbench time margin of 4 s under the 40 s budget is not held in
+  every run (39.9 s in the release 1.1 ECO level's release run). The bench
+  is locked for release 2.0, so it stays as it is.
 - All mutant scores are 26 of 30, the least that 85% allows.
-- Release 1.1: no bench case makes two collisions in one bank visit (the
-  bound is argued on the interface page; a probe sweep of one more case
-  found no lead that makes a second collision); results stored out of test order
-  (F3) and an overflow stop with a later bank in test (F8) are stated but not
-  tested; the cases rest on the release latencies and must be tuned again if
-  those move; the frozen except list names generated cells of the release
-  build.
+- No bench case makes two collisions in one bank visit, results stored out
+  of test order (F3) and an overflow stop with a later bank in test (F8) are
+  stated but not tested, and the collision cases rest on the release
+  latencies.
 - The column counter check runs in the project's own simulator runs only.
-- Hold margin is a fixed 0.1 ns; the engine is 1.92 mm2 against the first
-  estimate of 1.1 to 1.3 mm2.
+- Hold margins are fixed: 0.1 ns in the routed repair and 0.2 ns more on
+  the engine's data inputs in layout. The engine is 1.92 mm2 against the
+  first estimate of 1.1 to 1.3 mm2.
 
 ## Build
 
 The test command is `.ci/run`: in one lane the top's function checks of the
-sign-off command, in the other the model self-test, the column counter check,
-the release 1.1 ECO level's testbench on the patched copy, both levels routed
-to GDS, equivalence, early constraints, floorplan, scan, four-state and
-budget checks, and the engine's function checks. It needs the tools in
-[tools/README.rst](tools/README.rst) and the machine's `signoff` command,
-which is the project's sign-off.
+sign-off command, in the other the model self-test, the column counter
+check, both levels routed to GDS, equivalence, early constraints,
+floorplan, scan, four-state and budget checks, and the engine's function
+checks. It needs the tools in [tools/README.rst](tools/README.rst) and the
+machine's `signoff` command, which is the project's sign-off.
 
-- `make signoff`: every level from the sources, the sign-off command whole
-  with `--record` on the engine, the release 1.0 top, then `make eco` and the
-  ECO level, and the project's own checks of both tops, then the hand-off
-  views of both releases.
-- `make release`: after it, every level whole with `--release`, the column
-  counter check, and the hand-off views (`build/handoff` for release 1.1,
-  `build/handoff-1.0`).
-- `make eco`: the patched synthesis, the ECO stage on the routed top and its
-  equivalence checks; `make eco-src`: the patched copy of the sources.
+- `make signoff`: both levels from the sources, the sign-off command whole
+  with `--record` on the engine and the top, the project's own checks
+  (column counter, floorplan, scan, four-state, budget at 8.00 and 8.51 ns,
+  strict antenna), then the hand-off views.
+- `make release`: after it, both levels whole with `--release`, the column
+  counter check and the hand-off views (`build/handoff`).
 - `make route-top`, `make column-check`, `make check-budget`,
-  `make check-budget-eco`, `make scan-top`, `make scan-eco`, `make xprop`,
-  `make xprop-eco`, `make strict-antenna`, `make strict-antenna-eco`,
-  `make mutant-proof-times`.
+  `make check-budget-spec`, `make scan-top`, `make xprop`,
+  `make strict-antenna`, `make mutant-proof-times`.
 
 Documents are in `doc/`, run records in `runs/`, and everything that names a
 particular tool is in `tools/`.
