@@ -110,6 +110,10 @@ The hand-off's ``RELEASE`` file reads:
    clk period: bira_engine 8.00 ns, bira_top 8.00 ns
    commit: 113e37a5bb0fa08bf21694761a195b5b14c4324e with uncommitted changes
 
+The clock line is new in release 2.0. On a copy of the sign-off reports
+with ``period_ns`` taken out of the top's report, ``make handoff``'s script
+stopped with "no period_ns figure" and wrote no folder.
+
 The uncommitted change is ``runs/signoff.csv`` as the ``make signoff``
 run wrote it, the file that was then committed in a8d3d17. Release 2.0 is
 declared on 113e37a.

@@ -52,7 +52,8 @@ layouts: the period change alone met timing, and one change to the engine's
 layout constraints mended a 29 ps budget miss on its `scan_in` hold (run
 record "Closure at 8.00 ns"). The figures above are those of the `make
 signoff` run, whose `--record` runs wrote `runs/signoff.csv` (committed in
-a8d3d17). CI (`.ci/run`) runs at every landing.
+a8d3d17). CI (`.ci/run`) on a clean clone of dbdb43b with an empty home
+folder: 14 steps passed, 0 failed, in 18.2 minutes.
 
 Release 1.1 is declared on d89a9f2 and release 1.0 on eb49f91. Release 1.1
 was a functional ECO of the routed release 1.0 top that kept the fuse image's
