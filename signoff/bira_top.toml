@@ -49,3 +49,15 @@ reason = "every register is a 32-bit word at an aligned address, and the writabl
 [[goal]]
 figure = "period_ns"
 max = 8.0
+
+# The formatter collision check (tb/bira_fmt_check.sv, bound into the
+# formatter in make column-check, as the column counter check is into each
+# engine) fails on a visit with a third collision, which the interface page,
+# section Whole banks, rules out. This fault plants a formatter that reads a
+# bank again without waiting for the write window to close; the check must
+# then fail with its message.
+[[fault]]
+name = "formatter_rereads_early"
+patch = "tests/faults/fmt_reread_early.patch"
+command = "make column-check"
+says = "met a collision for the third time in one visit"

@@ -33,3 +33,4 @@ rtl/top/bira_top.sv
 tb/bira_tb_pkg.sv
 tb/bira_tb.sv
 tb/bira_front_check.sv
+tb/bira_fmt_check.sv

@@ -719,6 +719,15 @@ module bira_tb;
       status = int'(data[4 * (index % 8) +: 4]);
     end
     expected = b.result();
+    // An overrun test that found an earlier test of the bank waiting may end
+    // with that test's result, which the page allows to come last.
+    if (b.waiting_same != null && status != expected.status) begin
+      other = b.waiting_same.result();
+      if (status == other.status) begin
+        expected = other;
+        if (verbose) $display("bira_tb: q%0d bank %0d ends with the waiting test's result", q, b.bank);
+      end
+    end
     if (b.alt_valid) begin
       other = result_with(b, b.alt_cfg);
       if (status == other.status && status != expected.status) expected = other;
@@ -900,6 +909,7 @@ module bira_tb;
     $display("FIGURE analysis_cycles %0d", analysis_figure);
     $display("bira_tb: %0d records taken, %0d status polls, longest wait behind another bank %0d cycles",
              records_taken[0] + records_taken[1] + records_taken[2] + records_taken[3], poll_count, waiting_figure);
+    $display("bira_tb: %0d cycles of clk", cycle);
     if (errors == 0 && model.errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -406,6 +406,7 @@ package bira_tb_pkg;
     int          raise_cycle;    // edge that sampled the record raising the abort
     bit          alt_valid;      // the configuration may be either cfg or alt_cfg
     config_t     alt_cfg;
+    bira_bank    waiting_same;   // overrun test: the waiting test of the same bank at its open, if any
     int          log_rows[$];
     int          log_cols[$];
     int          mr_rows[$];
@@ -426,6 +427,7 @@ package bira_tb_pkg;
       this.engine_idle = 0;
       this.raise_cycle = -1;
       this.alt_valid = 0;
+      this.waiting_same = null;
     endfunction
 
     function int log_limit();
@@ -658,6 +660,12 @@ package bira_tb_pkg;
         end
       end
       current[q] = new(q, bank, qcfg[q], overrun, cycle);
+      // Interface page, section Whole banks: the engine can send an overrun
+      // result ahead of the result of an earlier test of the same bank that
+      // waits for its analysis, so the bank's final result may be either.
+      // With two logs taken the later of the two tests waits.
+      if (overrun && pending[q].size() >= 2 && pending[q][pending[q].size() - 1].bank == bank)
+        current[q].waiting_same = pending[q][pending[q].size() - 1];
       status[q * 32 + bank] = STATUS_IN_TEST;
       open[q] = 1;
     endfunction

@@ -1003,11 +1003,156 @@
     axi_expect(ADDR_FUSE_STATUS, {7'b0, 9'd511, 13'b0, 3'b110});
     if (fuse_valid === 1'b1) fail("a start while busy began another image");
 
-    // Again at full speed
-    check_fuse_image(100);
+    // Again at full speed, with a later bank in analysis and another open
+    overflow_with_activity();
     check_bank_table();
 
     collision_cases();
+    overrun_ahead_case();
+  endtask
+
+  // AN OVERFLOW STOP WITH LATER BANKS IN TEST
+  // The image overflows in bank 12 of quadrant 3. Bank 16 of that quadrant
+  // is tested again just before the start, so that its analysis runs as the
+  // formatter starts, and bank 20 opens and stays open until the end word has
+  // been taken. The formatter never reaches either bank, and the interface
+  // page (section Whole banks) sets incomplete for the activity all the
+  // same: the image is the first 511 lines of the table, cut short, with
+  // overflow and incomplete in FUSE_STATUS and bit 29 of the end word set.
+  task automatic overflow_with_activity();
+    logic [33:0] records[$];
+    logic [31:0] image[$];
+    logic [31:0] expected[$];
+    logic [31:0] status;
+    int run_cycles;
+    bit overflow;
+    bit stopped;
+    bit running;
+    int quadrant_of[$];
+    int bank_of[$];
+    poll_hold = 1;
+    full_bank(16, 4, records);
+    running = 1;
+    fork
+      begin
+        stream_bank(3, records, 0, 0, stream_rng[3], stopped);
+        send(3, make_record(20, 7, 7, 0, 1, 0));
+        wait (!running);
+        idle(2);
+        send(3, make_record(20, 8, 8, 0, 1, 1));
+      end
+      begin
+        // The bank's 40 records close it at edge 40, and its analysis
+        // reads them at least once, so it still runs when the start is taken.
+        idle(42);
+        capture_image(image, run_cycles, status, 0, 6000);
+        running = 0;
+      end
+    join
+    model.activity = 1;
+    model.fuse_image(expected, overflow);
+    model.activity = 0;
+    if (!overflow) fail("the overflow run with later banks in test does not overflow");
+    if (model.status[3 * 32 + 16] != STATUS_IN_TEST || model.status[3 * 32 + 20] != STATUS_IN_TEST)
+      fail("the overflow run's later banks are not in test at its end");
+    for (int k = 0; k < 13; k++) begin
+      quadrant_of.push_back(3);
+      bank_of.push_back(k);
+    end
+    compare_image("overflow run with later banks in test", image, expected, quadrant_of, bank_of);
+    if (image.size() != 512 || image[511] !== fuse_end_word(511, 1))
+      fail($sformatf("overflow run with later banks in test: end word %08h after %0d words",
+                     image.size() > 0 ? image[image.size() - 1] : 32'hx, image.size()));
+    if (status !== {7'b0, 9'd511, 12'b0, 4'b1110})
+      fail($sformatf("FUSE_STATUS %08h after the overflow run with later banks in test", status));
+    // The two banks' results, read once the engine is idle, since the held
+    // polls would count the run in their latency.
+    while (running || model.open[3]) @(posedge clk);
+    wait_engines_idle(4'h8);
+    idle(64);
+    while (model.closed[3].size() > 0) model.observed_final(3, model.closed[3].pop_front());
+    for (int bank = 16; bank <= 20; bank += 4)
+      for (int word = 0; word < 4; word++)
+        axi_expect(ADDR_STORE + 12'(4 * (4 * (96 + bank) + word)), store_word(model.stored[96 + bank], word));
+    poll_hold = 0;
+  endtask
+
+  // A BANK'S FINAL STATUS FROM AN EARLIER TEST
+  // Three tests of bank 16 of quadrant 0: the first is analyzed, the second
+  // waits in the other log and the third opens while both logs are taken, so
+  // it is overrun. Its bare end marker closes it at once, while the first
+  // analysis runs, and the engine sends its overrun result ahead of the
+  // waiting test's. The store therefore receives results 1, 3 and 2, and the
+  // bank ends with the second test's repair. The interface page (section
+  // Whole banks) allows the bank to end with either the second or the third
+  // result: the bench accepts exactly these, holds the status, the store
+  // words and the image to the one that it reads, and requires the planned
+  // order, seen as the overrun status shown before the second test's.
+  task automatic overrun_ahead_case();
+    logic [33:0] records[$];
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+    bit          stopped;
+    bit          streaming;
+    bira_bank    tests[$];
+    result_t     outcome;
+    int          seen[$];
+    int          status;
+    pulse_rst(4);
+    idle(10);
+    poll_hold = 1;
+    heavy_first_repair(16, records);
+    second_repair(16, records);
+    records.push_back(make_record(16, 0, 0, 0, 0, 1));
+    model.overrun_expected[0] = 1;
+    streaming = 1;
+    fork
+      begin
+        stream_bank(0, records, 0, 0, stream_rng[0], stopped);
+        streaming = 0;
+      end
+      begin
+        // The bank's status word, read back to back until the engine is idle
+        while (streaming) @(posedge clk);
+        for (int n = 0; n < 40; n++) begin
+          axi_read(ADDR_BANKSTAT + 12'(4 * 2), data);
+          status = int'(data[3:0]);
+          if (seen.size() == 0 || seen[seen.size() - 1] != status) seen.push_back(status);
+        end
+      end
+    join
+    wait_engines_idle(4'h1);
+    idle(64);
+    axi_read(ADDR_BANKSTAT + 12'(4 * 2), data);
+    status = int'(data[3:0]);
+    if (seen[seen.size() - 1] != status) seen.push_back(status);
+
+    tests = model.closed[0];
+    if (tests.size() != 3 || !tests[2].overrun || tests[2].waiting_same != tests[1]) begin
+      fail("overrun ahead case: the bench model does not hold the three tests as planned");
+      return;
+    end
+    while (model.closed[0].size() > 0) model.observed_final(0, model.closed[0].pop_front());
+    if (status == STATUS_OVERRUN) outcome = tests[2].result();
+    else outcome = tests[1].result();
+    if (status != outcome.status)
+      fail($sformatf("overrun ahead case: final status %0d, the page allows %0d (second test) or %0d (overrun)",
+                     status, tests[1].result().status, STATUS_OVERRUN));
+    begin
+      string text;
+      text = "";
+      foreach (seen[i]) text = {text, $sformatf(" %0d", seen[i])};
+      $display("bira_tb: overrun ahead case: statuses seen%s", text);
+    end
+    if (status != STATUS_REPAIRED || seen.find_first_index(x) with (x == STATUS_OVERRUN) .size() == 0)
+      fail("overrun ahead case not met as planned: the overrun result was not seen ahead of the second test's");
+    model.status[16] = outcome.status;
+    model.stored[16] = outcome;
+    for (int word = 0; word < 4; word++) axi_expect(ADDR_STORE + 12'(4 * (4 * 16 + word)), store_word(outcome, word));
+    check_bank_table();
+    check_fuse_image(100);
+    poll_hold = 0;
   endtask
 
   // RELEASE 1.1 COLLISIONS
@@ -1018,7 +1163,10 @@
   localparam int CASE_COLLIDE = 2;     // a result of the bank, then the next one while the formatter reads it
   localparam int CASE_OVERRUN = 3;     // an analyzed result of the bank, then its overrun result
   localparam int CASE_RETEST  = 4;     // a retest opens just before the formatter reaches the bank
+  localparam int CASE_TWO     = 5;     // two collisions in one visit: an analyzed result, then an overrun one
   localparam int START_EDGE   = 160;
+  localparam int TWO_LEAD     = 26;    // two collisions: first record, edges after the round's base
+  localparam int TWO_CLOSE    = 120;   // two collisions: the overrun test's last record, edges after the first
 
   function automatic void first_repair(int bank, ref logic [33:0] records[$]);
     int rows[$] = '{300, 301, 302, 303, 304, 305};
@@ -1030,6 +1178,16 @@
     int rows[$] = '{600, 601, 602, 610, 611, 620, 621};
     int cols[$] = '{20, 21, 22, 50, 50, 60, 60};
     foreach (rows[i]) records.push_back(make_record(bank, rows[i], cols[i], 0, 1, i == rows.size() - 1));
+  endfunction
+
+  // The first repair with eight more fails in rows 300 and 301, which become
+  // must-repair while streaming. The repair is the same, and the analysis
+  // reads 14 logged fails in each pass, so its log is still taken 14 cycles
+  // after the close (section Assumptions of the testbench notes).
+  function automatic void heavy_first_repair(int bank, ref logic [33:0] records[$]);
+    for (int row = 300; row < 302; row++)
+      for (int col = 100; col < 104; col++) records.push_back(make_record(bank, row, col, 0, 1, 0));
+    first_repair(bank, records);
   endfunction
 
   function automatic result_t first_result(int q, int bank);
@@ -1046,6 +1204,10 @@
     bit stopped;
     if (kind == CASE_NONE) return;
     while (cycle < at) @(posedge clk);
+    if (kind == CASE_TWO) begin
+      two_collision_stream(q, bank, at);
+      return;
+    end
     if (kind != CASE_RETEST) first_repair(bank, records);
     if (kind == CASE_COLLIDE || kind == CASE_RETEST) second_repair(bank, records);
 
@@ -1062,7 +1224,7 @@
   // image. The run time counts from the edge that takes the start to the
   // edge that takes the end word.
   task automatic capture_image(output logic [31:0] image[$], output int run_cycles, output logic [31:0] status,
-                               input bit check_clear);
+                               input bit check_clear, input int limit = 2000);
     fuse_seen.delete();
     fuse_index = 0;
     fuse_end_cycle = -1;
@@ -1072,7 +1234,7 @@
     axi_write(ADDR_FUSE_CTRL, 32'h1);
     run_cycles = write_accept_cycle;
     if (check_clear) axi_expect(ADDR_FUSE_STATUS, 32'h1, 32'hB);
-    for (int waited = 0; fuse_active && waited < 2000; waited++) idle(1);
+    for (int waited = 0; fuse_active && waited < limit; waited++) idle(1);
     if (fuse_active) fail("formatter never sent its end word");
     run_cycles = fuse_end_cycle - run_cycles;
     fuse_active = 0;
@@ -1128,7 +1290,7 @@
   // edge of the AXI clock. A collision may add at most 20 cycles and each
   // result stored during the run 4 more, and a bank skipped in test saves at
   // least its six load cycles.
-  task automatic collision_round(int banks[4], int kinds[4], int leads[4], int collisions);
+  task automatic collision_round(int banks[4], int kinds[4], int leads[4], int collisions, int least_extra = -1);
     logic [31:0] image[$];
     logic [31:0] again[$];
     logic [31:0] expected[$];
@@ -1145,7 +1307,7 @@
     results = 0;
     for (int q = 0; q < 4; q++) begin
       if (kinds[q] == CASE_NONE) continue;
-      results += kinds[q] == CASE_OVERRUN ? 3 : kinds[q] == CASE_COLLIDE ? 2 : 1;
+      results += (kinds[q] == CASE_OVERRUN || kinds[q] == CASE_TWO) ? 3 : kinds[q] == CASE_COLLIDE ? 2 : 1;
       if (kinds[q] == CASE_FIRST) continue;
       quadrant_of.push_back(q);
       bank_of.push_back(banks[q]);
@@ -1201,7 +1363,7 @@
     if (!skipping && run_cycles > reference_cycles + 20 * collisions + 4 * results)
       fail($sformatf("%0d collisions and %0d results took %0d cycles over the run at rest", collisions, results,
                      run_cycles - reference_cycles));
-    if (!skipping && run_cycles < reference_cycles + collisions)
+    if (!skipping && run_cycles < reference_cycles + (least_extra >= 0 ? least_extra : collisions))
       fail($sformatf("collisions not met as planned: %0d cycles over the run at rest", run_cycles - reference_cycles));
   endtask
 
@@ -1221,6 +1383,34 @@
 
     // A retest that shows in test 2 cycles before the bank's turn
     collision_round('{16, 16, 16, 16}, '{CASE_NONE, CASE_NONE, CASE_RETEST, CASE_NONE}, '{0, 0, 260, 0}, 0);
+
+    // Two collisions in one visit
+    pulse_rst(4);
+    idle(10);
+    collision_round('{16, 16, 16, 16}, '{CASE_TWO, CASE_NONE, CASE_NONE, CASE_NONE}, '{TWO_LEAD, 0, 0, 0}, 2, 17);
+  endtask
+
+  // TWO COLLISIONS IN ONE VISIT
+  // Tests of bank 16: the first is analyzed, the second waits in the other
+  // log, and the third opens while both logs are taken (overrun). The third
+  // stays open while the first result is sent and the second test's analysis
+  // starts, and its last record comes before the second result's first beat,
+  // so its overrun result follows the second result. The first result is
+  // stored before the run, so the status reads repaired at the bank's turn;
+  // the second result's window opens during the load (first collision); the
+  // reread at b+13 reads its code, repaired, and the overrun result's window
+  // opens during the second load (second collision); the next reread reads
+  // overrun and the bank is left out.
+  task automatic two_collision_stream(int q, int bank, int at);
+    logic [33:0] records[$];
+    bit stopped;
+    heavy_first_repair(bank, records);
+    second_repair(bank, records);
+    model.overrun_expected[q] = 1;
+    records.push_back(make_record(bank, 0, 0, 0, 0, 0));
+    stream_bank(q, records, 0, 0, stream_rng[q], stopped);
+    while (cycle < at + TWO_CLOSE) @(posedge clk);
+    send(q, make_record(bank, 0, 0, 0, 0, 1));
   endtask
 
   // WORKLOAD
