@@ -315,8 +315,9 @@ release.
      - The bound is the rest of the window plus one reread, and termination
        rests on the overrun result ending the visit.
      - ``test=fuse`` round 2 (quadrant 1): analyzed then overrun result,
-       one collision, run time against the bound. A visit with two
-       collisions is not built in the bench.
+       one collision, run time against the bound. Since release 2.1,
+       ``test=fuse`` round 4 builds a visit with two collisions (section
+       Release 2.1 cases of the testbench notes).
    * - E4
      - The ECO level's levels check takes the engine's verdict on the same
        GDS, and the engine's mutant proof is not repeatable.
@@ -349,14 +350,26 @@ release.
      - medium
      - The argument now rests on the overrun status ending the visit and
        on 21 cycles between two analyzed results of one engine.
-     - interface page; ``test=fuse`` round 2 (quadrant 1)
+     - interface page; ``test=fuse`` round 2 (quadrant 1); since release
+       2.1, ``test=fuse`` round 4: an analyzed result and then an overrun
+       one of the same bank meet one visit, the second at the reread, and
+       the overrun status ends it. The formatter collision check fails any
+       run on a third collision in one visit and the ``fuse`` run if no
+       visit met two (seen failing on the fault
+       ``formatter_rereads_early`` and on a bench with the overrun record
+       moved after the second result)
    * - F3
      - Results of one bank can be stored out of test order, so the final
        status can be that of the second of three tests.
      - medium
-     - Stated on the interface page. The engine is unchanged.
-     - not covered: the bench model expects the last test's status, and the
-       E3 case keeps the two logs on different banks
+     - Stated on the interface page, which since release 2.1 also says
+       when an overrun result is sent. The engine is unchanged.
+     - ``test=fuse``, case "A bank's final status from an earlier test"
+       (release 2.1): three tests of one bank, results stored 1, 3, 2, the
+       statuses read in test, repaired, overrun, repaired; the bench model
+       accepts the second or the third result and nothing else, and the
+       store words, table and image are held to the one shown. Up to
+       release 2.0 not covered
    * - F4
      - Collision boundaries were not given to the cycle, and a port-level
        bench could not predict which result it gets.
@@ -391,7 +404,11 @@ release.
        nothing about them.
      - low
      - Stated on the interface page.
-     - not covered
+     - ``test=fuse``, case "Overflow stop with later banks in test"
+       (release 2.1): the second overflowing image with a bank of quadrant
+       3 in analysis and another open, neither visited; image, end word
+       and ``FUSE_STATUS`` (overflow and incomplete) against the page. Up
+       to release 2.0 not covered
    * - I1
      - The frozen check's start was the release database, which the sign-off
        command cannot read (schema 0.139 against 0.129).

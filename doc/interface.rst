@@ -428,6 +428,14 @@ visit ends. Note that the engine can send a bank's overrun result ahead of
 the result of an earlier test of that bank that waits for its analysis, so
 the bank's final status can be that earlier test's.
 
+An engine sends an overrun result between two analysis results: when an
+overrun bank closes while a result is being analyzed or sent, its overrun
+result follows that result and comes ahead of the result of the bank that
+waits in the other log. Whether the overrun bank closes before that result
+has been sent depends on cycles inside the engine that the ports do not
+show, so a bank whose earlier test waits when its overrun test opens can end
+with the result of either test.
+
 A collision adds at most 20 cycles to the formatter's run, and each result
 written during the run takes the store port for 4 more. With ``fuse_ready``
 held high, a run in which R results are stored therefore takes at most

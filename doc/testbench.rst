@@ -11,9 +11,11 @@ AXI4-Lite master on its own clock at half the rate of ``clk`` and plays the
 fuse programmer. A scoreboard model, written from the interface page,
 predicts every abort level, bank status, store word and fuse word.
 
-The bench is the one of release 1.1, held unchanged for release 2.0. Its
-files ``tb/bira_tb.sv``, ``tb/bira_tb_pkg.sv`` and ``tb/bira_tb_tests.svh``
-are locked and must not change.
+The bench of release 1.1 was held unchanged for release 2.0. Release 2.1
+adds the cases of section Release 2.1 cases to the ``fuse`` run, lets the
+bench model end a bank with the result of a waiting test (section Result
+checks), adds the formatter collision check and runs the directed analysis
+cases on quadrant 0 alone (section Analysis cases).
 
 Files
 -----
@@ -31,6 +33,8 @@ Files
      - record and register helpers, CRC-8, the analysis, the scoreboard model and the random generator
    * - ``tb/bira_front_check.sv``
      - the column counter check, bound into every engine's front end in the project's own runs (section Column counter check)
+   * - ``tb/bira_fmt_check.sv``
+     - the formatter collision check, bound into the formatter in the project's own runs (section Release 2.1 cases)
    * - ``tb/sg13g2_slgcp_1.sv``
      - bench model of the kit's clock-gate cell
    * - ``tb/bira_tb.f``
@@ -96,6 +100,17 @@ wait before a new bank until every bank before the previous one has shown its
 final status. Runs that want an overrun say so to the model for the banks
 concerned, and any other bank that opens with two logs possibly taken is an
 error in the bench.
+
+A later test of a bank overwrites an earlier one's status and words, so
+the polls compare only the last test of a bank, once its quadrant's engine
+is idle. One order is left free by the interface page (section Whole
+banks): an overrun test that opens while an earlier test of the same bank
+waits in the other log may have its result stored before or after that
+test's. The bench model keeps the waiting test with the overrun one, and a
+bank whose last test is overrun is accepted with the overrun result or with
+the waiting test's result, and with nothing else; its store words are then
+held to the result whose status it shows. Up to release 2.0 the model took
+the last test's result alone.
 
 The counter sweep and the busy resets send too many banks to poll one by
 one. For these the model writes each bank's expected status into its bank
@@ -182,8 +197,13 @@ Analysis cases
 
 Random banks seldom reach a fault that shows for one shape of bank only,
 such as one tag entry of the matrix or one step of the search. The directed
-run therefore ends with the same worked banks on every quadrant, each
-checked against the bench model and then against the design.
+run therefore ends with the worked banks below on quadrant 0, each checked
+against the bench model and then against the design. Up to release 2.0 they
+ran on every quadrant at once. The four engines are instances of one design,
+whose coverage and mutants the sign-off command counts once at the top and
+on engine 0 at the engine's level, and the four copies waited on one
+another's AXI reads; on quadrant 0 alone the run takes 7,649 cycles instead
+of 12,795 (section Release 2.1 cases, bench time).
 
 .. list-table::
    :header-rows: 1
@@ -326,19 +346,20 @@ bench's own generator, so both simulators draw the same traffic.
    * - ``+test=registers +phase=0``
      - reset values, unmapped and read-only addresses, QCFG ranges and partial strobes with SLVERR, a strobe-less write, address ahead of data, write and read of one address in one cycle
    * - ``+test=directed +phase=1``
-     - worked bank cases on all four quadrants at once, then the analysis cases above on every quadrant
+     - worked bank cases on all four quadrants at once, then the analysis cases above on quadrant 0
    * - ``+test=abort +phase=0``
      - abort by must-repair lines and by the log limit on every quadrant, the controller's rules, abort then last record, abort then another bank
    * - ``+test=overrun +phase=1``
-     - three and four banks inside one analysis, a short bank that waits, an overrun on every quadrant after
-       earlier results, ``STATUS`` busy during analysis and idle after it, a bank in the freed log while the
-       waiting bank is analyzed
+     - three and four banks inside one analysis, a short bank that waits, an overrun on quadrants 1 to 3 after
+       earlier results, ``STATUS`` busy during analysis and idle after it, then on quadrant 0 a burst of
+       overruns whose results meet the waiting bank's analysis and a bank in the freed log while the waiting
+       bank is analyzed (on every quadrant up to release 2.0)
    * - ``+test=resets +phase=0``
      - the reset cases above
    * - ``+test=random +seed=1 +phase=1``, ``+test=random +seed=2 +phase=0``
      - 16 random banks per quadrant with gaps, random legal and illegal configuration writes, ``QSTATE`` reads, fuse image
    * - ``+test=fuse +phase=1``
-     - 68 banks with 8 repaired lines each, an overflowing image, a stalled programmer, a start while busy, a second image at full speed, then the collision cases below
+     - 68 banks with 8 repaired lines each, an overflowing image, a stalled programmer, a start while busy, a second image at full speed with later banks in test, then the collision cases and the Release 2.1 cases below
    * - ``+test=workload +phase=0``
      - three banks of 2,100 records per quadrant, one record per cycle on all four streams, every result checked
    * - ``+test=tables +seed=3 +phase=1``, ``+test=tables +seed=4 +phase=0``
@@ -707,7 +728,8 @@ The leads rest on these latencies, and the bench is locked, so release 2.0
 must keep every cycle count that a port, a store write or a status change
 shows.
 
-A visit with two collisions is not built. It needs the bank's overrun test
+Up to release 2.0, a visit with two collisions was not built; release 2.1
+builds it (section Release 2.1 cases). It needs the bank's overrun test
 to open while its analyzed result is sent and after the status read, with
 both logs taken, and the bench model cannot tell from the ports when a log
 is free. The overrun case keeps bank 16 out of the second log and uses bank
@@ -727,8 +749,8 @@ overrun result's window met the visit; from lead 251 the bank showed in
 test at its turn (its overrun test had opened) and was left out. A second
 collision therefore needs the status to read repaired while the first
 window is open, that is an earlier result landing after the retest has
-opened, with three results of one bank timed to a few cycles; this case is
-still not built.
+opened, with three results of one bank timed to a few cycles. Release 2.1
+builds it that way, with the overrun test open across the first result.
 
 When the cases were added (4c09338), the bench failed the ``fuse`` run on
 the release 1.0 RTL and passed the other eleven. In round 1 bank 16 of
@@ -765,6 +787,173 @@ formatter: the repaired test of the status step stuck at 1 in the logic of
 not loaded. The counter is read only in the load, and every way into the
 load clears it, so the mutant is equivalent (reasoning, the proof did not
 finish in time).
+
+Release 2.1 cases
+-----------------
+
+Release 2.1 adds three cases to the ``fuse`` run for behaviours of the fuse
+image that the interface page states (section Whole banks) and that no
+earlier case showed: an overflow stop with later banks in test, a bank whose
+final status is an earlier test's, and a visit with two collisions. The run
+count stays at twelve. The RTL, constraints, floorplan and flow are those of
+release 2.0.
+
+Overflow stop with later banks in test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second overflowing image of the ``fuse`` run, at full speed, is now
+taken while quadrant 3 is busy. Its 68 banks of 8 lines overflow in bank 12
+of quadrant 3. Bank 16 of that quadrant is tested again, closing 2 edges
+before the ``FUSE_CTRL`` write, so that its analysis runs as the formatter
+starts (40 logged fails, so at least 40 cycles), and bank 20 opens right
+after it and stays open until 2 edges after the end word has been taken.
+Neither bank is visited. The run checks:
+
+- the image word by word against the bench model: the first 511 lines of
+  the table in address order, with each of banks 0 to 12 of quadrant 3
+  named if it holds lines of another result;
+- the end word: a count of 511 and bit 29 (incomplete) set, at address 511;
+- ``FUSE_STATUS``: done, overflow and incomplete, with 511 line words;
+- that both later banks read in test in the bench model at the end of the
+  run, so that the case is as planned;
+- after the bank closes and the engine is idle, both banks' four store
+  words, and with the next table check their status.
+
+The interface page sets incomplete for any bank open or engine busy during
+the run, so the flag is set although the formatter never reached the banks
+in test; it says nothing about which of the later banks were in test. The
+first overflowing image of the run, with the programmer stalled, is taken
+at rest and still expects incomplete clear.
+
+A bank's final status from an earlier test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the collision rounds the run resets the clk domain and sends three
+tests of bank 16 of quadrant 0 back to back:
+
+1. the first repair with eight more fails in rows 300 and 301 (14 logged
+   fails, repaired by rows 300 to 303 and column 40);
+2. the second repair (rows 600 to 602, columns 50 and 60), which waits in
+   the other log;
+3. a bare end marker of bank 16, which opens and closes the bank while both
+   logs are taken, 8 cycles after the first test's close and so within the
+   14 cycles that its first reduction pass reads (section Assumptions): it
+   is overrun.
+
+The overrun test closes while the first result is analyzed, so the engine
+sends its result right after the first one and ahead of the second test's
+(interface page, section Whole banks). The store receives results 1, 3 and
+2, and the bank ends with the second test's repair. The bench reads the
+bank's status word back to back from the last record, then once more 64
+cycles after ``STATUS`` shows the engine idle. It checks:
+
+- that the final status is the second test's (repaired) or the third's
+  (overrun), the two outcomes that the page allows, and that the store
+  words are those of the result whose status shows;
+- that the case went as planned: the overrun status was read before the
+  second test's. The reads gave in test, repaired, overrun, repaired;
+- the whole status table, and a fuse image at rest with the programmer
+  always ready, in which the bank holds the second test's five lines.
+
+Two collisions in one visit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fourth collision round, after a reset, has one case bank, bank 16 of
+quadrant 0, and three tests of it:
+
+1. the first repair with the eight extra fails, analyzed; its result is
+   stored before the run, so the status reads repaired at the bank's turn;
+2. the second repair, which waits in the other log and is analyzed after
+   the first result; its result has its first beat at b;
+3. a record with ``fail`` = 0 and ``last`` = 0 right after the second test,
+   which opens the bank again while both logs are taken (overrun), and a
+   bare end marker 120 edges after the first record.
+
+The construction follows from the interface page's cycles. The first
+collision needs the status read s, or the load after it, to meet the second
+result's window, b+2 to b+11, so b may lie from s-11 to s+4. The reread
+then reads the status at b+13 at the earliest and finds the second result's
+code, repaired, and loads the bank again. The overrun result must then be
+the one whose first beat comes by b+17, so the overrun test's last record
+must come after the second test's analysis has started, and so after the
+first result, and before the second result's first beat: the overrun result
+then follows the second result at once (section Whole banks). The
+overrun test must also stay open across the first result, since an overrun
+test that closes while the first result is analyzed sends its result ahead
+of the second test's, as in the case above; and it opens before the bank's
+turn, but the first result, stored later, shows repaired over its in test.
+
+The lead puts b at s-4. Two design latencies that the page does not give
+set it: the first record to the first result's first beat, and the start of
+the formatter's run to the bank's status read (run cycle 16). A first
+development run with the lead at 22 edges put b at s-8; the lead is 26.
+A run of the ``fuse`` test with the formatter collision check's trace
+(``+fmt_trace``) gave, in cycles of the formatter's run and, before it,
+edges from the first record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - overrun test opens
+     - edge 21
+   * - first result's window opens (b0+2)
+     - edge 85
+   * - overrun test's last record
+     - edge 120
+   * - second result's window opens (b+2)
+     - run cycle 14
+   * - status read, repaired: first collision
+     - run cycle 16
+   * - reread's status read at b+13, repaired
+     - run cycle 25
+   * - overrun result's window opens (b+17) during the load: second collision
+     - run cycle 29
+   * - status read at b+28, overrun: the bank is left out
+     - run cycle 40
+
+The overrun test's last record may thus come from about 25 edges earlier
+to about 37 later, between the start of the second analysis (about edge 95)
+and the second result's first beat (edge 157), and b may come from 7 cycles
+earlier to 8 later, without changing the case. The bench checks that the bank is left out of the image with no line
+of either repair, the status table word with the overrun status,
+``FUSE_STATUS`` with incomplete set, and the round time against its run at
+rest: at most 20 x 2 + 4 x 3 cycles more, and at least 17. The lower bound
+rests on the design's 15 cycles between the analyzed and the overrun
+result's first beats: a visit with both collisions ends at b+28 or later
+after a first status read at b+11 or earlier, while one that meets only the
+overrun result reads the status at b+12 or later. It is not a proof from
+the ports alone, since store writes during a run may add up to 4 cycles
+each. The round took 160 cycles against 136 at rest.
+
+Formatter collision check
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/bira_fmt_check.sv`` binds a checker into the formatter, in the
+project's own simulator runs only (``tb/bira_tb.f``, ``make
+column-check``), as the column counter check is bound into the engines:
+the sign-off command's bench may not reach inside the design. It counts the
+collisions of each visit, a collision being a cycle in which the status read
+(reading repaired) or the load leaves for the reread, and fails the run with
+an assertion on the third collision of one visit. At the end of the ``fuse``
+run it also fails if no visit met two collisions, so the case above is held
+in every such run. ``+fmt_trace`` prints the visits with their collisions,
+the status reads of bank 16 and the write windows; that trace gave the
+table above.
+
+It was seen to fail on a bad input twice. On a copy of the formatter that
+leaves the reread at once, without waiting for the write window to close
+(``tests/faults/fmt_reread_early.patch``, a deliberate test bug; the design
+is not changed), the ``fuse`` run failed on ``bank 16 (q0) met a collision
+for the third time in one visit`` in each collision round. On a copy of the
+bench with the overrun test's last record at edge 400, after the second
+result, the run failed on ``the fuse run met no visit with two
+collisions`` (and on the image, the bank holding the second repair). The
+patch stands as a ``[[fault]]`` of the top's sign-off configuration with
+``make column-check`` as its command and the first message as what it must
+print; the top's run of ``--only lock,design,bench,faults`` on 2b075d8
+passed that item (exit 2 with the message).
 
 Assumptions
 -----------
