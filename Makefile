@@ -59,7 +59,7 @@ power-sources:
 # view that those runs did not read. HANDOFF_UNJUDGED=allow hands them off
 # anyway and marks each such file in the manifest.
 HANDOFF = build/handoff
-HANDOFF_RELEASE = 2.0
+HANDOFF_RELEASE = 2.1
 HANDOFF_UNJUDGED ?=
 
 handoff:
@@ -130,8 +130,9 @@ signoff: route-top
 
 # Release runs on the layout that make signoff built: both levels whole with
 # the release bars, the top whatever the engine's run gives, the column
-# counter check that stands in for the engine's open mutant proof, then the
-# hand-off views from these runs.
+# counter check that stands in for the engine's open mutant proof (with the
+# formatter collision check in the same runs), then the hand-off views from
+# these runs.
 release:
 	status=0; \
 	$(SIGNOFF) run signoff/bira_engine.toml -j $(SIGNOFF_JOBS) --release || status=1; \
