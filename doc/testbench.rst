@@ -14,8 +14,7 @@ predicts every abort level, bank status, store word and fuse word.
 The bench of release 1.1 was held unchanged for release 2.0. Release 2.1
 adds the cases of section Release 2.1 cases to the ``fuse`` run, lets the
 bench model end a bank with the result of a waiting test (section Result
-checks), adds the formatter collision check and runs the directed analysis
-cases on quadrant 0 alone (section Analysis cases).
+checks) and adds the formatter collision check.
 
 Files
 -----
@@ -197,13 +196,10 @@ Analysis cases
 
 Random banks seldom reach a fault that shows for one shape of bank only,
 such as one tag entry of the matrix or one step of the search. The directed
-run therefore ends with the worked banks below on quadrant 0, each checked
-against the bench model and then against the design. Up to release 2.0 they
-ran on every quadrant at once. The four engines are instances of one design,
-whose coverage and mutants the sign-off command counts once at the top and
-on engine 0 at the engine's level, and the four copies waited on one
-another's AXI reads; on quadrant 0 alone the run takes 7,649 cycles instead
-of 12,795 (section Release 2.1 cases, bench time).
+run therefore ends with the same worked banks on every quadrant, each
+checked against the bench model and then against the design. The top's
+mutants are drawn in one engine instance each, so every quadrant needs the
+cases (section Release 2.1 cases, bench time).
 
 .. list-table::
    :header-rows: 1
@@ -346,14 +342,13 @@ bench's own generator, so both simulators draw the same traffic.
    * - ``+test=registers +phase=0``
      - reset values, unmapped and read-only addresses, QCFG ranges and partial strobes with SLVERR, a strobe-less write, address ahead of data, write and read of one address in one cycle
    * - ``+test=directed +phase=1``
-     - worked bank cases on all four quadrants at once, then the analysis cases above on quadrant 0
+     - worked bank cases on all four quadrants at once, then the analysis cases above on every quadrant
    * - ``+test=abort +phase=0``
      - abort by must-repair lines and by the log limit on every quadrant, the controller's rules, abort then last record, abort then another bank
    * - ``+test=overrun +phase=1``
-     - three and four banks inside one analysis, a short bank that waits, an overrun on quadrants 1 to 3 after
-       earlier results, ``STATUS`` busy during analysis and idle after it, then on quadrant 0 a burst of
-       overruns whose results meet the waiting bank's analysis and a bank in the freed log while the waiting
-       bank is analyzed (on every quadrant up to release 2.0)
+     - three and four banks inside one analysis, a short bank that waits, an overrun on every quadrant after
+       earlier results, ``STATUS`` busy during analysis and idle after it, a bank in the freed log while the
+       waiting bank is analyzed
    * - ``+test=resets +phase=0``
      - the reset cases above
    * - ``+test=random +seed=1 +phase=1``, ``+test=random +seed=2 +phase=0``

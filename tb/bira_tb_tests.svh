@@ -593,10 +593,12 @@
       directed_q2();
       directed_q3();
     join
-    // On quadrant 0 alone: the engines are instances of one design, whose
-    // coverage counts them once, and the engine's own runs measure engine 0.
-    // The four copies of release 2.0 waited on one another's AXI reads.
-    analysis_cases(0);
+    fork
+      analysis_cases(0);
+      analysis_cases(1);
+      analysis_cases(2);
+      analysis_cases(3);
+    join
     drain();
     check_bank_table();
     check_fuse_image();
@@ -830,12 +832,14 @@
       end
     join
     drain();
-    // The burst and the chain on quadrant 0 alone: the engines are instances
-    // of one design, whose coverage and mutants the sign-off command counts
-    // once. Up to release 2.0 they ran on every quadrant.
-    overrun_burst(0);
+    fork
+      overrun_burst(0);
+      overrun_burst(1);
+      overrun_burst(2);
+      overrun_burst(3);
+    join
     drain();
-    overrun_then_chain(0);
+    for (int q = 0; q < 4; q++) overrun_then_chain(q);
     axi_expect(ADDR_STATUS, 32'h0, 32'hF);
     check_bank_table();
     check_fuse_image();
@@ -866,7 +870,8 @@
   endtask
 
   // The waiting bank starts its analysis while an overrun result is sent,
-  // and a bank closes in the freed log while that analysis runs.
+  // and a bank closes in the freed log while that analysis runs. Quadrants
+  // take turns, so that the polling sees each result early.
   task automatic overrun_then_chain(int q);
     logic [33:0] records[$];
     bit stopped;
