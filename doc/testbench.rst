@@ -199,7 +199,7 @@ such as one tag entry of the matrix or one step of the search. The directed
 run therefore ends with the same worked banks on every quadrant, each
 checked against the bench model and then against the design. The top's
 mutants are drawn in one engine instance each, so every quadrant needs the
-cases (section Release 2.1 cases, bench time).
+cases (section Release 2.1 cases, Bench time).
 
 .. list-table::
    :header-rows: 1
@@ -949,6 +949,53 @@ patch stands as a ``[[fault]]`` of the top's sign-off configuration with
 ``make column-check`` as its command and the first message as what it must
 print; the top's run of ``--only lock,design,bench,faults`` on 2b075d8
 passed that item (exit 2 with the message).
+
+Bench time
+~~~~~~~~~~
+
+The sign-off command sums the wall time of the twelve runs
+(``rtl_simulation_s``) and runs six of them at once at the pinned 6 cores;
+its budget is 40 s, and review row E5 asks for 4 s of margin, at most 36 s
+at each level in a whole ``make signoff`` alone on the host.
+
+Before the release 2.1 cases, the ``make signoff`` run of release 2.0
+(113e37a) read 35.6 s at the engine and 30.7 s at the top, and its release
+run 36.8 s and 29.1 s. With the cases (2b075d8) the ``fuse`` run simulates
+102 us instead of 86 us (12,385 cycles of ``clk``), and
+``--only lock,design,bench`` runs, alone on the host, read 35.8 s at the
+engine and 36.2 s at the top. The top's bench program, run one run at a time
+with nothing else on the host, took 30.6 s for the twelve runs, so running
+six at once adds about a sixth to each run's wall time.
+
+Three attempts to shorten the runs were made and none is kept:
+
+1. The directed analysis cases, the overrun burst and the freed-log chain on
+   quadrant 0 alone, since line and branch coverage count the four engines
+   once: the directed run fell from 12,795 to 7,649 cycles and the overrun
+   run from 9,373 to 4,581, coverage was unchanged at both levels, and the
+   engine's bench read 28.5 s (with another sign-off run on the host). But
+   the top's mutant check then caught 23 of 30, below 85%: the top draws
+   each mutant in one engine instance, and survivors 6, 22 and 29 sit in
+   engines 1 and 3. Reverted (331b253).
+2. The store words of a bank read after its status, whenever no status poll
+   is due, so that its quadrant's next bank need not wait for four more AXI
+   reads: most runs grew (directed 15,071 cycles, resets 17,198, tables
+   12,253 and 12,082, cases 30,744), and 4 to 15 banks per run lost their
+   store check to a retest of the same bank before the reads. Not kept.
+3. The AXI master always ready for read responses instead of 70% of its
+   cycles: 2.2% fewer cycles over the twelve runs (118,233 against
+   120,891), and no read would then hold a response. Not kept.
+
+What limits the time: each checked bank costs five AXI reads of about 16
+cycles of ``clk`` through the clock-domain bridge, and a quadrant's next
+bank but one waits for them, since a bank may open only while a log is
+known to be free; the case files are spaced for the same reads. Per cycle,
+a profile of the directed run on the command's simulator build put the
+time in the design's evaluation and its clock-edge triggers (2,566 clock
+gates in the synthesized design, 633 in each engine), with no bench
+function among the top entries, so only fewer cycles would help, and the
+cycles that remain carry the checks and the engine instances' stimulus that
+the mutant scores need.
 
 Assumptions
 -----------
