@@ -333,7 +333,12 @@ release.
        at least 4 s of margin.
      - the ECO level's bench time in its whole run. Not met: 39.9 s in the
        release run of d89a9f2, alone on the host (run record "Release
-       1.1"), 36.5 s with the bench alone
+       1.1"), 36.5 s with the bench alone. Since release 2.1 each level's
+       bench is held to 36 s in its whole ``make signoff`` run: 28.9 s at
+       the engine and 27.3 s at the top on ca10d38 with the release 2.1
+       cases, and 34.2 s and 31.5 s in the release run (run record
+       "Release 2.1"); the figure varies by several seconds between runs
+       (testbench notes, section Release 2.1 cases)
    * - F1
      - A clear incomplete flag did not mean a current image: a late result
        of an earlier test, or an overrun result sent ahead of a waiting

@@ -15,7 +15,10 @@ the ``make signoff`` run from a clean checkout of commit 113e37a, the
 release 2.0 layout at 8.00 ns, whose whole sign-off runs gave SIGNOFF PASS
 at both levels (runs/signoff.csv, run records "Closure at 8.00 ns" and
 "Release 2.0"). That run rebuilt the layout of the closure record exactly.
-Releases 1.0 and 1.1 have their own records.
+Release 2.1 changes only the testbench: its ``make signoff`` run from a
+clean checkout of ca10d38 rebuilt final DEFs with the same checksums as
+release 2.0's, so the layout, views and figures here hold for it unchanged
+(run record "Release 2.1"). Releases 1.0 and 1.1 have their own records.
 
 Outline and placement
 ---------------------
@@ -344,10 +347,11 @@ are in the *Limestone-BIRA interface*, section AXI4-Lite registers.
 Hand-off views
 --------------
 
-``make handoff`` builds the release 2.0 views in ``build/handoff``. A file
+``make handoff`` builds the release 2.1 views in ``build/handoff``, of the
+release 2.0 layout. A file
 ``RELEASE`` names the release, the levels with their verdicts, the ``clk``
 period that each level's sign-off run read and the commit. The views of
-releases 1.0 and 1.1 are built by the same target at their own commits (see
+releases 1.0, 1.1 and 2.0 are built by the same target at their own commits (see
 the README). The target runs after ``make signoff`` and fails, leaving no
 folder, if an input is missing. It also fails if a layout file or
 view differs from the one that a sign-off run read, so that netlists,

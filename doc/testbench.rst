@@ -538,6 +538,16 @@ matching, because the reach marks every line next to a reached line.
      - a cover has at least as many lines as the matching, so a matching of ``S_r`` + ``S_c`` + 1 lines has no cover within the spares and the status is the same; only one search is added
      - proof
 
+With the release 2.1 cases, the whole sign-off runs of both levels in the
+``make signoff`` run of ca10d38 gave the same scores and the same
+survivors as the release 2.0 runs: engine 0, 3, 8 and 11 over all modules
+and 111 in control logic, top 5, 10, 23 and 28 over all modules and 92,
+99 and 107 in control logic. No survivor died with the new cases, so the
+reasoning and proofs above stand as written. At the top each mutant is
+drawn in one engine instance (``u_eng0`` to ``u_eng3``), so a case that
+runs on one quadrant only reaches the mutants of that engine (section
+Release 2.1 cases, Bench time).
+
 In the earlier draw, column tag 23 of the column-heavy reach (engine) and
 the partner bit of column tag 20 in that reach (top) survived as well. Both
 need 21 columns or more, and the column-heavy cover stays a cover of the
@@ -719,9 +729,9 @@ planned offset on the design under test:
 Round 1 took 320 cycles against 272 at rest, round 2 232 against 204 and
 round 3 170 against 204.
 
-The leads rest on these latencies, and the bench is locked, so release 2.0
-must keep every cycle count that a port, a store write or a status change
-shows.
+The leads rest on these latencies. The bench was locked for release 2.0,
+which therefore kept every cycle count that a port, a store write or a
+status change shows; release 2.1 keeps the layout, and so the latencies.
 
 Up to release 2.0, a visit with two collisions was not built; release 2.1
 builds it (section Release 2.1 cases). It needs the bank's overrun test
@@ -798,10 +808,11 @@ Overflow stop with later banks in test
 
 The second overflowing image of the ``fuse`` run, at full speed, is now
 taken while quadrant 3 is busy. Its 68 banks of 8 lines overflow in bank 12
-of quadrant 3. Bank 16 of that quadrant is tested again, closing 2 edges
-before the ``FUSE_CTRL`` write, so that its analysis runs as the formatter
-starts (40 logged fails, so at least 40 cycles), and bank 20 opens right
-after it and stays open until 2 edges after the end word has been taken.
+of quadrant 3. Bank 16 of that quadrant is tested again, its last record 2
+edges before the bench issues the ``FUSE_CTRL`` write, so that its analysis
+runs as the formatter starts (40 logged fails, so at least 40 cycles), and
+bank 20 opens right after it and stays open until 2 edges after the end
+word has been taken.
 Neither bank is visited. The run checks:
 
 - the image word by word against the bench model: the first 511 lines of
@@ -967,7 +978,17 @@ engine and 36.2 s at the top. The top's bench program, run one run at a time
 with nothing else on the host, took 30.6 s for the twelve runs, so running
 six at once adds about a sixth to each run's wall time.
 
-Three attempts to shorten the runs were made and none is kept:
+In the ``make signoff`` run of release 2.1 from a clean checkout of
+ca10d38, alone on the host, the bench read 28.9 s at the engine and 27.3 s
+at the top, within the 36 s, with the ``fuse`` run at 99 us, and in the
+release run after it 34.2 s and 31.5 s (run record "Release 2.1"). The figure moves by several seconds between runs of the
+same bench, for reasons not traced: the top's bench read 30.7 s in release
+2.0's ``make signoff`` and 36.3 s in release 1.1's, and of the ``--only``
+runs above the engine's shared the host with the top's fault check, while
+the top's, at 36.2 s, ran alone.
+
+Before that run, three attempts to shorten the runs were made, and none is
+kept:
 
 1. The directed analysis cases, the overrun burst and the freed-log chain on
    quadrant 0 alone, since line and branch coverage count the four engines
@@ -986,7 +1007,7 @@ Three attempts to shorten the runs were made and none is kept:
    cycles: 2.2% fewer cycles over the twelve runs (118,233 against
    120,891), and no read would then hold a response. Not kept.
 
-What limits the time: each checked bank costs five AXI reads of about 16
+What limits the time, should the margin be needed: each checked bank costs five AXI reads of about 16
 cycles of ``clk`` through the clock-domain bridge, and a quadrant's next
 bank but one waits for them, since a bank may open only while a log is
 known to be free; the case files are spaced for the same reads. Per cycle,

@@ -338,3 +338,31 @@ release 2.0 is closed in :doc:`closure_2_0` (8.51 ns up to that record).
      - 17 of 20
      - 29.1
      - PASS (release bars)
+   * - :doc:`release_2_1` (make signoff, 8.00 ns)
+     - bira_engine
+     - ca10d38
+     - 26 of 30
+     - 19 of 20
+     - 28.9
+     - PASS
+   * - :doc:`release_2_1` (make signoff, 8.00 ns)
+     - bira_top
+     - ca10d38
+     - 26 of 30
+     - 17 of 20
+     - 27.3
+     - PASS
+   * - :doc:`release_2_1` (release run, 8.00 ns)
+     - bira_engine
+     - ca10d38
+     - 26 of 30
+     - 19 of 20
+     - 34.2
+     - PASS (release bars)
+   * - :doc:`release_2_1` (release run, 8.00 ns)
+     - bira_top
+     - ca10d38
+     - 26 of 30
+     - 17 of 20
+     - 31.5
+     - PASS (release bars)
