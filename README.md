@@ -1,5 +1,11 @@
 # Limestone-BIRA
 
+**State:** release 2.1 is declared on ca10d38: both levels SIGNOFF PASS at
+8.00 ns in `make signoff` and `make release` from a clean checkout, on the
+release 2.0 layout. Open: the engine's mutant item stays a `tool:` row
+(stood in for by `make column-check`); see "What is closed and what is
+open".
+
 Limestone-BIRA is the built-in redundancy analyzer of an SRAM compiler test
 die in IHP SG13G2. Four BIST controllers, one per quadrant, stream fail
 records at one per cycle. For every tested bank (up to 1,024 rows by 256
@@ -61,6 +67,8 @@ test's, with results stored 1, 3, 2 (F3), and a visit with two collisions
 (F2, E3). A formatter collision check, bound into the design in the
 project's own runs, fails on a third collision in one visit (testbench
 notes, section Release 2.1 cases). No case found a fault in the design.
+CI (`.ci/run`) on a clean clone of da0ec21 with an empty home folder: 14
+steps passed, 0 failed, in 17.9 minutes.
 
 Release 2.0 is declared on 113e37a (the release 1.1 function merged into
 the sources and closed at 8.00 ns; run records "Closure at 8.00 ns" and
