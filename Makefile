@@ -13,7 +13,7 @@ OPENROAD ?= openroad
 SIGNOFF_JOBS = 6
 
 .PHONY: test ci model-test function-engine function-top layout-engine layout-top route-engine route-top \
-  early check-floorplan check-floorplan-top power-sources handoff strict-antenna signoff release \
+  early check-floorplan check-floorplan-top power-sources power-breakdown handoff strict-antenna signoff release \
   mutant-proof-times
 
 # CI: everything that must hold at every landing
@@ -52,6 +52,26 @@ route-top: route-engine synth-top
 power-sources:
 	$(PYTHON) scripts/power_sources.py $(TOP_ROUTED)/6_final.def $(ENGINE_ROUTED)/6_final.def \
 	  signoff/bira_top.power.toml signoff/bira_engine.power.toml
+
+# Power of each level's sign-off run summed by unit and by cell class
+# (scripts/power_breakdown.py). POWER_RUN names the folder of the runs, as
+# build/signoff/NAME; each table is written beside the run's power files.
+POWER_RUN ?= build/signoff
+POWER_LIBS = --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach memory,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist,\
+    --liberty $(KIT)/sg13g2_sram/lib/$(memory)_typ_1p20V_25C.lib)
+ENGINE_UNITS = u_front,u_front.u_dedup,u_log,u_reduce,u_compact,u_match,u_cover,u_result,u_ctrl
+TOP_UNITS = u_ingress0,u_ingress1,u_ingress2,u_ingress3,u_coll,u_seq,u_stage,u_store,u_fmt,u_axi,u_bridge,u_clkrst
+TOP_UNITS := $(TOP_UNITS),u_eng0,u_eng1,u_eng2,u_eng3
+
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py --level bira_engine --clock clk --units $(ENGINE_UNITS) $(POWER_LIBS) \
+	  --report $(POWER_RUN)/bira_engine/report.json --instances $(POWER_RUN)/bira_engine/power/instances.tsv \
+	  --netlist $(ENGINE_ROUTED)/6_final.v --out $(POWER_RUN)/bira_engine/power/breakdown.txt
+	$(PYTHON) scripts/power_breakdown.py --level bira_top --clock clk --units $(TOP_UNITS) $(POWER_LIBS) \
+	  --block bira_engine=$(ENGINE_ROUTED)/6_final.v=$(POWER_RUN)/bira_engine/report.json \
+	  --report $(POWER_RUN)/bira_top/report.json --instances $(POWER_RUN)/bira_top/power/instances.tsv \
+	  --netlist $(TOP_ROUTED)/6_final.v --out $(POWER_RUN)/bira_top/power/breakdown.txt
 
 # Hand-off views of both levels for chip integration, with the engine's budget,
 # the flat timing and a manifest. Netlists, parasitics and the constraints of
