@@ -96,3 +96,50 @@ column-check:
 	done < $(COLUMN_DIR)/runs.txt; \
 	if [ $$count -ne $(COLUMN_RUNS) ]; then echo "column-check: $$count runs, expected $(COLUMN_RUNS)"; status=1; fi; \
 	echo "column-check: exit $$status in $$(( $$(date +%s) - start )) s"; exit $$status
+
+# RTL COMPARE WITH A RELEASE
+# Every testbench run, as the engine's design file lists them, on the
+# current RTL and on the RTL of the reference release (RTL_REF, taken from
+# the repository's history), with tb/compare/bira_out_trace.sv bound into
+# both: each engine's outputs, the top's outputs, the bank status table and
+# every access of the log memories, the result store and the staging memory,
+# at every clock edge where any bit changes. Both sides must pass, and their
+# traces must be the same and not empty. RTL_COMPARE_PATCH plants a patch in
+# the current RTL's copy, to see the check fail.
+RTL_REF ?= ca10d38
+RTL_COMPARE_PATCH ?=
+COMPARE_DIR ?= $(CHECKS_DIR)/compare
+COMPARE_RUNS ?= 12
+
+.PHONY: rtl-compare
+
+rtl-compare:
+	rm -rf $(COMPARE_DIR); mkdir -p $(COMPARE_DIR)/ref $(COMPARE_DIR)/new
+	git archive $(RTL_REF) rtl | tar -x -C $(COMPARE_DIR)/ref
+	cp -r rtl $(COMPARE_DIR)/new/
+	$(if $(RTL_COMPARE_PATCH),patch -s -d $(COMPARE_DIR)/new -p1 < $(RTL_COMPARE_PATCH))
+	for side in ref new; do sed "s#^rtl/#$(COMPARE_DIR)/$$side/rtl/#" tb/bira_tb.f > $(COMPARE_DIR)/$$side.f; done
+	$(PYTHON) scripts/bench_plusargs.py designs/bira_engine.json > $(COMPARE_DIR)/runs.txt
+	@status=0; count=0; start=$$(date +%s); \
+	while read -r args; do \
+	  count=$$((count + 1)); \
+	  for side in ref new; do \
+	    log=$(COMPARE_DIR)/$$side$$count.log; \
+	    timeout $(COLUMN_TIMEOUT) $(POPPY) sim $(SIM_MODELS) -f $(COMPARE_DIR)/$$side.f tb/compare/bira_out_trace.sv \
+	      --top $(SIM_TOP) --seed 1 $$args > $$log 2>&1; rc=$$?; \
+	    grep '^TRACE' $$log > $(COMPARE_DIR)/$$side$$count.trace; \
+	    if [ $$rc -ne 0 ] || grep -q '^ERROR' $$log || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then \
+	      echo "rtl-compare: run $$count ($$args) on the $$side RTL FAILED, exit $$rc, log $$log"; status=1; \
+	    fi; \
+	    if [ ! -s $(COMPARE_DIR)/$$side$$count.trace ]; then \
+	      echo "rtl-compare: run $$count on the $$side RTL printed no trace"; status=1; fi; \
+	  done; \
+	  if cmp -s $(COMPARE_DIR)/ref$$count.trace $(COMPARE_DIR)/new$$count.trace; then \
+	    echo "rtl-compare: run $$count ($$args): $$(wc -l < $(COMPARE_DIR)/new$$count.trace) trace lines, the same"; \
+	  else \
+	    echo "rtl-compare: run $$count ($$args): traces DIFFER, first at:"; \
+	    diff $(COMPARE_DIR)/ref$$count.trace $(COMPARE_DIR)/new$$count.trace | head -n 4; status=1; \
+	  fi; \
+	done < $(COMPARE_DIR)/runs.txt; \
+	if [ $$count -ne $(COMPARE_RUNS) ]; then echo "rtl-compare: $$count runs, expected $(COMPARE_RUNS)"; status=1; fi; \
+	echo "rtl-compare: exit $$status in $$(( $$(date +%s) - start )) s against $(RTL_REF)"; exit $$status
