@@ -128,7 +128,9 @@ strict-antenna:
 
 # SIGN-OFF
 # Both levels from the committed sources to GDS, then the sign-off command on
-# the engine and on the top, each whole, and the project's own checks. The
+# the engine and on the top, each whole, and the project's own checks (the
+# RTL compare reads the reference release's RTL from the repository's
+# history, so it needs a clone, not an export). The
 # strict antenna run (one core, about 20 minutes) goes beside the sign-off
 # runs. Each step runs even if one before it failed, and the target fails at
 # the end.
@@ -141,8 +143,8 @@ signoff: route-top
 	$(SIGNOFF) run signoff/bira_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) mutant-proof-times || status=1; \
 	$(SIGNOFF) run signoff/bira_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	for step in column-check check-floorplan check-floorplan-top scan-engine scan-top xprop check-budget \
-	    check-budget-spec; do \
+	for step in column-check rtl-compare check-floorplan check-floorplan-top scan-engine scan-top xprop check-budget \
+	    check-budget-spec power-breakdown; do \
 	  $(MAKE) $$step || status=1; done; \
 	wait $$antenna || status=1; tail -n 5 build/strict_antenna.log; \
 	$(MAKE) handoff || status=1; \
@@ -151,14 +153,15 @@ signoff: route-top
 # Release runs on the layout that make signoff built: both levels whole with
 # the release bars, the top whatever the engine's run gives, the column
 # counter check that stands in for the engine's open mutant proof (with the
-# formatter collision check in the same runs), then the hand-off views from
-# these runs.
+# formatter collision check in the same runs), the power breakdown of both
+# runs, then the hand-off views from these runs.
 release:
 	status=0; \
 	$(SIGNOFF) run signoff/bira_engine.toml -j $(SIGNOFF_JOBS) --release || status=1; \
 	$(MAKE) mutant-proof-times || status=1; \
 	$(SIGNOFF) run signoff/bira_top.toml -j $(SIGNOFF_JOBS) --release || status=1; \
 	$(MAKE) column-check || status=1; \
+	$(MAKE) power-breakdown || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
