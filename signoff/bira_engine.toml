@@ -69,6 +69,12 @@ says = "column 254 counter read for a drop decision before any write since reset
 figure = "period_ns"
 max = 8.0
 
+# Release 2.2 power grade: at least 10% below release 2.1's 14.91 mW on the
+# same workload at 8.00 ns
+[[goal]]
+figure = "power_mw"
+max = 13.40
+
 # The limits' cell ceiling, which the size check alone reads with room above it
 [[goal]]
 figure = "synth_cells"

@@ -50,6 +50,12 @@ reason = "every register is a 32-bit word at an aligned address, and the writabl
 figure = "period_ns"
 max = 8.0
 
+# Release 2.2 power grade: at least 10% below release 2.1's 65.30 mW on the
+# same workload at 8.00 ns
+[[goal]]
+figure = "power_mw"
+max = 58.75
+
 # The formatter collision check (tb/bira_fmt_check.sv, bound into the
 # formatter in make column-check, as the column counter check is into each
 # engine) fails on a visit with a third collision, which the interface page,

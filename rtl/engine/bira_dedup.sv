@@ -20,6 +20,17 @@ module bira_dedup (
 
   logic [ENTRIES-1:0] match;
 
+  // WRITE DATA
+  // Each group of eight entries sees the written cell only while one of its
+  // entries is written and zeros otherwise, so the entries' data inputs hold
+  // still between writes. An entry loads only when its own gate opens, and
+  // then takes the written cell as before.
+  logic [17:0] group_data [ENTRIES / 8];
+
+  for (genvar group = 0; group < ENTRIES / 8; group++) begin : g_data
+    assign group_data[group] = (wr_en && count[6:3] == 4'(group)) ? {wr_row, wr_col} : '0;
+  end
+
   // ENTRIES
   // Each entry has its own clock gate and no write multiplexer. The table is
   // emptied by the count alone, so a new bank needs no clear.
@@ -38,7 +49,7 @@ module bira_dedup (
       if (!rst_n) begin
         entry <= '0;
       end else begin
-        entry <= {wr_row, wr_col};
+        entry <= group_data[index / 8];
       end
     end
 

@@ -123,7 +123,7 @@ module bira_front (
     .rd_en   (fail_valid_q && in_fail && !s1_forward2),
     .rd_addr (in_row[9:2]),
     .rd_data (row_word_read),
-    .wr_en   (s3_write),
+    .wr_en   (rec_accept),
     .wr_addr (s3_row[9:2]),
     .wr_data (word_new)
   );
@@ -248,8 +248,12 @@ module bira_front (
     end
   end
 
-  // Every fail record writes its word back, counted or not, so the write
-  // enable and the forwarding selects never wait for the decision.
+  // Only an accepted fail writes its word back and marks it valid: a dropped
+  // or duplicate fail leaves the word as it read it (zero for a word not yet
+  // valid), so the memory is not written for it. The forwarding selects
+  // still take every fail record and never wait for the decision, since the
+  // history then holds the word that the memory holds or that a word not yet
+  // valid reads as.
   assign s3_write = s3_valid && s3_fail;
 
   // COUNTER CLEAR
@@ -268,7 +272,7 @@ module bira_front (
 
     bira_clock_gate u_gate (
       .clk         (clk),
-      .enable      (clear_all || (s3_write && s3_row[9:6] == 4'(group))),
+      .enable      (clear_all || (rec_accept && s3_row[9:6] == 4'(group))),
       .test_enable (scan_en),
       .gated_clk   (group_clk)
     );
