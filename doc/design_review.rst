@@ -515,3 +515,90 @@ the period (run records "Closure at 8.00 ns" and "Release 2.0").
      - the goal ``period_ns`` in ``signoff/bira_engine.toml`` and
        ``signoff/bira_top.toml``; ``period_ns`` in each release 2.0 run
        record
+
+Release 2.2 review
+------------------
+
+The release 2.2 plan (power recovery on the release 2.1 workload at
+8.00 ns) was reviewed once against the requirements, the plan, the released
+RTL and run records and the sign-off command's power, function and timing
+pages, for faults against the budgets and the power measurement. No run was
+made for the review. The covering runs were made on a0bebbc: the whole
+sign-off runs of both levels in ``make signoff`` from a clean checkout
+(run record "Release 2.2"), and, for each RTL change, the function checks
+and the RTL compare in the working build (run record "Power at release
+2.1" gives the basis).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Both levels sit at 26 of 30 mutants and the bench is locked. A new
+       enable or clock gate drawn as a mutant of a surviving kind gives 25
+       of 30; at the engine the ``tool:`` row matches the whole mutant
+       item, so ``make signoff`` reads OPEN with exit 0 and only the
+       release run fails.
+     - high
+     - After each RTL change the survivors of both levels are compared
+       with release 2.1's, each new survivor is listed with its argument,
+       a level below a bar cannot be released, and every run's mutant
+       count is read, not its verdict alone.
+     - the function checks of both levels after the RTL change (019a138)
+       and the whole runs of a0bebbc: all modules 26 of 30 at both levels;
+       control 18 (engine) and 17 (top) of 20; new engine survivors 33 and
+       109 listed with their arguments (testbench notes, section Mutants
+       with the release 2.2 RTL); each run's count read from its report
+   * - H2
+     - "FIGURE lines keep their values or improve" lets a result be stored
+       a cycle earlier; the collision cases' write window moves, the
+       workload drains sooner, and power_mw, which is energy over the
+       workload's length, no longer compares with release 2.1's.
+     - medium
+     - The FIGURE lines keep exactly their 2.1 values and workload_ns is
+       checked equal to 2.1's before any power figure is compared.
+     - every bench run of the working build and of the runs of a0bebbc,
+       FIGURE lines compared run by run with release 2.1's logs;
+       workload_ns 57,484 at both levels; ``make rtl-compare``, with the
+       traces of all twelve runs the same as ca10d38's
+   * - H3
+     - Dropping levels of the engine's clock tree launches engine outputs
+       earlier at the top's capture registers, which kept 0.078 ns of hold
+       at engine pins (flat hold +0.097 ns).
+     - medium
+     - The engine's tree first, then the top's tree rebuilt against the
+       engine's new timing views, the latency target and the arrival table
+       issued again, and both trees judged by flat timing.
+     - the engine's tree settings were not changed, and the flow rebuilt
+       both trees on the new netlists; flat timing with the budget check at
+       8.00 and 8.51 ns in ``make signoff`` of a0bebbc (least hold at an
+       engine pin +0.082 ns, least flat hold +0.038 ns at a top AXI input);
+       latency figures (budgets, section Clock latency target) and the
+       arrival table (integration notes) issued again from that run
+   * - H4
+     - The 0.2 ns engine input allowance came from a measured loss of 0.18
+       to 0.25 ns in place; a spread measured on the engine alone repeats
+       the 29 ps budget failure of ``scan_in[1]``, and the allowance's
+       buffers draw at most about 0.17 mW.
+     - medium
+     - The allowance and the 0.1 ns routed margin stay unless flat timing
+       of the four engines in place, on the final trees, shows a smaller
+       spread.
+     - not used as a lever: allowance and margin unchanged; budget check
+       and flat hold of ``make signoff`` of a0bebbc
+   * - H5
+     - The engine's flow keeps 0.3 ns of setup margin because one route
+       read +0.33 ns in the flow and -0.09 ns at sign-off; downsizing paths
+       with positive flow slack can leave them short at sign-off.
+     - low
+     - Cell sizes are recovered only where the flow's 0.3 ns margin stays,
+       never on port-register paths, and each resized layout is judged by
+       the budget check at 8.00 and 8.51 ns.
+     - not used as a lever: no resizing after routing; sign-off setup
+       +0.416 ns (engine) and the budget check at 8.00 and 8.51 ns in
+       ``make signoff`` of a0bebbc

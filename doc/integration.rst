@@ -183,26 +183,30 @@ earlier by the insertion delay below.
      - Typical
      - Fast
    * - top registers on ``clk``
-     - 2.783
-     - 1.767
-     - 1.173
+     - 2.335
+     - 1.496
+     - 0.993
    * - top registers on ``axi_clk``
-     - 2.750
-     - 1.755
-     - 1.163
+     - 2.317
+     - 1.487
+     - 0.994
    * - engine ``clk`` pins, late
-     - 1.545 to 1.609
-     - 0.991 to 1.031
-     - 0.661 to 0.686
+     - 0.959 to 1.076
+     - 0.621 to 0.700
+     - 0.419 to 0.471
    * - engine registers, late
-     - 2.891 to 2.955
-     - 1.867 to 1.908
-     - 1.271 to 1.296
+     - 2.304 to 2.432
+     - 1.499 to 1.585
+     - 1.029 to 1.086
 
-All rows come from the flat timing runs (``make flat-timing``) of the 2.0
-layout at 8.00 ns: the top rows are the mean over the top's own registers
-that the runs print, and the engine rows the engine clock table of each
-run.
+All rows come from the flat timing runs (``make flat-timing``) of the 2.2
+layout at 8.00 ns, in the ``make signoff`` run of a0bebbc (run record
+"Release 2.2"): the top rows are the mean over the top's own registers that
+the runs print, and the engine rows the engine clock table of each run.
+Release 2.2 rebuilt both trees on new netlists, and the top's tree now
+delivers ``clk`` to the engine pins about 0.5 ns earlier at the slow corner
+than in 2.0 and 2.1 (1.545 to 1.609 ns there). A chip that took the 2.1
+table must take this one.
 
 Resets
 ------

@@ -560,6 +560,46 @@ and at the top ``pass_clear`` and the front end's ``logged1`` without reset
 the reset clears) and an extra write of a parent pointer with its own value.
 These rest on reasoning.
 
+Mutants with the release 2.2 RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 changes two engine files (run record "Release 2.2"). The bench is
+unchanged. The whole engine run in ``make signoff`` of a0bebbc gave the
+same scores as release 2.1 over all modules (26 of 30) and 18 of 20 in
+control logic (19 in 2.1, bar 14). The top gave 26 of 30 and 17 of 20 with
+the same survivors as release 2.1 (5, 10, 23, 28; 92, 99, 107). Against
+release 2.1's engine mutants, by their text:
+
+- New in the draw: the group select of the duplicate table's write data
+  stuck at 1 (``count[6:3] == 4'(group)`` in ``bira_dedup``). The command
+  set it aside by its rule, without a proof: every group then sees the
+  written cell at every write, which only a written entry loads. The
+  2.1 mutant on the entry enable (``count == 7'(index)`` stuck at 1, caught
+  by ``test=tables,seed=4``) is no longer drawn.
+- ``analysis_bank`` without reset, a survivor in 2.1, was proved equivalent
+  in the a0bebbc run. In the function check of the working build before it,
+  the same mutant was set aside; its argument above stands either way.
+- New survivor over all modules, a replacement draw (33):
+  ``u_compact.col_lowest[57]`` stuck at 1. The mark pick then also reads
+  column tag 57 into the picked column and clears mark bit 57. Tag 57 is
+  zero from the reset until a bank uses 58 column tags, and a zero tag adds
+  nothing to the read, so the mutant can show only after a bank with 58
+  distinct columns in compaction (a tag is written only when every lower
+  tag is in use). Its survival shows that no bench run reaches a mark pick
+  after such a bank. Basis: reasoning.
+- New survivor in control logic (109): ``u_result.sending_analysis``
+  without reset. Release 2.1's run proved it equivalent in 0.13 s; both
+  2.2 runs left the proof undecided at the command's limit (16 s of PDR in
+  the working build's run), so it counts as a survivor, not a ``tool:``
+  row. Its argument: the flag is loaded at the first result's start, which
+  comes long after the reset, and the reset clears the state that starts a
+  result. Basis: reasoning, and the 2.1 proof on a design whose
+  ``bira_result`` is the same file.
+- Also changed verdict: ``g_row_tag[25].count`` without reset (control),
+  set aside in 2.1, proved equivalent now.
+
+No mutant of the row counter memory's write enable was drawn.
+
 Column counter check
 --------------------
 
