@@ -245,13 +245,18 @@ edge ``e`` at which the engine's input register takes it:
 - S3 (cycle ending at ``e+3``): the row count is taken from the word or from
   a write still in flight, the column count from its flops, and the record is
   dropped, found a duplicate, or logged. At edge ``e+3`` port B writes the
-  whole word back, the column counter, the duplicate table and the fail log
-  are written, and the abort state is updated.
+  whole word back if the fail is accepted (since release 2.2; every fail
+  record wrote it before), the column counter, the duplicate table and the
+  fail log are written, and the abort state is updated.
 - The abort output register takes the abort state at ``e+4``.
 
 The row counters are four 4-bit counters to a word of ``u_rowcnt``. Each word
 has a valid flop; a word that is not valid reads as zero, and the whole word
-is written back, so a counter of an earlier bank never returns. All valid
+is written back and marked valid, so a counter of an earlier bank never
+returns. A dropped or duplicate fail would write back the word that it read,
+so it writes nothing and leaves the valid flop as it is: the word then reads
+the same either way. The forwarding below still takes every fail record,
+because the forwarded word is then that same word. All valid
 flops and all 256 column counters clear at the S3 edge of the record that
 opens a bank. A count grows only while it is at most its threshold, and
 thresholds stop at 14, so the counters need no saturation. A write at ``e+3`` is forwarded to the records one and two
@@ -260,7 +265,10 @@ port B writes its word, which the macro leaves undefined, so that read is
 suppressed and the forwarded word is used.
 
 The duplicate table holds the row and column of every fail logged in the open
-bank, up to 120 entries, which is the largest log limit. Because an entry is
+bank, up to 120 entries, which is the largest log limit. Each group of eight
+entries sees the written row and column only while one of its entries is
+written, and zeros otherwise (release 2.2), so the entries' inputs hold
+still between writes. Because an entry is
 written at S3 and compared at S1, the two records ahead are compared at S3 as
 well.
 
