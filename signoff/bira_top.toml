@@ -67,3 +67,15 @@ name = "formatter_rereads_early"
 patch = "tests/faults/fmt_reread_early.patch"
 command = "make column-check"
 says = "met a collision for the third time in one visit"
+
+# The store read check (tb/bira_store_check.sv, bound into both readers of the
+# result store and its arbiter in make column-check) stands in for the
+# command's analysis of the mutant that holds the store's read enable high
+# during writes (signoff/pending). This fault plants an AXI bridge that takes
+# the store's read data one edge early; the check must then fail with its
+# message.
+[[fault]]
+name = "bridge_takes_store_data_early"
+patch = "tests/faults/bridge_store_early.patch"
+command = "make column-check"
+says = "was taken without a read granted two edges before"

@@ -34,3 +34,4 @@ tb/bira_tb_pkg.sv
 tb/bira_tb.sv
 tb/bira_front_check.sv
 tb/bira_fmt_check.sv
+tb/bira_store_check.sv
