@@ -70,7 +70,8 @@ xprop-netlist: $(XPROP_ENGINE_NETLIST) $(XPROP_TOP_NETLIST)
 # Every run of the testbench, as the engine's design file lists them, on the
 # RTL in the simulator, with the checks that tb/bira_tb.f binds into the
 # design: the column counter check into each engine's front end and, since
-# release 2.1, the formatter collision check. The sign-off command's own
+# release 2.1, the formatter collision check, and since release 2.2 the store
+# read check. The sign-off command's own
 # bench cannot hold them, because its design check refuses a bench that
 # reaches inside the design. A run passes only on exit 0, with no ERROR line and BENCH PASS
 # as its last line; the target fails unless all twelve runs pass.
