@@ -553,7 +553,10 @@ and the RTL compare in the working build (run record "Power at release
        and the whole runs of a0bebbc: all modules 26 of 30 at both levels;
        control 18 (engine) and 17 (top) of 20; new engine survivors 33 and
        109 listed with their arguments (testbench notes, section Mutants
-       with the release 2.2 RTL); each run's count read from its report
+       with the release 2.2 RTL); each run's count read from its report.
+       The top's release runs of a0bebbc read 25 of 30 (mutant 18, an
+       analysis that the command left undecided), so release 2.2 was not
+       declared, as this row requires
    * - H2
      - "FIGURE lines keep their values or improve" lets a result be stored
        a cycle earlier; the collision cases' write window moves, the

@@ -567,8 +567,13 @@ Release 2.2 changes two engine files (run record "Release 2.2"). The bench is
 unchanged. The whole engine run in ``make signoff`` of a0bebbc gave the
 same scores as release 2.1 over all modules (26 of 30) and 18 of 20 in
 control logic (19 in 2.1, bar 14). The top gave 26 of 30 and 17 of 20 with
-the same survivors as release 2.1 (5, 10, 23, 28; 92, 99, 107). Against
-release 2.1's engine mutants, by their text:
+the same survivors as release 2.1 (5, 10, 23, 28; 92, 99, 107). In both
+release runs of the top on a0bebbc, mutant 18 (the store's read enable
+held high during writes) was left undecided and counted as a survivor (25
+of 30), where release 2.1's runs and the two other 2.2 runs set it aside;
+the store read check now stands in for that analysis (section Store read
+check, run record "Release 2.2"). Against release 2.1's engine mutants, by
+their text:
 
 - New in the draw: the group select of the duplicate table's write data
   stuck at 1 (``count[6:3] == 4'(group)`` in ``bira_dedup``). The command
@@ -577,9 +582,13 @@ release 2.1's engine mutants, by their text:
   2.1 mutant on the entry enable (``count == 7'(index)`` stuck at 1, caught
   by ``test=tables,seed=4``) is no longer drawn.
 - ``analysis_bank`` without reset, a survivor in 2.1, was proved equivalent
-  in the a0bebbc run. In the function check of the working build before it,
-  the same mutant was set aside; its argument above stands either way.
-- New survivor over all modules, a replacement draw (33):
+  in the ``make signoff`` run of a0bebbc, set aside in the function check
+  of the working build before it, and a survivor again in the release run
+  of the same commit, whose engine survivors over all modules were then
+  release 2.1's four (0, 3, 9 and 11) and did not include 33. The verdict
+  moves with the proof's time, and its argument above stands either way.
+- New survivor over all modules, a replacement draw (33, drawn in the
+  runs where mutant 0 was replaced):
   ``u_compact.col_lowest[57]`` stuck at 1. The mark pick then also reads
   column tag 57 into the picked column and clears mark bit 57. Tag 57 is
   zero from the reset until a bank uses 58 column tags, and a zero tag adds
@@ -588,10 +597,10 @@ release 2.1's engine mutants, by their text:
   tag is in use). Its survival shows that no bench run reaches a mark pick
   after such a bank. Basis: reasoning.
 - New survivor in control logic (109): ``u_result.sending_analysis``
-  without reset. Release 2.1's run proved it equivalent in 0.13 s; both
-  2.2 runs left the proof undecided at the command's limit (16 s of PDR in
-  the working build's run), so it counts as a survivor, not a ``tool:``
-  row. Its argument: the flag is loaded at the first result's start, which
+  without reset. Release 2.1's run proved it equivalent in 0.13 s; all
+  three 2.2 runs left the proof undecided at the command's limit (16 s of
+  PDR in the working build's run), so it counts as a survivor, not a
+  ``tool:`` row. Its argument: the flag is loaded at the first result's start, which
   comes long after the reset, and the reset clears the state that starts a
   result. Basis: reasoning, and the 2.1 proof on a design whose
   ``bira_result`` is the same file.
@@ -1057,6 +1066,28 @@ gates in the synthesized design, 633 in each engine), with no bench
 function among the top entries, so only fewer cycles would help, and the
 cycles that remain carry the checks and the engine instances' stimulus that
 the mutant scores need.
+
+Store read check
+----------------
+
+``tb/bira_store_check.sv`` is bound into both readers of the result store,
+the formatter and the AXI bridge, and into the store's arbiter
+(``bira_coll``), in every run of ``make column-check``. Each reader fails
+the run when it takes the store's read data at an edge that does not come
+two edges after a read granted to it. The arbiter fails the run when a grant
+is not a single read of the store. It stands in for the sign-off command's
+analysis of the top's mutant that holds the store's read enable high during
+writes. That mutant changes the store's read data only after a write, and
+the command set it aside in two runs of the release 2.2 design and left it
+undecided in a third (README, section What is closed and what is open).
+
+The check was seen to fail on two planted faults. One is a bridge that takes
+the read data one edge after its grant
+(``tests/faults/bridge_store_early.patch``, also the top's fault
+``bridge_takes_store_data_early``, which the command's ``faults`` check
+passed). The other is a formatter whose second return flag follows the grant
+directly, run by hand in the ``fuse`` run. All twelve runs pass on the
+design.
 
 Assumptions
 -----------

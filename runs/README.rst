@@ -180,6 +180,9 @@ checks. Release 1.0 and the runs behind it are recorded in
 recorded in :doc:`eco_release_1_1`, with its layout change and timing before
 and after, and release 1.1 in :doc:`release_1_1`. The 8.00 ns grade of
 release 2.0 is closed in :doc:`closure_2_0` (8.51 ns up to that record).
+The power of release 2.1, broken down by unit and cell class, is in
+:doc:`power_2_1`, and the power recovery of release 2.2 with its runs in
+:doc:`release_2_2`.
 
 .. list-table::
    :header-rows: 1
@@ -366,3 +369,38 @@ release 2.0 is closed in :doc:`closure_2_0` (8.51 ns up to that record).
      - 17 of 20
      - 31.5
      - PASS (release bars)
+   * - :doc:`release_2_2` (make signoff, 8.00 ns)
+     - bira_engine
+     - a0bebbc
+     - 26 of 30
+     - 18 of 20
+     - 23.1
+     - PASS
+   * - :doc:`release_2_2` (make signoff, 8.00 ns)
+     - bira_top
+     - a0bebbc
+     - 26 of 30
+     - 17 of 20
+     - 26.1
+     - PASS
+   * - :doc:`release_2_2` (release run, 8.00 ns)
+     - bira_engine
+     - a0bebbc
+     - 26 of 30
+     - 18 of 20
+     - 31.2
+     - PASS (release bars)
+   * - :doc:`release_2_2` (release run, 8.00 ns)
+     - bira_top
+     - a0bebbc
+     - 25 of 30
+     - 17 of 20
+     - 31.9
+     - FAIL on mutants (mutant 18 undecided)
+   * - :doc:`release_2_2` (top level again, release bars)
+     - bira_top
+     - a0bebbc
+     - 25 of 30
+     - 17 of 20
+     - 34.7
+     - FAIL on mutants (mutant 18 undecided)
