@@ -299,7 +299,9 @@ After these runs:
   which the command's ``faults`` check passed.
 
 The row turns the top's verdict from FAIL into OPEN in a ``make signoff``
-run where the analysis is undecided. A release run still needs the mutant
+run where the analysis is undecided. CI on a clean clone of 1428b1d (14
+steps passed, 0 failed, 18.2 min) shows this: its top function step left
+mutant 18 undecided and read OPEN under the row. A release run still needs the mutant
 decided, so release 2.2 is not declared on a0bebbc. The release bars were
 not weakened and the design was not changed to remove the mutant.
 

@@ -6,6 +6,9 @@ signoff` from a clean checkout. Its `make release` failed: the top's mutant
 item read 25 of 30 twice, on an analysis that the sign-off command left
 undecided. That item is now a `tool:` row with a stand-in check, and
 release 2.2 is not declared. See "What is closed and what is open".
+CI (`.ci/run`) on a clean clone of 1428b1d with an empty home folder: 14
+steps passed, 0 failed, in 18.2 minutes; its top function step read OPEN
+on the new `tool:` row, with mutant 18 undecided again.
 
 Limestone-BIRA is the built-in redundancy analyzer of an SRAM compiler test
 die in IHP SG13G2. Four BIST controllers, one per quadrant, stream fail
