@@ -72,7 +72,7 @@ figure = "bench_max_abort_cycles"     # FIGURE abort_cycles: port sample edge to
 max = 11
 
 [[goal]]
-figure = "bench_max_analysis_cycles"  # FIGURE analysis_cycles: last record sampled to result in the store, worst of the run
+figure = "bench_max_analysis_cycles"  # FIGURE analysis_cycles: last record sampled to result in the store, worst of the run over every bank, one that waited for another analysis included
 max = 2000
 
 [[goal]]
