@@ -13,12 +13,12 @@ OPENROAD ?= openroad
 SIGNOFF_JOBS = 6
 
 .PHONY: test ci model-test function-engine function-top layout-engine layout-top route-engine route-top \
-  early check-floorplan check-floorplan-top power-sources power-breakdown handoff strict-antenna signoff release \
+  early check-floorplan check-floorplan-top check-keepout-faults power-sources power-breakdown handoff strict-antenna signoff release \
   mutant-proof-times
 
 # CI: everything that must hold at every landing
 test ci: model-test column-check function-top function-engine route-engine eq-engine-placed early check-floorplan \
-  route-top check-floorplan-top scan-engine scan-top xprop check-budget
+  route-top check-floorplan-top check-keepout-faults scan-engine scan-top xprop check-budget
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
@@ -112,6 +112,25 @@ check-floorplan-top:
 	LEVEL=bira_top VARIANT=$(ROUTE_VARIANT) FINAL=1 PLACED_DEF=$(TOP_ROUTED)/6_final.def \
 	  $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
+# The keep-out checks on two bad layouts: a wire on the first track inside
+# the west face of the final top, and the placed top with its obstructions
+# 1 um inside the faces. Each must fail with its message.
+KEEPOUT_FAULTS = build/keepout_faults
+check-keepout-faults:
+	@test -f $(TOP_ROUTED)/6_final.def || { echo "check-keepout-faults: no final top, run route-top first"; exit 1; }
+	mkdir -p $(KEEPOUT_FAULTS)
+	FAULT=band_wire IN_DEF=$(TOP_ROUTED)/6_final.def OUT_DEF=$(KEEPOUT_FAULTS)/band_wire.def \
+	  ENGINE_LEF=$(ENGINE_ROUTED)/bira_engine.lef $(OPENROAD) -exit -no_splash tests/cases/keepout_faults.tcl
+	FAULT=seam_obstruction IN_DEF=$(TOP_ROUTED)/3_place.def OUT_DEF=$(KEEPOUT_FAULTS)/seam_obstruction.def \
+	  ENGINE_LEF=$(ENGINE_ROUTED)/bira_engine.lef $(OPENROAD) -exit -no_splash tests/cases/keepout_faults.tcl
+	! LEVEL=bira_top VARIANT=$(ROUTE_VARIANT) FINAL=1 PLACED_DEF=$(KEEPOUT_FAULTS)/band_wire.def \
+	  $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl > $(KEEPOUT_FAULTS)/band_wire.log
+	grep -q "FAIL net fuse_data\[0\] on Metal2 reaches into the keep-out" $(KEEPOUT_FAULTS)/band_wire.log
+	! LEVEL=bira_top VARIANT=$(ROUTE_VARIANT) PLACED_DEF=$(KEEPOUT_FAULTS)/seam_obstruction.def \
+	  $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl > $(KEEPOUT_FAULTS)/seam_obstruction.log
+	grep -q "FAIL keep-out open on Metal1" $(KEEPOUT_FAULTS)/seam_obstruction.log
+	grep -h "keep-out" $(KEEPOUT_FAULTS)/band_wire.log $(KEEPOUT_FAULTS)/seam_obstruction.log
+
 # Flat timing and budgets at the specification's clock, which release 2.0
 # meets with the time that a longer period leaves inside
 .PHONY: check-budget-spec
@@ -143,7 +162,7 @@ signoff: route-top
 	$(SIGNOFF) run signoff/bira_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) mutant-proof-times || status=1; \
 	$(SIGNOFF) run signoff/bira_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	for step in column-check rtl-compare check-floorplan check-floorplan-top scan-engine scan-top xprop check-budget \
+	for step in column-check rtl-compare check-floorplan check-floorplan-top check-keepout-faults scan-engine scan-top xprop check-budget \
 	    check-budget-spec power-breakdown; do \
 	  $(MAKE) $$step || status=1; done; \
 	wait $$antenna || status=1; tail -n 5 build/strict_antenna.log; \

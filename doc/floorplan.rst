@@ -150,9 +150,21 @@ The northeast corner is the fuse bank's. Its west face lies on a Metal2
 track and its south face on a Metal3 track, at or outside 25% and 30% of the
 die, so that the fuse programmer's pins on those faces stand on tracks. Rows
 are cut back to its west face, and a hard placement blockage covers it.
-Routing obstructions cover it on Metal1 to TopMetal1 from 1 um inside its
-west and south faces, because the router counts a pin that touches an
-obstruction as a short. Only the TopMetal2 straps of the grid cross it.
+Routing obstructions cover the whole of it on Metal1 to TopMetal1. The
+router counts a pin that touches an obstruction as a short, so beside each
+fuse pin the obstruction on the pin's layer stands back 0.32 um from the
+face over the pin's width plus 0.32 um to each side (``KEEPOUT_CLEARANCE``).
+That leaves room for the pin's own track alone, and the neighbouring tracks
+stay blocked. Metal1 stands back 0.32 um along the west face, where the cut
+rows' rails end. Only the TopMetal2 straps of the grid cross it.
+
+The floorplan check reads the obstructions of the placed top and requires
+each layer to be covered but for these gaps. On the final top, which has no
+obstructions, it searches every routed shape and allows only a wire of a
+fuse pin's net on the pin's layer inside that pin's gap. ``make
+check-keepout-faults`` runs both checks on a bad layout each: a wire on the
+first Metal2 track inside the west face, and the obstructions moved back to
+1 um inside the faces.
 
 Engines and memories
 ~~~~~~~~~~~~~~~~~~~~

@@ -250,6 +250,120 @@ proc pin_place { bterm } {
   return [list inside 0]
 }
 
+# KEEP-OUT HELPERS
+# First part of a box left open by rects and allowed holes, all in um as
+# {x1 y1 x2 y2}, or an empty list when the box is covered. The sweep stops
+# at every edge, so it is exact for rectangles.
+proc uncovered { box rects allowed } {
+  lassign $box box_left box_bottom box_right box_top
+  set shapes [concat $rects $allowed]
+  set ys [list $box_bottom $box_top]
+  foreach shape $shapes {
+    lappend ys [lindex $shape 1] [lindex $shape 3]
+  }
+  set cuts {}
+  foreach y [lsort -real -unique $ys] {
+    if {$y >= $box_bottom && $y <= $box_top} {
+      lappend cuts $y
+    }
+  }
+  foreach low [lrange $cuts 0 end-1] high [lrange $cuts 1 end] {
+    if {$high - $low < 1e-4} {
+      continue
+    }
+    set middle [expr {($low + $high) / 2}]
+    set spans {}
+    foreach shape $shapes {
+      lassign $shape x1 y1 x2 y2
+      if {$y1 <= $middle && $y2 >= $middle} {
+        lappend spans [list $x1 $x2]
+      }
+    }
+    set reached $box_left
+    foreach span [lsort -real -index 0 $spans] {
+      lassign $span x1 x2
+      if {$x1 > $reached + 1e-4} {
+        return [list $reached $low [expr {min($x1, $box_right)}] $high]
+      }
+      set reached [expr {max($reached, $x2)}]
+    }
+    if {$reached < $box_right - 1e-4} {
+      return [list $reached $low $box_right $high]
+    }
+  }
+  return {}
+}
+
+# Every routed signal shape below TopMetal2 that reaches into the keep-out
+# fails, unless it is a wire of a fuse pin's net on the pin's layer inside
+# that pin's hole.
+proc check_keepout_wires { box holes } {
+  lassign $box box_left box_bottom box_right box_top
+  set block [ord::get_db_block]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  set shapes 0
+  set intrusions 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        incr shapes
+        set shape [$path_shape cget -shape]
+        lassign [list [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]] left bottom right top
+        if {$right <= $box_left + 0.001 || $top <= $box_bottom + 0.001 || $left >= $box_right || $bottom >= $box_top} {
+          continue
+        }
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+          if {$layers eq {TopMetal2 TopMetal2}} {
+            continue
+          }
+          set layer "via [$via getName]"
+        } else {
+          set layer [[$shape getTechLayer] getName]
+          if {$layer eq "TopMetal2"} {
+            continue
+          }
+          set inside 0
+          set part [list [expr {max($left, $box_left)}] [expr {max($bottom, $box_bottom)}] \
+            [expr {min($right, $box_right)}] [expr {min($top, $box_top)}]]
+          foreach hole $holes {
+            lassign $hole pin pin_layer x1 y1 x2 y2
+            if {$pin eq $name && $pin_layer eq $layer && [lindex $part 0] >= $x1 - 0.001 && [lindex $part 1] >= $y1 - 0.001 \
+                && [lindex $part 2] <= $x2 + 0.001 && [lindex $part 3] <= $y2 + 0.001} {
+              set inside 1
+            }
+          }
+          if {$inside} {
+            continue
+          }
+        }
+        incr intrusions
+        if {$intrusions <= 10} {
+          fail [format "net %s on %s reaches into the keep-out at (%.3f %.3f) to (%.3f %.3f)" $name $layer $left $bottom $right $top]
+        }
+      }
+    }
+  }
+  if {$shapes == 0} {
+    fail "no routed shapes in the final layout"
+  }
+  if {$intrusions > 10} {
+    fail "[expr {$intrusions - 10}] more routed shapes reach into the keep-out"
+  }
+}
+
 # Each rule is a list of port patterns, an edge and a span along it in um.
 proc check_pins { rules } {
   set block [ord::get_db_block]
@@ -333,37 +447,76 @@ if {$level eq "bira_top"} {
       fail "[$inst getName] stands in the keep-out"
     }
   }
-  set seam $settings(KEEPOUT_SEAM)
-  if {$seam > 2.0} {
-    fail "keep-out seam of $seam um is wider than 2 um"
+  # Fuse pin holes: beside each pin, on its own layer, the obstruction may
+  # stand back by the clearance, and a wire of the pin's net may enter as far
+  set clearance $settings(KEEPOUT_CLEARANCE)
+  if {$clearance > 0.5} {
+    fail "keep-out clearance of $clearance um is wider than 0.5 um"
   }
-  # A final DEF no longer holds the keep-out's obstructions, so its routed
-  # wires are searched instead, inside the seam as the obstructions were.
-  set blocked {}
+  set reach [expr {0.1 + $clearance}]
+  set holes {}
+  foreach bterm [$block getBTerms] {
+    if {![string match fuse_* [$bterm getName]]} {
+      continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    lassign [box_um $box] left bottom right top
+    set layer [[$box getTechLayer] getName]
+    if {[near $right $keepout_left]} {
+      set y [expr {($bottom + $top) / 2}]
+      lappend holes [list [[$bterm getNet] getName] $layer $keepout_left [expr {$y - $reach}] [expr {$keepout_left + $clearance}] [expr {$y + $reach}]]
+    } elseif {[near $top $keepout_bottom]} {
+      set x [expr {($left + $right) / 2}]
+      lappend holes [list [[$bterm getNet] getName] $layer [expr {$x - $reach}] $keepout_bottom [expr {$x + $reach}] [expr {$keepout_bottom + $clearance}]]
+    }
+  }
+  set fuse_ports 0
+  foreach bterm [$block getBTerms] {
+    if {[string match fuse_* [$bterm getName]]} {
+      incr fuse_ports
+    }
+  }
+  if {$fuse_ports == 0 || [llength $holes] != $fuse_ports} {
+    fail "[llength $holes] of $fuse_ports fuse pins end on a keep-out face"
+  }
+  set before $::failures
+  set keepout_box [list $keepout_left $keepout_bottom $die_right $die_top]
+
   if {$final} {
-    set found [exec python3 scripts/keepout_wires.py $placed_def [expr {$keepout_left + $seam}] \
-      [expr {$keepout_bottom + $seam}] $die_right $die_top TopMetal2]
-    foreach {layer count} $found {
-      fail "$count routed segments on $layer in the keep-out"
+    # A final DEF holds no obstructions, so every routed shape is searched
+    check_keepout_wires $keepout_box $holes
+  } else {
+    # Every layer up to TopMetal1 is covered, bar the fuse pins' gaps and
+    # the Metal1 strip along the west face where the cut rows' rails end
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+      set allowed {}
+      if {$layer eq "Metal1"} {
+        lappend allowed [list $keepout_left $keepout_bottom [expr {$keepout_left + $clearance}] $die_top]
+      }
+      foreach hole $holes {
+        if {[lindex $hole 1] eq $layer} {
+          lappend allowed [lrange $hole 2 5]
+        }
+      }
+      set rects {}
+      foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq $layer} {
+          lappend rects [box_um $box]
+        }
+      }
+      set open [uncovered $keepout_box $rects $allowed]
+      if {$open ne ""} {
+        fail [format "keep-out open on %s at (%.3f %.3f) to (%.3f %.3f)" $layer {*}$open]
+      }
     }
-    if {$found eq ""} {
-      set blocked {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      lassign [box_um $box] left bottom right top
+      if {[[$box getTechLayer] getName] eq "TopMetal2" && $right > $keepout_left + 0.01 && $top > $keepout_bottom + 0.01} {
+        fail "keep-out blocked on TopMetal2"
+      }
     }
-  }
-  foreach obstruction [expr {$final ? {} : [$block getObstructions]}] {
-    lassign [box_um [$obstruction getBBox]] left bottom right top
-    if {[near $left [expr {$keepout_left + $seam}]] && [near $bottom [expr {$keepout_bottom + $seam}]] \
-        && [near $right $die_right] && [near $top $die_top]} {
-      lappend blocked [[[$obstruction getBBox] getTechLayer] getName]
-    }
-  }
-  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
-    if {$layer ni $blocked} {
-      fail "keep-out not blocked on $layer"
-    }
-  }
-  if {"TopMetal2" in $blocked} {
-    fail "keep-out blocked on TopMetal2"
   }
   foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
@@ -375,7 +528,9 @@ if {$level eq "bira_top"} {
       }
     }
   }
-  pass "keep-out blocked on $blocked"
+  if {$::failures == $before} {
+    pass [format "keep-out %s up to TopMetal1, %d fuse pin gaps of %.2f um" [expr {$final ? "free of routing" : "blocked"}] [llength $holes] $clearance]
+  }
 
   # Pins
   set channel_left [expr {$west + $engine_width}]

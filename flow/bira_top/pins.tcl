@@ -45,18 +45,9 @@ set_io_pin_constraint -pin_names [port_names {clk rst_n}] \
 
 # FUSE PROGRAMMER
 # The programmer sits in the keep-out, so its pins stand on the keep-out's
-# faces inside the die: control and address on the west face, data on the
-# south face. Each pin's centre line is a track of its layer.
-proc on_track { value pitch } {
-  expr {ceil($value / $pitch - 1e-6) * $pitch}
-}
-set y [on_track [expr {$keepout_bottom + 20}] 0.42]
-foreach name [port_names {fuse_valid fuse_ready fuse_addr*}] {
-  place_pin -pin_name $name -layer Metal3 -location [list [expr {$keepout_left - 0.4}] $y] -pin_size {0.8 0.2}
-  set y [expr {$y + 2.52}]
-}
-set x [on_track [expr {$keepout_left + 20}] 0.48]
-foreach name [port_names {fuse_data*}] {
-  place_pin -pin_name $name -layer Metal2 -location [list $x [expr {$keepout_bottom - 0.4}]] -pin_size {0.2 0.8}
-  set x [expr {$x + 2.4}]
+# faces inside the die. Each pin's centre line is a track of its layer.
+foreach pin [fuse_pins] {
+  lassign $pin name layer face x y
+  set size [expr {$face eq "west" ? {0.8 0.2} : {0.2 0.8}}]
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
 }
