@@ -841,6 +841,7 @@
     drain();
     for (int q = 0; q < 4; q++) overrun_then_chain(q);
     axi_expect(ADDR_STATUS, 32'h0, 32'hF);
+    overrun_order_case();
     check_bank_table();
     check_fuse_image();
   endtask
@@ -895,6 +896,113 @@
     expect_result(q, 23, STATUS_OVERRUN);
     expect_result(q, 24, STATUS_REPAIRED, no_lines, '{7});
     configure(q, 4, 4, 4, 4);
+  endtask
+
+  // Three overrun banks close while bank 1 is analyzed and bank 2 waits, so
+  // their results must come between those two (interface page, section
+  // Whole banks). Bank 20 is then tested again in the log that bank 1 freed,
+  // and its repair must be the bank's last result. The bench reads BANKSTAT0
+  // and BANKSTAT2 back to back, and each read of BANKSTAT0 must show a state
+  // that the stated order passes through.
+  task automatic overrun_order_case();
+    int          rows[$];
+    int          cols[$];
+    logic [31:0] data;
+    logic [31:0] seen[$];
+    bira_bank    tests[$];
+    bit          retest_sent;
+    int          retest_cycle;
+    int          bank1;
+    int          bank2;
+    int          bank3;
+    int          bank4;
+    int          bank20;
+    bit          repaired20;
+    configure(0, 4, 4, 14, 14);
+    fuse_ready_percent = 100;
+    poll_hold = 1;
+    retest_sent = 0;
+    retest_cycle = 0;
+    repaired20 = 0;
+
+    // Bank 1, then bank 2 into the other log and three overrun banks
+    for (int i = 0; i < 100; i++) begin
+      rows.push_back(200 + i);
+      cols.push_back(i);
+    end
+    send_cells(0, 1, rows, cols, 1, 1);
+    send_cells(0, 2, '{7}, '{7}, 1, 1);
+    model.overrun_expected[0] = 3;
+    send_cells(0, 20, '{1}, '{1}, 1, 1);
+    send_cells(0, 3, '{2}, '{2}, 1, 1);
+    send_cells(0, 4, '{3}, '{3}, 1, 1);
+    tests = model.closed[0];
+    if (model.overrun_expected[0] != 0 || tests.size() != 5)
+      fail("overrun order case: the banks were not opened as planned");
+
+    fork
+      begin
+        // Both status words, read back to back until the retest's result is due
+        for (int n = 0; n < 200 && (!retest_sent || cycle < retest_cycle + 240); n++) begin
+          axi_read(ADDR_BANKSTAT, data);
+          if (seen.size() == 0 || seen[seen.size() - 1] != data) seen.push_back(data);
+          bank1 = int'(data[7:4]);
+          bank2 = int'(data[11:8]);
+          bank3 = int'(data[15:12]);
+          bank4 = int'(data[19:16]);
+          if ((bank3 == STATUS_OVERRUN || bank4 == STATUS_OVERRUN) && bank1 != STATUS_UNREPAIRABLE)
+            fail($sformatf("overrun order case: BANKSTAT0 %08h shows an overrun result ahead of bank 1's", data));
+          if (bank2 == STATUS_REPAIRED && (bank3 != STATUS_OVERRUN || bank4 != STATUS_OVERRUN))
+            fail($sformatf("overrun order case: BANKSTAT0 %08h shows bank 2 repaired ahead of an overrun result", data));
+          if (bank1 != STATUS_IN_TEST && model.closed[0].size() > 0 && model.closed[0][0] == tests[0])
+            model.observed_final(0, model.closed[0].pop_front());
+          axi_read(ADDR_BANKSTAT + 12'(4 * 2), data);
+          bank20 = int'(data[19:16]);
+          if (bank20 == STATUS_REPAIRED) repaired20 = 1;
+          if (repaired20 && bank20 == STATUS_OVERRUN)
+            fail("overrun order case: bank 20 shows overrun after its retest's repair");
+        end
+      end
+      begin
+        // The retest, 10 cycles after bank 1 shows its final status
+        for (int waited = 0; model.closed[0].size() > 0 && model.closed[0][0] == tests[0]; waited++) begin
+          if (waited > 3000) begin
+            fail("overrun order case: bank 1 shows no final status");
+            break;
+          end
+          @(posedge clk);
+        end
+        idle(10);
+        send_cells(0, 20, '{9}, '{9}, 1, 1);
+        retest_cycle = cycle;
+        retest_sent = 1;
+      end
+    join
+
+    begin
+      string text;
+      text = "";
+      foreach (seen[i]) text = {text, $sformatf(" %08h", seen[i])};
+      $display("bira_tb: overrun order case: BANKSTAT0 seen%s", text);
+    end
+    if (seen.find_first_index(x) with (x[11:8] == STATUS_REPAIRED) .size() == 0)
+      fail("overrun order case: no read showed bank 2 repaired");
+
+    // Final state
+    wait_engines_idle(4'h1);
+    idle(64);
+    axi_expect(ADDR_BANKSTAT, 32'h0005_5230, 32'h000F_FFF0);
+    axi_expect(ADDR_BANKSTAT + 12'(4 * 2), 32'h0002_0000, 32'h000F_0000);
+    axi_expect(ADDR_STORE + 12'(4 * (4 * 20)), 32'h0000_01A2);
+    axi_expect(ADDR_STORE + 12'(4 * (4 * 20 + 1)), 32'h0000_0009);
+    while (model.closed[0].size() > 0) model.observed_final(0, model.closed[0].pop_front());
+    expect_result(0, 2, STATUS_REPAIRED, '{7});
+    expect_result(0, 3, STATUS_OVERRUN);
+    expect_result(0, 4, STATUS_OVERRUN);
+    expect_result(0, 20, STATUS_REPAIRED, '{9});
+    poll_hold = 0;
+    fuse_ready_percent = 70;
+    configure(0, 4, 4, 4, 4);
   endtask
 
   // RANDOM TRAFFIC

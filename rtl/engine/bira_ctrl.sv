@@ -45,6 +45,8 @@ module bira_ctrl (
   output logic [3:0]  ana_mr_col_en,
   output logic [31:0] ana_mr_cols,
   input  logic        ana_busy,
+  input  logic        ana_active,
+  input  logic        ana_sending,
   input  logic        ana_log_release,
   output logic        ovr_valid,
   output logic [4:0]  ovr_bank,
@@ -304,11 +306,20 @@ module bira_ctrl (
     assign ana_mr_col_en[entry] = slot_col_count[ana_log] > 3'(entry);
   end
 
-  // OVERRUN MASK
-  logic [31:0] ovr_mask;
+  // OVERRUN MASKS
+  // A bank that closes while an analysis waits or runs is held until that
+  // analysis result is collected, and only then owed. Its overrun result thus
+  // follows that result and comes ahead of the next one, which u_result
+  // collects only once no bank is owed.
+  logic [31:0] ovr_owed;
+  logic [31:0] ovr_held;
   logic [31:0] ovr_set;
   logic [31:0] ovr_clear;
   logic        overrun_ends;
+  logic        analysis_pending;
+  logic        set_owed;
+  logic        held_write;
+  logic        held_clk;
 
   // An opening record with its last bit set can end two overrun banks at
   // once: the one it replaces and its own.
@@ -316,24 +327,44 @@ module bira_ctrl (
   assign ovr_set = ((change_close && overrun_open) ? (32'd1 << open_bank) : 32'd0) | (overrun_ends ? (32'd1 << rec_bank) : 32'd0);
   assign ovr_clear = ovr_taken ? (32'd1 << ovr_bank) : 32'd0;
 
+  assign analysis_pending = waiting0 || waiting1 || ana_start || ana_active;
+  assign set_owed = ana_sending || !analysis_pending;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ovr_mask <= '0;
+      ovr_owed <= '0;
     end else begin
-      ovr_mask <= (ovr_mask & ~ovr_clear) | ovr_set;
+      ovr_owed <= (ovr_owed & ~ovr_clear) | (ana_sending ? ovr_held : 32'd0) | (set_owed ? ovr_set : 32'd0);
+    end
+  end
+
+  assign held_write = ana_sending || (ovr_set != 32'd0);
+
+  bira_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_write),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ovr_held <= '0;
+    end else begin
+      ovr_held <= (ana_sending ? 32'd0 : ovr_held) | (set_owed ? 32'd0 : ovr_set);
     end
   end
 
   always_comb begin
     ovr_bank = '0;
     for (int bit_index = 31; bit_index >= 0; bit_index--) begin
-      if (ovr_mask[bit_index]) begin
+      if (ovr_owed[bit_index]) begin
         ovr_bank = 5'(bit_index);
       end
     end
   end
 
-  assign ovr_valid = |ovr_mask;
+  assign ovr_valid = |ovr_owed;
 
   // OUTPUT REGISTERS
   logic busy_next;

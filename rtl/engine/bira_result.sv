@@ -10,6 +10,8 @@ module bira_result #(
   input  logic                ana_start,
   input  logic [4:0]          ana_bank,
   output logic                ana_busy,
+  output logic                ana_active,
+  output logic                ana_sending,
   input  logic                ovr_valid,
   input  logic [4:0]          ovr_bank,
   output logic                ovr_taken,
@@ -59,9 +61,13 @@ module bira_result #(
   logic       take;
   logic       collected;
 
-  assign collect_start = (state == IDLE) && analysis_waiting;
-  assign overrun_start = (state == IDLE) && !analysis_waiting && !analysis_active && !ana_start && ovr_valid;
+  // Owed overrun results go first, also while the next analysis runs, and
+  // an analysis result that is ready waits for them.
+  assign collect_start = (state == IDLE) && analysis_waiting && !ovr_valid;
+  assign overrun_start = (state == IDLE) && ovr_valid;
   assign take          = res_valid && res_ready;
+  assign ana_active    = analysis_active;
+  assign ana_sending   = sending_analysis && (state == COLLECT || state == SEND);
 
   // LINE SOURCES
   logic [3:0]          pending_mr_rows;
