@@ -76,12 +76,20 @@ Result checks
 
 A polling process reads ``BANKSTAT`` for the oldest closed bank of each
 quadrant until its status is no longer in test, checks the status, and then
-reads and checks the bank's four ``STORE`` words. The analysis latency is
-taken from the edge that sampled the bank's closing record to the cycle in
-which that read response arrives, so it is an upper bound of the store write.
-It is held to 2,000 cycles for a bank whose quadrant had no other bank waiting
-for a result when it closed. At the end of a run the whole bank table is read
-and compared, and most runs start the formatter and compare the fuse image.
+reads and checks the bank's four ``STORE`` words. A ``BANKSTAT`` word holds
+eight banks of one quadrant, so the same read also shows when a later bank of
+that word reaches its final status, and that bank's own poll must then find
+the same code. A bank with another test of its number in flight, or after
+one, can show that test's code and is left to its own poll. The analysis
+latency is taken from the edge that sampled the bank's closing record to the
+cycle in which the first read showing its final status returns, so it is an
+upper bound of the store write. Every polled bank is held to 2,000 cycles,
+including a bank that closed while an earlier one was still analyzed and so
+waited for it. A test that a later test of the same bank supersedes is not
+timed, and neither are the banks of the counter sweep and the busy resets,
+which are not polled (below). At the end of a run the whole bank table is
+read and compared, and most runs start the formatter and compare the fuse
+image.
 
 The analysis time is also held from below. Every reduction pass reads each
 logged fail through the log's one port, and the passes follow one another,
@@ -89,10 +97,14 @@ so a bank of N logged fails that needs P passes cannot show its final status
 before P x N cycles after its close. The bench model counts the passes of
 each bank, including the pass that finds a tag table past 64 entries or more
 must-repair lines than spares, and every status poll that shows a final
-status earlier fails the bank. The specification gives the passes and what
-each one reads, but not the cycles that a pass adds to its reads or the
+status earlier fails the bank. An engine analyzes one bank at a time, so in
+the back-to-back cases of the directed run (banks 25 and 0, banks 7 and 8)
+the second bank must close while the first one's passes still read its log,
+and it may not show its final status before both banks' P x N cycles have
+passed since the first bank's close. The specification gives the passes and
+what each one reads, but not the cycles that a pass adds to its reads or the
 cycles of the matching and covers, so no tighter bound is checked, above or
-below, than P x N and the 2,000 cycles.
+below, than these and the 2,000 cycles.
 
 A bank may only open while a log is known to be free. The drivers therefore
 wait before a new bank until every bank before the previous one has shown its
@@ -260,10 +272,14 @@ cases (section Release 2.1 cases, Bench time).
      - 4, 4, 14, 14
      - six columns must-repair in one pass, which leaves a column mark after the fifth pick, then one fail
      - unrepairable, then row 300
-   * - 25
+   * - 25, 0
      - 4, 4, 14, 14
-     - one line per reduction pass, columns and rows in turn, which takes all nine passes
-     - rows 400 to 403, columns 200 to 203
+     - one line per reduction pass, columns and rows in turn, which takes all nine passes over 33 fails, then the same chain from row 600 in bank 0, which closes 33 cycles into the analysis of bank 25 and waits for all of it
+     - rows 400 to 403 and columns 200 to 203, then rows 600 to 603 and columns 100 to 103
+   * - 7, 8
+     - 4, 4, 14, 14
+     - the chain of bank 0 with 58 more fails, each alone in its row and column once the first three rows and columns of the chain are repaired, so that the eighth pass finds 59 must-repair columns (eight passes over 91 fails, 63 row tags and 64 column tags in the first pass), twice back to back
+     - unrepairable
 
 The overrun run then takes the quadrants one at a time through a bank of 120
 fails, bank 25 of the table, which waits, and two overruns. The waiting bank
@@ -1119,20 +1135,29 @@ Figures
    * - ``abort_cycles``
      - 9 in every run with an abort
      - 11
-   * - ``analysis_cycles``
-     - 336 at most in the workload, 506 in any run (directed)
+   * - ``analysis_cycles``, every bank
+     - 1,691 at most (directed, bank 8 behind bank 7), 336 at most in the workload
+     - 2,000
+   * - the same for banks that closed on an idle engine
+     - 936 at most (directed, bank 7)
      - 2,000
    * - ``fail_records_per_cycle``
      - 4.00 (25,200 records in 6,300 cycles, no stall)
      - 4
-   * - longest latency of a bank that waited for another
-     - 1,446 cycles (overrun)
-     - not held
+
+The bench prints both latencies at the end of each run, and
+``analysis_cycles`` is the larger. A bank counts as closed on an idle engine
+when every earlier bank of its quadrant had shown its final status.
 
 The analysis figure includes the polling delay. A ``BANKSTAT`` or ``STORE``
-read takes about 16 cycles of ``clk`` through the clock-domain bridge, and a
-poll may wait for the other quadrants' reads, so the figure is up to about
-100 cycles above the true store write.
+read takes about 16 cycles of ``clk`` through the clock-domain bridge, and
+each checked bank takes five of them, so a bank whose result is stored while
+other banks are checked is seen late. A monitor on the collector's store
+writes, bound in for one set of the twelve runs and not kept, put the last
+store write of banks 7 and 8 at 860 and 1,624 cycles after their last record
+and banks 25 and 0 at 452 and 865, 20 to 75 cycles below the figures. In the
+random, resets and cases runs, banks polled behind others read up to about
+600 cycles late.
 
 Before the collision cases were added, the twelve runs simulated 994 us
 together, against 1,233 us before the shorter case spacing, the polls
@@ -1192,6 +1217,3 @@ The kit's cell model, whose latch primitive is evaluated in every active
 region, took the earlier nine runs from 20 to 42 seconds, so the budget needs
 the bench's model. The other simulator has not been rerun since the tables
 runs were added.
-
-``BANK_MIN_CYCLES`` is not yet given in the specification, so the latency of a
-bank that waited is printed and not held to the bound.

@@ -178,8 +178,9 @@ module bira_tb;
   bit         abort_history[4][64];
   int         raise_edge[4] = '{-1, -1, -1, -1};
   int         abort_figure = 0;
-  int         analysis_figure = 0;
-  int         waiting_figure = 0;
+  int         analysis_figure = 0;       // every bank
+  int         idle_figure = 0;           // banks that closed with no earlier bank pending
+  int         waiting_figure = 0;        // banks that closed behind another
   int         records_taken[4] = '{0, 0, 0, 0};
   bit         abort_seen_high[4];
   logic [33:0] idle_data;
@@ -671,6 +672,27 @@ module bira_tb;
     return 0;
   endfunction
 
+  // A BANKSTAT word holds eight banks of one quadrant, so a poll for the
+  // oldest bank also times the final statuses of later banks in that word.
+  // A bank with another test of its number in flight, or after one, can show
+  // that test's code and is left to its own poll.
+  function automatic void note_later_banks(int q, int word, logic [31:0] data, int start);
+    bira_bank later;
+    int       index;
+    int       tests;
+    for (int i = 1; i < model.closed[q].size(); i++) begin
+      later = model.closed[q][i];
+      index = q * 32 + later.bank;
+      if (index / 8 != word || later.seen_cycle >= 0 || start < later.close_cycle + 4) continue;
+      if (later.retest || later.waiting_same != null) continue;
+      tests = (model.open[q] && model.current[q].bank == later.bank) ? 1 : 0;
+      foreach (model.closed[q][k]) if (model.closed[q][k].bank == later.bank) tests++;
+      if (tests > 1 || int'(data[4 * (index % 8) +: 4]) == STATUS_IN_TEST) continue;
+      later.seen_cycle = read_response_cycle;
+      later.seen_status = int'(data[4 * (index % 8) +: 4]);
+    end
+  endfunction
+
   // Reads the oldest closed bank of quadrant q until its final status shows,
   // then its four store words.
   task automatic check_bank(int q);
@@ -695,6 +717,7 @@ module bira_tb;
       return;
     end
     status = int'(data[4 * (index % 8) +: 4]);
+    note_later_banks(q, index / 8, data, start);
 
     if (status == STATUS_IN_TEST) return;
 
@@ -733,6 +756,12 @@ module bira_tb;
       if (status == other.status && status != expected.status) expected = other;
     end
     latency = read_response_cycle - b.close_cycle;
+    if (b.seen_cycle >= 0) begin
+      if (status != b.seen_status)
+        fail($sformatf("q%0d bank %0d: status %0d read at %0d changed to %0d with no new test", q, b.bank, b.seen_status,
+                       b.seen_cycle, status));
+      latency = b.seen_cycle - b.close_cycle;
+    end
     if (status != expected.status) begin
       fail($sformatf("q%0d bank %0d: status %0d, expected %0d", q, b.bank, status, expected.status));
     end
@@ -741,15 +770,16 @@ module bira_tb;
     if (latency < expected.passes * b.log_rows.size())
       fail($sformatf("q%0d bank %0d: final status %0d cycles after the close, before %0d passes over %0d fails", q, b.bank,
                      latency, expected.passes, b.log_rows.size()));
-    if (b.engine_idle) begin
-      if (latency > analysis_figure) analysis_figure = latency;
-      if (latency > ANALYSIS_BOUND) fail($sformatf("q%0d bank %0d: analysis took %0d cycles", q, b.bank, latency));
-    end else if (latency > waiting_figure) begin
-      waiting_figure = latency;
-    end
+    b.latency = latency;
+    if (latency > analysis_figure) analysis_figure = latency;
+    if (b.engine_idle && latency > idle_figure) idle_figure = latency;
+    if (!b.engine_idle && latency > waiting_figure) waiting_figure = latency;
+    if (latency > ANALYSIS_BOUND)
+      fail($sformatf("q%0d bank %0d: analysis took %0d cycles%s", q, b.bank, latency,
+                     b.engine_idle ? "" : ", closed behind another bank"));
     if (verbose)
-      $display("bira_tb: q%0d bank %0d %s, closed at %0d, final status read at %0d", q, b.bank, result_text(expected),
-               b.close_cycle, read_response_cycle);
+      $display("bira_tb: q%0d bank %0d %s, closed at %0d, final status seen at %0d", q, b.bank, result_text(expected),
+               b.close_cycle, b.close_cycle + latency);
     model.closed[q].pop_front();
     model.observed_final(q, b);
     model.stored[index] = expected;
@@ -907,8 +937,10 @@ module bira_tb;
     idle(20);
     $display("FIGURE abort_cycles %0d", abort_figure);
     $display("FIGURE analysis_cycles %0d", analysis_figure);
-    $display("bira_tb: %0d records taken, %0d status polls, longest wait behind another bank %0d cycles",
-             records_taken[0] + records_taken[1] + records_taken[2] + records_taken[3], poll_count, waiting_figure);
+    $display("bira_tb: %0d records taken, %0d status polls",
+             records_taken[0] + records_taken[1] + records_taken[2] + records_taken[3], poll_count);
+    $display("bira_tb: longest analysis %0d cycles on an idle engine, %0d cycles behind another bank", idle_figure,
+             waiting_figure);
     $display("bira_tb: %0d cycles of clk", cycle);
     if (errors == 0 && model.errors == 0) begin
       $display("BENCH PASS");

@@ -401,6 +401,9 @@ package bira_tb_pkg;
     bit          aborted;
     int          open_cycle;
     int          close_cycle;
+    int          latency;        // close to the first read that showed the final status, -1 until then
+    int          seen_cycle;     // a read for an earlier bank of the quadrant showed the final status
+    int          seen_status;
     bit          engine_idle;    // no earlier bank of the quadrant was waiting at the close
     bit          retest;         // follows a test of the same bank whose result was still pending
     int          raise_cycle;    // edge that sampled the record raising the abort
@@ -424,6 +427,8 @@ package bira_tb_pkg;
       this.aborted = 0;
       this.open_cycle = cycle;
       this.close_cycle = -1;
+      this.latency = -1;
+      this.seen_cycle = -1;
       this.engine_idle = 0;
       this.raise_cycle = -1;
       this.alt_valid = 0;

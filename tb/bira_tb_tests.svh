@@ -372,6 +372,57 @@
     records.push_back(make_record(bank, 403, 40, 0, 1, 1));
   endfunction
 
+  // The same chain from a row: row 600 with 14 fails, then column 100, row
+  // 601 and on, each fail outside the chain alone in its other line
+  function automatic void row_chain_bank(int bank, ref logic [33:0] records[$]);
+    int fails[8] = '{14, 4, 4, 3, 3, 2, 2, 1};
+    for (int k = 0; k < 8; k++) begin
+      for (int i = 0; i < fails[k]; i++) begin
+        if (k % 2 == 0) records.push_back(make_record(bank, 600 + k / 2, 110 + 10 * k + i, 0, 1, 0));
+        else records.push_back(make_record(bank, 610 + 10 * k + i, 100 + k / 2, 0, 1, 0));
+      end
+    end
+    records[records.size() - 1][0] = 1'b1;
+  endfunction
+
+  // The row chain with 58 more fails, each alone in its row and column once
+  // the chain's first three rows and columns are repaired. Only the eighth
+  // pass finds them, as more must-repair columns than spares. The first pass
+  // holds 63 row tags and 64 column tags, with no room for another column.
+  function automatic void eight_pass_bank(int bank, ref logic [33:0] records[$]);
+    int rows[$];
+    int cols[$];
+    row_chain_bank(bank, records);
+    records[records.size() - 1][0] = 1'b0;
+    rows = '{620, 621, 622, 623, 640, 641, 642, 660, 661};
+    for (int i = 0; i < 49; i++) rows.push_back(700 + i);
+    for (int i = 0; i < 14; i++) cols.push_back(110 + i);
+    for (int i = 0; i < 4; i++) cols.push_back(130 + i);
+    for (int i = 0; i < 3; i++) cols.push_back(150 + i);
+    for (int i = 0; i < 37; i++) cols.push_back(200 + i);
+    foreach (rows[i]) records.push_back(make_record(bank, rows[i], cols[i], 0, 1, i == rows.size() - 1));
+  endfunction
+
+  // The second bank must close while the first one's passes still read its
+  // log, and it cannot show its final status before that analysis has read
+  // the log in every pass and its own analysis has done the same.
+  task automatic expect_waited(int q, bira_bank first, bira_bank second);
+    int first_reads;
+    int earliest;
+    first_reads = first.result().passes * first.log_rows.size();
+    earliest = first.close_cycle + first_reads + second.result().passes * second.log_rows.size();
+    if (second.close_cycle >= first.close_cycle + first_reads)
+      fail($sformatf("q%0d bank %0d closed %0d cycles after bank %0d, which may no longer be analyzed", q, second.bank,
+                     second.close_cycle - first.close_cycle, first.bank));
+    if (first.latency < 0 || second.latency < 0)
+      fail($sformatf("q%0d banks %0d and %0d: no latency taken", q, first.bank, second.bank));
+    else if (second.close_cycle + second.latency < earliest)
+      fail($sformatf("q%0d bank %0d: final status %0d cycles after its close, before the analysis of bank %0d could end",
+                     q, second.bank, second.latency, first.bank));
+    $display("bira_tb: q%0d banks %0d and %0d back to back, %0d and %0d cycles", q, first.bank, second.bank,
+             first.latency, second.latency);
+  endtask
+
   // Rows 100 up with the given fails each, the first four also in column
   // 60, and last row 200 with five fails in columns of their own
   function automatic void late_row_bank(int bank, int rows, int fails, int columns, ref logic [33:0] records[$]);
@@ -392,6 +443,8 @@
     int          rows[$];
     int          cols[$];
     bit          stopped;
+    bira_bank    first;
+    bira_bank    second;
 
     // Column-heavy cover whose reach from a free column takes two levels
     configure(q, 1, 3, 4, 4);
@@ -577,12 +630,36 @@
     expect_result(q, 10, STATUS_REPAIRED, '{310});
     expect_result(q, 9, STATUS_REPAIRED, '{901}, '{60, 61, 62, 63});
 
-    // Nine reduction passes
+    // Nine reduction passes, twice back to back. The second bank closes 33
+    // cycles into the first one's analysis and waits for all of it.
     records.delete();
     chain_bank(25, records);
     stream_bank(q, records, 0, 0, stream_rng[q], stopped);
+    first = model.closed[q][model.closed[q].size() - 1];
+    records.delete();
+    row_chain_bank(0, records);
+    stream_bank(q, records, 0, 0, stream_rng[q], stopped);
+    second = model.closed[q][model.closed[q].size() - 1];
     wait_done(q);
     expect_result(q, 25, STATUS_REPAIRED, '{400, 401, 402, 403}, '{200, 201, 202, 203});
+    expect_result(q, 0, STATUS_REPAIRED, '{600, 601, 602, 603}, '{100, 101, 102, 103});
+    expect_waited(q, first, second);
+
+    // The same with eight passes over 91 fails each
+    records.delete();
+    eight_pass_bank(7, records);
+    stream_bank(q, records, 0, 0, stream_rng[q], stopped);
+    first = model.closed[q][model.closed[q].size() - 1];
+    records.delete();
+    eight_pass_bank(8, records);
+    stream_bank(q, records, 0, 0, stream_rng[q], stopped);
+    second = model.closed[q][model.closed[q].size() - 1];
+    wait_done(q);
+    expect_result(q, 7, STATUS_UNREPAIRABLE);
+    expect_result(q, 8, STATUS_UNREPAIRABLE);
+    if (first.result().passes != 8)
+      fail($sformatf("q%0d bank 7: model gives %0d passes against the worked case", q, first.result().passes));
+    expect_waited(q, first, second);
     configure(q, 4, 4, 4, 4);
   endtask
 
