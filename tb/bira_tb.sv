@@ -638,6 +638,7 @@ module bira_tb;
   // RESULT CHECKS
   bit poll_stop = 0;
   bit poll_hold = 0;       // no AXI reads while a run steers its own timing
+  bit poll_busy = 0;       // a bank's reads are under way
   bit store_checks = 1;
   bit verbose = $test$plusargs("verbose");
   int poll_count = 0;
@@ -803,7 +804,9 @@ module bira_tb;
       for (int q = 0; q < 4; q++) begin
         if (!poll_hold && model.closed[q].size() > 0 && cycle >= model.closed[q][0].close_cycle + 4) begin
           any = 1;
+          poll_busy = 1;
           check_bank(q);
+          poll_busy = 0;
         end
       end
       if (!any) @(posedge clk);

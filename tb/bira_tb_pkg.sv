@@ -27,6 +27,7 @@ package bira_tb_pkg;
   localparam logic [11:0] ADDR_STORE       = 12'h800;
   localparam logic [31:0] ID_VALUE         = 32'h4249_5241;
   localparam logic [15:0] QCFG_RESET       = 16'h4444;
+  localparam logic [15:0] QCFG_NO_SPARE_ROWS = 16'hE440;   // S_r 0, S_c 4, T_r 4, T_c 14
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;

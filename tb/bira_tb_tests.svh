@@ -679,6 +679,9 @@
     drain();
     check_bank_table();
     check_fuse_image();
+
+    // QCFG<q> written as a bank opens, on every quadrant
+    write_against_banks();
   endtask
 
   // ABORT
@@ -1677,6 +1680,130 @@
     check_fuse_image(100);
   endtask
 
+  // CONFIGURATION AT A BANK'S FIRST RECORD
+  // Five fails in row 77, one a cycle. Under QCFG_NO_SPARE_ROWS the fifth
+  // makes row 77 must-repair with no spare row and aborts the bank, and under
+  // the reset value row 77 repairs it.
+  string change_case[int];     // bank index to the case that set its status
+
+  task automatic row_77_bank(int q, int bank, int first_edge, logic [15:0] value);
+    if (cycle >= first_edge) fail($sformatf("q%0d bank %0d: first record planned for edge %0d at edge %0d", q, bank,
+                                            first_edge, cycle));
+    while (cycle < first_edge - 1) @(posedge clk);
+    model.qcfg[q] = unpack_qcfg(value);
+    for (int i = 0; i < 5; i++) send(q, make_record(bank, 77, 40 * i, 0, 1, i == 4));
+  endtask
+
+  function automatic string edge_name(string name, int spacing);
+    if (spacing < 0) return $sformatf("%s-%0d", name, -spacing);
+    if (spacing > 0) return $sformatf("%s+%0d", name, spacing);
+    return name;
+  endfunction
+
+  // Reads the bank table and names the case of each entry that differs.
+  task automatic check_change_table();
+    logic [31:0] data;
+    int index;
+    int status;
+    for (int i = 0; i < 16; i++) begin
+      axi_read(ADDR_BANKSTAT + 12'(4 * i), data);
+      for (int k = 0; k < 8; k++) begin
+        index = 8 * i + k;
+        status = int'(data[4 * k +: 4]);
+        if (status != model.status[index])
+          fail($sformatf("q%0d bank %0d%s: status %0d, expected %0d", index / 32, index % 32,
+                         change_case.exists(index) ? {" (", change_case[index], ")"} : "", status,
+                         model.status[index]));
+      end
+    end
+    change_case.delete();
+  endtask
+
+  // Every quadrant's first record is sampled at E + spacing, where E is the
+  // edge at which s_axi_aresetn takes effect, the second AXI edge after the
+  // port falls. After each reset but the last, a write is raised at the
+  // first AXI edge after the port rises, so that the slave takes it as soon
+  // as it leaves reset, and its quadrant changes with the spacing.
+  task automatic reset_against_banks();
+    int reset_edge;
+    int bank;
+    int first;
+    logic [15:0] expected;
+    poll_hold = 1;
+    wait (!poll_busy);
+    for (int q = 0; q < 4; q++) model.unpolled[q] = 1;
+    for (int spacing = -6; spacing <= 4; spacing++) begin
+      bank = 22 + spacing;
+      expected = (spacing < 0) ? QCFG_NO_SPARE_ROWS : QCFG_RESET;
+      first = (spacing + 6) % 4;
+      for (int q = 0; q < 4; q++) begin
+        if (qcfg_shadow[q] != QCFG_NO_SPARE_ROWS) axi_write(ADDR_QCFG + 12'(4 * q), 32'(QCFG_NO_SPARE_ROWS));
+        change_case[q * 32 + bank] = $sformatf("first record at %s of the AXI reset, configuration %04h",
+                                               edge_name("E", spacing), expected);
+      end
+      @(posedge master_clk);
+      reset_edge = cycle + 12;
+      fork
+        begin
+          repeat (4) @(posedge master_clk);
+          s_axi_aresetn <= 1'b0;
+          repeat (4) @(posedge master_clk);
+          s_axi_aresetn <= 1'b1;
+          for (int q = 0; q < 4; q++) qcfg_shadow[q] = QCFG_RESET;
+          if (spacing < 4) axi_write(ADDR_QCFG + 12'(4 * first), 32'(QCFG_NO_SPARE_ROWS));
+        end
+        row_77_bank(0, bank, reset_edge + spacing, expected);
+        row_77_bank(1, bank, reset_edge + spacing, expected);
+        row_77_bank(2, bank, reset_edge + spacing, expected);
+        row_77_bank(3, bank, reset_edge + spacing, expected);
+      join
+      for (int q = 0; q < 4; q++) model.qcfg[q] = unpack_qcfg(qcfg_shadow[q]);
+      if (spacing < 4) axi_expect(ADDR_QCFG + 12'(4 * first), 32'(QCFG_NO_SPARE_ROWS), 32'hFF77);
+    end
+    wait_engines_idle();
+    idle(64);
+    check_change_table();
+    for (int q = 0; q < 4; q++) model.unpolled[q] = 0;
+    poll_hold = 0;
+  endtask
+
+  // A write of QCFG<q> whose handshake is at edge H, with the quadrant's
+  // first record sampled at H + spacing, for every quadrant and both
+  // directions between QCFG_NO_SPARE_ROWS and the reset value.
+  task automatic write_against_bank(int q, int bank, int spacing, logic [15:0] value);
+    logic [15:0] old_value;
+    int handshake;
+    old_value = qcfg_shadow[q];
+    change_case[q * 32 + bank] = $sformatf("first record at %s of the write of %04h over %04h", edge_name("H", spacing),
+                                           value, old_value);
+    @(posedge master_clk);
+    handshake = cycle + 6;
+    fork
+      axi_write(ADDR_QCFG + 12'(4 * q), 32'(value));
+      row_77_bank(q, bank, handshake + spacing, (spacing < 0) ? old_value : value);
+    join
+    if (write_accept_cycle != handshake)
+      fail($sformatf("QCFG%0d write taken at edge %0d, planned for %0d", q, write_accept_cycle, handshake));
+  endtask
+
+  task automatic write_against_banks();
+    poll_hold = 1;
+    wait (!poll_busy);
+    for (int q = 0; q < 4; q++) begin
+      model.unpolled[q] = 1;
+      if (qcfg_shadow[q] != QCFG_RESET) axi_write(ADDR_QCFG + 12'(4 * q), 32'(QCFG_RESET));
+    end
+    for (int spacing = -5; spacing <= 8; spacing++) begin
+      for (int q = 0; q < 4; q++) write_against_bank(q, 2 * spacing + 10, spacing, QCFG_NO_SPARE_ROWS);
+      for (int q = 0; q < 4; q++) write_against_bank(q, 2 * spacing + 11, spacing, QCFG_RESET);
+    end
+    wait_engines_idle();
+    idle(64);
+    check_change_table();
+    for (int q = 0; q < 4; q++) model.unpolled[q] = 0;
+    poll_hold = 0;
+  endtask
+
   // RESETS
 
   task automatic traffic(int cycles, logic [3:0] quadrants = 4'hF);
@@ -1893,6 +2020,9 @@
     join
     drain();
     check_bank_table();
+
+    // s_axi_aresetn as a bank opens, on every quadrant
+    reset_against_banks();
   endtask
 
   // Forty fails that close a bank, so that the engine is busy at the close,

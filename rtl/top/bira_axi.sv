@@ -146,8 +146,11 @@ module bira_axi (
     logic [3:0] thr_rows;
     logic [3:0] thr_cols;
 
-    // The gate is open during reset so that the reset value is also taken
-    // where a simulator starts the reset already low, with no falling edge.
+    // The reset value is loaded through the gate while the slave is in
+    // reset, so it lands one axi_clk cycle after the reset takes effect, as a
+    // write taken at that edge would. A bank that opened before the reset
+    // then keeps the old value, because it takes the value that QCFG holds
+    // two clk edges after its first record is sampled at the port.
     bira_clock_gate u_qcfg_gate (
       .clk         (axi_clk),
       .enable      ((qcfg_write && qcfg_index == q[1:0]) || !rst_n),
@@ -155,7 +158,7 @@ module bira_axi (
       .gated_clk   (qcfg_clk)
     );
 
-    always_ff @(posedge qcfg_clk or negedge rst_n) begin
+    always_ff @(posedge qcfg_clk) begin
       if (!rst_n) begin
         spare_rows <= 3'd4;
         spare_cols <= 3'd4;

@@ -161,6 +161,20 @@ module bira_top (
   logic [3:0]      res_ready;
   logic [3:0][7:0] res_data;
   logic [3:0]      engine_busy;
+  logic [2:0]      q3_spare_rows;
+  logic [2:0]      q3_spare_cols;
+  logic [3:0]      q3_thr_rows;
+  logic [3:0]      q3_thr_cols;
+
+  // Quadrant 3's records pass a second input stage in u_ingress3, so its
+  // configuration takes one register too. Every engine then takes a bank's
+  // QCFG value at the same edge after the port samples its first record.
+  always_ff @(posedge clk) begin
+    q3_spare_rows <= cfg_spare_rows[3];
+    q3_spare_cols <= cfg_spare_cols[3];
+    q3_thr_rows   <= cfg_thr_rows[3];
+    q3_thr_cols   <= cfg_thr_cols[3];
+  end
 
   bira_engine u_eng0 (
     .clk            (clk),
@@ -228,10 +242,10 @@ module bira_top (
     .fail_valid     (engine_valid[3]),
     .fail_data      (engine_data[3]),
     .abort          (engine_abort[3]),
-    .cfg_spare_rows (cfg_spare_rows[3]),
-    .cfg_spare_cols (cfg_spare_cols[3]),
-    .cfg_thr_rows   (cfg_thr_rows[3]),
-    .cfg_thr_cols   (cfg_thr_cols[3]),
+    .cfg_spare_rows (q3_spare_rows),
+    .cfg_spare_cols (q3_spare_cols),
+    .cfg_thr_rows   (q3_thr_rows),
+    .cfg_thr_cols   (q3_thr_cols),
     .res_valid      (res_valid[3]),
     .res_ready      (res_ready[3]),
     .res_data       (res_data[3]),
