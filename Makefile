@@ -147,9 +147,9 @@ strict-antenna:
 
 # SIGN-OFF
 # Both levels from the committed sources to GDS, then the sign-off command on
-# the engine and on the top, each whole, and the project's own checks (the
-# RTL compare reads the reference release's RTL from the repository's
-# history, so it needs a clone, not an export). The
+# the engine and on the top, each whole, and the project's own checks. The
+# RTL compare (make rtl-compare) checked release 2.2 against 2.1 and runs
+# at a0bebbc; release 2.3 changes the function, so it is not run here. The
 # strict antenna run (one core, about 20 minutes) goes beside the sign-off
 # runs. Each step runs even if one before it failed, and the target fails at
 # the end.
@@ -162,7 +162,7 @@ signoff: route-top
 	$(SIGNOFF) run signoff/bira_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) mutant-proof-times || status=1; \
 	$(SIGNOFF) run signoff/bira_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	for step in column-check rtl-compare check-floorplan check-floorplan-top check-keepout-faults scan-engine scan-top xprop check-budget \
+	for step in column-check check-floorplan check-floorplan-top check-keepout-faults scan-engine scan-top xprop check-budget \
 	    check-budget-spec power-breakdown; do \
 	  $(MAKE) $$step || status=1; done; \
 	wait $$antenna || status=1; tail -n 5 build/strict_antenna.log; \

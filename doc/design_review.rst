@@ -144,10 +144,16 @@ First review
      - A bank that ends while the previous one is analyzed can miss the
        2,000-cycle bound, and a third bank inside one analysis has no log.
      - medium
-     - The interface gives the shortest bank for which the bound holds and
-       the overrun status for a bank with no free log.
-     - ``test=overrun``: banks shorter than the analysis before them, three
-       and four banks inside one analysis
+     - Every bank is held to the bound, a bank that waits included. The
+       specification's cycle budgets put a waiting bank within about 1,700
+       cycles, and the interface names the one exception (a storm of owed
+       overrun results with every engine sending). A bank with no free log
+       is overrun.
+     - ``test=directed``: two eight-pass banks of 91 fails back to back
+       (1,691 cycles in the bench, 1,624 at the store); ``test=overrun``:
+       banks shorter than the analysis before them, three and four banks
+       inside one analysis; every run's FIGURE ``analysis_cycles`` over
+       every bank
 
 Second review
 -------------
@@ -354,7 +360,7 @@ release.
        result waits for every analysis.
      - medium
      - The argument now rests on the overrun status ending the visit and
-       on 21 cycles between two analyzed results of one engine.
+       on 19 cycles between two analyzed or aborted results of one engine.
      - interface page; ``test=fuse`` round 2 (quadrant 1); since release
        2.1, ``test=fuse`` round 4: an analyzed result and then an overrun
        one of the same bank meet one visit, the second at the reread, and
@@ -605,3 +611,66 @@ and the RTL compare in the working build (run record "Power at release
      - not used as a lever: no resizing after routing; sign-off setup
        +0.416 ns (engine) and the budget check at 8.00 and 8.51 ns in
        ``make signoff`` of a0bebbc
+
+Release 2.3 findings
+--------------------
+
+These rows are faults found in the release 2.2 design after its sign-off
+runs, not a review of a plan. Each was reproduced on the 2.2 RTL or layout
+before it was mended, and release 2.3 carries the mends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - An overrun result was sent only in a gap with no analysis, one per
+       gap, so later analysis results overtook owed overrun results, and a
+       stale overrun result overwrote a retest's repair (bank 20 read
+       overrun, ``STORE`` 0x940 = 0xA5).
+     - high
+     - An overrun bank that closes while an analysis waits or runs is held
+       until that analysis result is collected and is then owed. Owed
+       overrun results go out whenever the result unit is idle, and an
+       analysis result waits for them.
+     - ``test=overrun``: the directed order case (bank 1 unrepairable, the
+       overrun results of banks 20, 3 and 4, bank 2, then bank 20's retest
+       repaired), which fails on the 2.2 RTL
+   * - J2
+     - A bank that opened up to two clk edges before an AXI reset took
+       effect (three in quadrant 3), or one edge before a ``QCFG3`` write,
+       ran with the new configuration.
+     - medium
+     - ``QCFG<q>`` loads its reset value one axi_clk cycle after the reset
+       takes effect, as a write's value arrives, and quadrant 3's
+       configuration takes one clk register to match its second input
+       stage.
+     - ``test=resets``: banks at every spacing from E-6 to E+4 in every
+       quadrant; ``test=directed``: banks at every spacing from H-5 to H+8
+       around writes in both directions in every quadrant; both fail on
+       the 2.2 RTL
+   * - J3
+     - The keep-out's obstructions started 1 um inside its west and south
+       faces, so the first Metal2 to Metal5 tracks inside were open to
+       routing, and the final check searched only from 1 um in. The 2.2
+       layout had 22 shapes of ``fuse_addr`` nets in that band.
+     - medium
+     - The obstructions cover the whole notch, standing back 0.32 um only
+       beside each fuse pin on its own layer and along the cut rows on
+       Metal1, and the final check searches every routed shape there.
+     - ``make check-floorplan-top`` on the placed and the final top; ``make
+       check-keepout-faults``: a wire in the old band and the old
+       obstructions each fail
+   * - J4
+     - The analysis-latency figure and the 2,000-cycle failure left out
+       every bank that waited for another analysis.
+     - medium
+     - Every polled bank feeds the figure and is held to the bound, and
+       the directed run has two back-to-back cases near the worst.
+     - every bench run; ``test=directed``: 1,691 cycles at most for a bank
+       that waited, 936 on an idle engine

@@ -43,8 +43,11 @@ Outline and placement
 The keep-out is 25% of the width by 30% of the height, with its west face on
 a Metal2 track and its south face on a Metal3 track. The block places no cell
 and routes no signal there. Its routing obstructions on Metal1 to TopMetal1
-start 1 um inside the two faces. Only the block's TopMetal2 supply straps
-cross the notch, so the fuse bank may use Metal1 to TopMetal1 under them.
+cover the whole notch. Beside each fuse pin the obstruction on the pin's own
+layer stands back 0.32 um, and Metal1 stands back as far along the west face.
+No signal wire enters the notch except a fuse pin's own wire, at most
+0.32 um deep beside its pin. Only the block's TopMetal2 supply straps cross
+the notch, so the fuse bank may use Metal1 to TopMetal1 under them.
 
 The pin edges follow the quadrants of the die, so the block cannot be
 mirrored or turned.
@@ -231,8 +234,11 @@ reset.
    * - ``s_axi_aresetn``
      - ``axi_clk``
      - 4 cycles of ``axi_clk`` (8 of ``clk``)
-     - clears the AXI slave, ``QCFG<q>`` and ``FUSE_CTRL``. Banks in test or
-       analysis go on with the configuration that they took.
+     - clears the AXI slave, ``QCFG<q>`` and ``FUSE_CTRL``. ``QCFG<q>``
+       clears one ``axi_clk`` cycle after the rest, so a bank whose first
+       record is sampled before the reset takes effect keeps the old
+       configuration. Banks in test or analysis go on with the configuration
+       that they took.
 
 No order is required between the two. Either may be asserted alone, in
 mid-traffic, or both together, and the testbench runs each of these cases
@@ -286,29 +292,36 @@ change 0.05 ns after its own mean arrival (*Engine port budgets*).
 
    * - Ports
      - Clock
-     - Max input or output delay, func (ns)
+     - Func, 8.00 ns, hand-off (ns)
+     - Func, 8.51 ns (ns)
      - Shift (ns)
    * - ``q<q>_fail_valid``, ``q<q>_fail_data``, ``q<q>_abort``
      - ``clk``
      - 4.25
+     - 4.25
      - 16.0
    * - ``s_axi_*``, ``s_axi_aresetn`` included (40% of the AXI period)
      - ``axi_clk``
+     - 6.40
      - 6.808
      - 16.0, on ``clk``
    * - ``fuse_*`` (35%)
      - ``clk``
+     - 2.80
      - 2.9785
      - 16.0
    * - ``axi_clk_en``, ``rst_n``, ``scan_en``, ``test_mode``,
        ``scan_in``, ``scan_out`` (40%)
      - ``clk``
+     - 3.20
      - 3.404
      - 16.0
 
 In functional mode ``scan_en`` and ``test_mode`` are held at 0 by case
-analysis, and in shift at 1. The hand-off constraints of each mode carry
-these values and name the reference register of every port delay.
+analysis, and in shift at 1. The hand-off constraints are those of the
+sign-off runs at 8.00 ns, so they carry the values of the first func column
+and name the reference register of every port delay. The second column gives
+the same shares of the specification's 8.51 ns period.
 
 Abort, fuse programmer and registers
 ------------------------------------

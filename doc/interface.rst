@@ -155,7 +155,8 @@ in every cycle in which ``q<q>_fail_valid`` is high.
   opens the new bank. A record with ``last`` = 1 and ``fail`` = 0 is a bare end
   marker.
 - A record with ``fail`` = 0 and ``last`` = 0 carries nothing and only opens a
-  bank if none is open.
+  bank if none is open. Such a record with another bank number closes the
+  open bank and opens its own, like any record.
 - Records arriving while ``rst_n`` is low or within two cycles of its release
   are ignored.
 
@@ -228,7 +229,8 @@ quadrant: the value of ``q<q>_abort`` that is sampled at the ninth rising edge
 of ``clk`` after the edge that samples a record shows the state of that
 quadrant after that record. The state is high once a record of the open bank
 has raised it, and it is low once the bank is closed, by its last record or
-by a record of another bank number.
+by a record of another bank number. A last record that meets the abort
+condition leaves the line low, and the bank is reported aborted.
 
 The BIST controller must follow two rules:
 
@@ -246,12 +248,13 @@ Timing of the analysis
 
 The analysis latency counts from the edge that samples a bank's last record
 at the port to the edge at which the last word of its result is written into
-the solution store. It is at most 2,000 cycles when the engine was idle at
-that record. The two fail logs of an engine let a bank stream while the
-previous one is analyzed. A bank that ends while the previous one is still
-being analyzed waits, and its latency holds the 2,000-cycle bound when it has
-lasted at least ``BANK_MIN_CYCLES`` cycles from its first record to its last;
-that figure is given in the specification with the measured worst analysis.
+the solution store. It is at most 2,000 cycles for every bank. The two fail
+logs of an engine let a bank stream while the previous one is analyzed, and a
+bank that ends before that analysis is done waits for it, within the same
+bound. The one exception is a storm of overrun banks: an engine that owes
+more than about 23 overrun results while the other three engines also send
+results back to back can hold a waiting bank's result past 2,000 cycles,
+because those overrun results go first (section Whole banks).
 
 A bank that opens while both logs are still taken, one analyzed and one
 waiting, is overrun: its records are ignored and it is reported with the status
@@ -422,7 +425,7 @@ Each collision is caused by a different result of the same bank. A visit has
 at most two. After a collision the reread can meet only a result whose first
 beat comes by b+17, and results of one bank come only from its quadrant's
 engine, one at a time. Two analyzed or aborted results of one engine are at
-least 21 cycles apart at their first beats, so the second collision can only
+least 19 cycles apart at their first beats, so the second collision can only
 come from an overrun result, and after it the status reads overrun and the
 visit ends. Note that the engine can send a bank's overrun result ahead of
 the result of an earlier test of that bank that waits for its analysis, so
@@ -435,6 +438,12 @@ waits in the other log. Whether the overrun bank closes before that result
 has been sent depends on cycles inside the engine that the ports do not
 show, so a bank whose earlier test waits when its overrun test opens can end
 with the result of either test.
+
+An overrun bank that closes while its engine analyzes nothing has its result
+sent ahead of the next analysis result. An aborted bank's result counts as an
+analysis result. Overrun results between the same two analysis results come
+in any order, and two overrun tests of one bank there can give a single
+result.
 
 A collision adds at most 20 cycles to the formatter's run, and each result
 written during the run takes the store port for 4 more. With ``fuse_ready``
@@ -477,11 +486,13 @@ write with no strobe set changes nothing.
      - ``FUSE_STATUS``
      - RO
      - [0] busy, [1] done, [2] overflow, [3] incomplete, [24:16] line words
-       of the last image
+       of the last image whose end word was transferred, kept until the next
+       end word
    * - 0x010 + 4q
      - ``QCFG<q>``
      - RW
-     - [2:0] ``S_r``, [6:4] ``S_c``, [11:8] ``T_r``, [15:12] ``T_c``
+     - [2:0] ``S_r``, [6:4] ``S_c``, [11:8] ``T_r``, [15:12] ``T_c``. Other
+       bits are ignored and read as 0.
    * - 0x020 + 4q
      - ``QSTATE<q>``
      - RO
@@ -502,18 +513,27 @@ is checked as the complete set that it would leave, after the byte strobes:
 ``S_r`` to 14. A set that breaks a range is refused with SLVERR and the
 register keeps its value. An engine takes its quadrant's configuration when a
 bank opens and keeps it until that bank's result is written, so a write during
-a bank or its analysis affects only later banks.
+a bank or its analysis affects only later banks. A write changes ``QCFG<q>``
+at the first rising edge of ``axi_clk`` after its handshake, and a bank whose
+first record is sampled at the handshake edge or later runs with the new
+value.
 
-A start while the formatter is busy is ignored. ``done`` is cleared by a start
-and set when the end word has been transferred. ``incomplete`` is cleared by
-a start and set as described in section Whole banks.
+A start while the formatter is busy is ignored. A start whose write overlaps
+the end of a run may or may not start a new run. ``done`` is cleared by a
+start and set when the end word has been transferred. ``overflow`` is cleared
+by a start and set as described in section Fuse image. ``incomplete`` is
+cleared by a start and set as described in section Whole banks.
 
 Resets
 ------
 
 Each reset is asserted and released on its own clock through a two-stage
 synchronizer, so both edges are timed and every register of a domain changes
-at one clock edge. The clocks must run during reset.
+at one clock edge. ``QCFG<q>`` is the one exception: it takes its reset value
+one ``axi_clk`` cycle after ``s_axi_aresetn`` takes effect, the same delay as
+a write's value after its handshake. A bank whose first record is sampled before the reset
+takes effect runs with the old configuration, and one sampled at that edge or
+later with the reset value. The clocks must run during reset.
 
 .. list-table::
    :header-rows: 1
@@ -531,15 +551,16 @@ at one clock edge. The clocks must run during reset.
      - the AXI slave and the registers ``QCFG<q>`` and ``FUSE_CTRL``. Banks in
        test and analysis go on with the configuration that they took.
 
-A domain's reset takes effect at the second rising edge of its clock after
-the port falls, and ends at the second rising edge after the port rises. While
+A domain's reset takes effect at the second rising edge of its clock after the
+port falls, and ends at the second rising edge after the port rises. While
 ``rst_n`` is in effect, no fail record is taken, ``q<q>_abort`` and
 ``fuse_valid`` are low, and AXI reads of ``STATUS``, ``FUSE_STATUS``,
 ``QSTATE``, ``BANKSTAT`` and ``STORE`` complete with SLVERR and data 0, as do
 writes to ``FUSE_CTRL``. While ``s_axi_aresetn`` is in effect, the slave keeps
-its ready and valid outputs low. The solution store's contents are not
-cleared by a reset; the bank status table is, so a bank reads as not tested
-until it is tested again.
+its ready and valid outputs low. A ``FUSE_CTRL`` start whose response is cut by
+``s_axi_aresetn`` may or may not start the formatter. The solution store's
+contents are not cleared by a reset; the bank status table is, so a bank reads
+as not tested until it is tested again.
 
 Scan
 ----

@@ -137,6 +137,10 @@ outputs drive the asynchronous reset pins of their domains, timed by recovery
 and removal. Because assertion is synchronous too, a reset of one domain
 changes all of that domain's registers at one edge of the shared clock, and
 the other domain samples either the old or the reset values, never a mix.
+The ``QCFG<q>`` registers have no reset pin. Their clock gates are open while
+the slave is in reset, so all four load the reset value one ``axi_clk`` cycle
+after the rest of the slave clears, at the same distance as a write's value
+from its handshake.
 With ``test_mode`` = 1 the synchronizers are bypassed and the reset port
 drives the domain directly, so the tester holds both resets inactive during
 shift.
@@ -182,22 +186,29 @@ Engine ports
      - in
      - 3, 3
      - east, north end
-     - ``S_r`` and ``S_c`` of the quadrant
+     - ``S_r`` and ``S_c`` of the quadrant, sampled at every edge. A bank
+       takes the values sampled at the second edge after the edge that
+       samples its first record at ``fail_data``
    * - ``cfg_thr_rows``, ``cfg_thr_cols``
      - in
      - 4, 4
      - east, north end
-     - ``T_r`` and ``T_c`` of the quadrant
+     - ``T_r`` and ``T_c`` of the quadrant, taken at the same edge as
+       ``S_r`` and ``S_c``
    * - ``res_valid``, ``res_ready``, ``res_data``
      - out, in, out
      - 1, 1, 8
      - east, north end
-     - result beats
+     - result beats. While ``res_valid`` is high and ``res_ready`` low,
+       ``res_data`` holds.
    * - ``stat_busy``
      - out
      - 1
      - east, north end
-     - a closed bank waits or is analyzed
+     - a closed bank waits or is analyzed, registered like ``abort``: high
+       from the fourth edge after the edge that takes the closing record,
+       low from the edge after the one that takes a result's last beat when
+       no other bank waits
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
@@ -290,9 +301,12 @@ Fail logs and bank control
 [17:10] column and [26:18] BIST step. ``u_ctrl`` keeps for each log whether it
 is free, filling, waiting or analyzed, and for the open bank its number, the
 configuration taken at its first record, the logged count and the must-repair
-lists. A bank that opens with no free log is overrun: its records are ignored
-and, when it closes, a bit for its bank number is set in an overrun mask,
-which ``u_result`` reports and clears. When both logs wait, the bank that
+lists. A bank that opens with no free log is overrun, and its records are
+ignored. When it closes, a bit for its bank number is set in the held mask if
+a closed bank waits or is analyzed and its result is not yet being collected,
+and in the owed mask otherwise. The held mask joins the owed mask while
+``u_result`` collects or sends an analysis result. ``u_result`` reports the
+owed banks and clears each one it sends. When both logs wait, the bank that
 closed first is analyzed first. An aborted bank is handed to the analysis like any other,
 which reports it aborted without analyzing it.
 
@@ -340,6 +354,14 @@ Analysis interface
      - in
      - 1
      - from ``ana_start`` until the result's last beat is taken
+   * - ``ana_active``
+     - in
+     - 1
+     - from the cycle after ``ana_start`` until the result's last beat is taken
+   * - ``ana_sending``
+     - in
+     - 1
+     - ``u_result`` collects or sends an analysis result
    * - ``ana_log_release``
      - in
      - 1
@@ -355,7 +377,7 @@ Analysis interface
    * - ``ovr_valid``, ``ovr_bank``
      - out
      - 1, 5
-     - the lowest bank number in the overrun mask
+     - the lowest bank number in the owed mask
    * - ``ovr_taken``
      - in
      - 1
@@ -391,18 +413,54 @@ Analysis units
   fails exactly when the matching is maximum, so ``u_cover`` searches only
   from the unmatched columns.
 - ``u_result`` merges the must-repair lines and the chosen cover, sorts rows
-  and columns in ascending order, and sends the beats.
+  and columns in ascending order, and sends the beats. It sends an owed
+  overrun result whenever it is idle, also while an analysis runs, and
+  collects a finished analysis only when no bank is owed.
 
 Cycle budgets
 ~~~~~~~~~~~~~
 
 With spares 4 and 4 and thresholds 14 the log holds at most 120 entries. A
-pass takes about 125 cycles and there are at most 9 passes (each adds at least
-one of at most 8 lines, and the last adds none), so reduction and compaction
-take at most about 1,130 cycles. Matching takes at most 9 augmentations of at
-most 2 x 9 levels and 9 flips each, about 250 cycles, the covers about 40,
-the result 11 beats, and the collector and store a few cycles. The sum is
-about 1,450 cycles against the 2,000-cycle bound.
+pass over n entries takes n + 13 cycles: the reads, four cycles of drain,
+seven of marking and one to decide. A pass after the first runs only when the
+one before it marked a line, so there are at most 9 passes. Many passes and
+many entries exclude each other, though:
+
+- A line marked in a later pass held, in the pass before, no more uncovered
+  fails than the spares of the other kind then left, and each line of the
+  other kind marked before covers at most one of its cells. So it holds at
+  most 4 logged fails, and a line marked in the first pass or in the front
+  end at most 15. Lines that come one per pass hold at most 43 fails.
+- A fail off the marked lines is read in every pass. Once three spares or
+  fewer are left (from the sixth pass of a bank with one line per pass),
+  every other column or every other row holds at most one such fail, or the
+  pass marks more lines than there are spares and ends the analysis. The
+  64-entry tag tables then allow about 60 of them.
+
+Seven to nine passes thus see at most about 93 entries, and six passes or
+fewer can see all 120. The longest reductions are eight passes over 93
+entries (848 cycles) and six over 120 (798 cycles). A long reduction leaves
+few spares, so the matching that follows is short. With all 8 spares left,
+matching takes at most 9 augmentations of at most 2 x 9 levels and 9 flips,
+about 250 cycles, after one or two passes. With the covers (about 40
+cycles), the result's 11 beats and a few cycles in the collector and store,
+a bank's result is in the store within about 900 cycles of its last record.
+
+A bank that closes while the previous one is analyzed waits for the rest of
+that analysis, at most 900 cycles less the cycles its own records took, and
+then takes its own. Its result is thus in the store within about 1,700
+cycles. Overrun results owed when its analysis ends are sent first, while its
+analysis runs, and delay it only when they take longer. Each takes 15 cycles
+when its engine alone sends to the collector and up to 48 when all four
+engines send back to back, and an engine owes at most 32. With the collector
+free, 32 owed results (480 cycles) keep the bound. With all four engines
+sending back to back, more than about 23 owed overrun results can take a
+waiting bank past 2,000 cycles.
+
+The testbench's back-to-back cases come close to the worst: two banks of 91
+fails with eight passes each put the first bank's last store write 860 cycles
+after its last record and the second's 1,624 (testbench notes, section
+Figures).
 
 Top
 ---
@@ -413,7 +471,12 @@ Top
   q. The abort latency is 9 cycles in every quadrant: quadrant 3, whose
   engine is farthest from the south edge, has two input and two output
   stages, and the others one input and three output stages.
-- ``u_axi`` is the AXI4-Lite slave and register file on axi_clk. It reaches
+- ``u_axi`` is the AXI4-Lite slave and register file on axi_clk. It drives
+  the configuration inputs of ``u_eng0`` to ``u_eng2`` directly, and those of
+  ``u_eng3`` through one clk register, which matches the second input stage
+  of ``u_ingress3``. Every engine thus takes the value that ``QCFG<q>`` holds
+  after the second clk edge after the top's port samples a bank's first
+  record. It reaches
   clk-domain state (status, bank table, store window, fuse start) through a
   four-phase request and acknowledge, which the clk domain answers with
   SLVERR while it is in reset.

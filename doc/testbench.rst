@@ -68,8 +68,10 @@ The model follows the interface page step by step:
 
 The configuration that the model gives a bank is the last ``QCFG<q>`` value
 that the bench wrote with an OKAY response. The bench keeps every such write
-at least 10 cycles away from a bank opening on that quadrant, because the
-interface page does not fix the cycle in which a write reaches the engine.
+at least 10 cycles away from a bank opening on that quadrant, except in the
+cases that test the edge itself: banks opened at every spacing around a
+``QCFG<q>`` write in the directed run and around an AXI reset in the resets
+run.
 
 Result checks
 ~~~~~~~~~~~~~
@@ -323,6 +325,12 @@ The resets run also covers:
   and 0, and the next read correct;
 - ``s_axi_aresetn`` alone at 11 offsets around the first record of a bank,
   whose result must match either the old or the reset configuration;
+- ``s_axi_aresetn`` at its minimum length with ``QCFG<q>`` = 0xE440 and a
+  five-fail bank on every quadrant whose first record is sampled at each
+  edge from E-6 to E+4 (E the edge at which the reset takes effect). A bank
+  before E must abort on the old configuration and one from E on be
+  repaired with the reset value. A write at the first AXI edge after the
+  reset ends is read back;
 - ``rst_n`` while every quadrant has a bank in analysis and another open, and
   the formatter holds a word for a stalled programmer, followed by reads of
   ``STATUS``, ``FUSE_STATUS``, ``FUSE_CTRL``, every ``QSTATE`` and the bank
@@ -358,13 +366,15 @@ bench's own generator, so both simulators draw the same traffic.
    * - ``+test=registers +phase=0``
      - reset values, unmapped and read-only addresses, QCFG ranges and partial strobes with SLVERR, a strobe-less write, address ahead of data, write and read of one address in one cycle
    * - ``+test=directed +phase=1``
-     - worked bank cases on all four quadrants at once, then the analysis cases above on every quadrant
+     - worked bank cases on all four quadrants at once, then the analysis cases above on every quadrant, then banks opened at every edge from H-5 to H+8 around a ``QCFG<q>`` write (H its handshake), in both directions between 0xE440 and 0x4444, on every quadrant
    * - ``+test=abort +phase=0``
      - abort by must-repair lines and by the log limit on every quadrant, the controller's rules, abort then last record, abort then another bank
    * - ``+test=overrun +phase=1``
      - three and four banks inside one analysis, a short bank that waits, an overrun on every quadrant after
        earlier results, ``STATUS`` busy during analysis and idle after it, a bank in the freed log while the
-       waiting bank is analyzed
+       waiting bank is analyzed, and the order case: three overrun banks that close while bank 1 is analyzed
+       and bank 2 waits must be reported between those two, and a retest of one of them in the freed log
+       must end repaired
    * - ``+test=resets +phase=0``
      - the reset cases above
    * - ``+test=random +seed=1 +phase=1``, ``+test=random +seed=2 +phase=0``
@@ -1119,8 +1129,11 @@ follows:
   poll may show the final status within P x N cycles.
 - The formatter writes lines for the banks whose status in the bank table is
   repaired. Store words of banks not tested since reset are never read.
-- Reserved bits of ``QCFG<q>`` (3, 7 and 31 to 16) are not judged, and writes
-  that set them are judged on the four fields alone.
+- Reserved bits of ``QCFG<q>`` (3, 7 and 31 to 16), which the interface page
+  gives as ignored and read as 0, are not judged, and writes that set them
+  are judged on the four fields alone.
+- The random runs open no overrun bank, so the order of overrun results is
+  judged only in the directed overrun and fuse cases.
 - A bare end marker with no bank open opens and closes a clean bank.
 
 Figures
