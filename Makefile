@@ -120,9 +120,9 @@ check-keepout-faults:
 	@test -f $(TOP_ROUTED)/6_final.def || { echo "check-keepout-faults: no final top, run route-top first"; exit 1; }
 	mkdir -p $(KEEPOUT_FAULTS)
 	FAULT=band_wire IN_DEF=$(TOP_ROUTED)/6_final.def OUT_DEF=$(KEEPOUT_FAULTS)/band_wire.def \
-	  ENGINE_LEF=$(ENGINE_ROUTED)/bira_engine.lef $(OPENROAD) -exit -no_splash tests/cases/keepout_faults.tcl
+	  $(OPENROAD) -exit -no_splash tests/cases/keepout_faults.tcl
 	FAULT=seam_obstruction IN_DEF=$(TOP_ROUTED)/3_place.def OUT_DEF=$(KEEPOUT_FAULTS)/seam_obstruction.def \
-	  ENGINE_LEF=$(ENGINE_ROUTED)/bira_engine.lef $(OPENROAD) -exit -no_splash tests/cases/keepout_faults.tcl
+	  $(OPENROAD) -exit -no_splash tests/cases/keepout_faults.tcl
 	! LEVEL=bira_top VARIANT=$(ROUTE_VARIANT) FINAL=1 PLACED_DEF=$(KEEPOUT_FAULTS)/band_wire.def \
 	  $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl > $(KEEPOUT_FAULTS)/band_wire.log
 	grep -q "FAIL net fuse_data\[0\] on Metal2 reaches into the keep-out" $(KEEPOUT_FAULTS)/band_wire.log

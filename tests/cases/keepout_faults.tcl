@@ -2,14 +2,8 @@
 # FAULT=band_wire adds a wire of a fuse data net on the first Metal2 track
 # inside the keep-out's west face. FAULT=seam_obstruction moves every
 # obstruction back to 1 um inside both faces, as release 2.2 had it.
-set platform /opt/orfs/flow/platforms/ihp-sg13g2
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach memory {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
-  read_lef $sram/$memory.lef
-}
-read_lef $::env(ENGINE_LEF)
+source scripts/read_libraries.tcl
+read_libraries route
 read_def $::env(IN_DEF)
 
 set block [ord::get_db_block]
