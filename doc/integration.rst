@@ -186,30 +186,29 @@ earlier by the insertion delay below.
      - Typical
      - Fast
    * - top registers on ``clk``
-     - 2.335
-     - 1.496
-     - 0.993
+     - 2.226
+     - 1.429
+     - 0.967
    * - top registers on ``axi_clk``
-     - 2.317
-     - 1.487
-     - 0.994
+     - 2.150
+     - 1.373
+     - 0.927
    * - engine ``clk`` pins, late
-     - 0.959 to 1.076
-     - 0.621 to 0.700
-     - 0.419 to 0.471
+     - 0.934 to 0.971
+     - 0.615 to 0.631
+     - 0.428 to 0.440
    * - engine registers, late
-     - 2.304 to 2.432
-     - 1.499 to 1.585
-     - 1.029 to 1.086
+     - 2.362 to 2.407
+     - 1.533 to 1.552
+     - 1.047 to 1.062
 
-All rows come from the flat timing runs (``make flat-timing``) of the 2.2
-layout at 8.00 ns, in the ``make signoff`` run of a0bebbc (run record
-"Release 2.2"): the top rows are the mean over the top's own registers that
+All rows come from the flat timing runs (``make flat-timing``) of the 2.3
+layout at 8.00 ns, in the ``make signoff`` run of 2f50ff7 (run record
+"Release 2.3"): the top rows are the mean over the top's own registers that
 the runs print, and the engine rows the engine clock table of each run.
-Release 2.2 rebuilt both trees on new netlists, and the top's tree now
-delivers ``clk`` to the engine pins about 0.5 ns earlier at the slow corner
-than in 2.0 and 2.1 (1.545 to 1.609 ns there). A chip that took the 2.1
-table must take this one.
+Each release rebuilds both trees, so a chip must take the table of the
+release that it places. The 2.3 top reaches its own registers about
+0.1 ns earlier than 2.2 did (2.335 ns at the slow corner).
 
 Resets
 ------

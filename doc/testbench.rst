@@ -635,6 +635,21 @@ their text:
 
 No mutant of the row counter memory's write enable was drawn.
 
+Mutants with the release 2.3 RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.3 changes the engine's overrun masks and the top's configuration
+path, and adds bench cases (run record "Release 2.3"). In ``make signoff`` of
+2f50ff7 the engine gave 26 of 30 and 18 of 20 with the survivors of 2.2's
+release run (0, 3, 9 and 11; 109 and 111), and mutant 26 was proved. The
+top gave 25 of 30 and 17 of 20. Its survivors over all modules are 5, 10,
+24 and 28, whose arguments are those of the table above (24 is the
+insertion compare of the result, on bit 1 of ``col_value``), and mutant 18,
+which the command left undecided as in both 2.2 release runs. Two draws
+fall in the logic around the changes, and both were caught: engine mutant 6 (a constant
+bit of ``ovr_set``, by the abort run) and top mutant 21 (``q3_spare_cols[0]``
+stuck at 1, by the first random run).
+
 Column counter check
 --------------------
 

@@ -182,7 +182,8 @@ and after, and release 1.1 in :doc:`release_1_1`. The 8.00 ns grade of
 release 2.0 is closed in :doc:`closure_2_0` (8.51 ns up to that record).
 The power of release 2.1, broken down by unit and cell class, is in
 :doc:`power_2_1`, and the power recovery of release 2.2 with its runs in
-:doc:`release_2_2`.
+:doc:`release_2_2`. The mends of release 2.3 (overrun order, configuration
+edge, keep-out) and its runs are in :doc:`release_2_3`.
 
 .. list-table::
    :header-rows: 1
@@ -404,3 +405,17 @@ The power of release 2.1, broken down by unit and cell class, is in
      - 17 of 20
      - 34.7
      - FAIL on mutants (mutant 18 undecided)
+   * - :doc:`release_2_3` (make signoff, 8.00 ns)
+     - bira_engine
+     - 2f50ff7
+     - 26 of 30
+     - 18 of 20
+     - 36.5
+     - PASS
+   * - :doc:`release_2_3` (make signoff, 8.00 ns)
+     - bira_top
+     - 2f50ff7
+     - 25 of 30
+     - 17 of 20
+     - 29.3
+     - OPEN on mutants (mutant 18 undecided, tool: row)
