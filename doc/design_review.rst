@@ -150,7 +150,7 @@ First review
        overrun results with every engine sending). A bank with no free log
        is overrun.
      - ``test=directed``: two eight-pass banks of 91 fails back to back
-       (1,691 cycles in the bench, 1,624 at the store); ``test=overrun``:
+       (testbench notes, section Figures); ``test=overrun``:
        banks shorter than the analysis before them, three and four banks
        inside one analysis; every run's FIGURE ``analysis_cycles`` over
        every bank
@@ -672,5 +672,5 @@ before it was mended, and release 2.3 carries the mends.
      - medium
      - Every polled bank feeds the figure and is held to the bound, and
        the directed run has two back-to-back cases near the worst.
-     - every bench run; ``test=directed``: 1,691 cycles at most for a bank
-       that waited, 936 on an idle engine
+     - every bench run's FIGURE ``analysis_cycles``; ``test=directed``: the
+       back-to-back cases

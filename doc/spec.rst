@@ -457,9 +457,8 @@ free, 32 owed results (480 cycles) keep the bound. With all four engines
 sending back to back, more than about 23 owed overrun results can take a
 waiting bank past 2,000 cycles.
 
-The testbench's back-to-back cases come close to the worst: two banks of 91
-fails with eight passes each put the first bank's last store write 860 cycles
-after its last record and the second's 1,624 (testbench notes, section
+The testbench's back-to-back cases of two eight-pass banks come close to
+these bounds, and the testbench notes give their measured latencies (section
 Figures).
 
 Top
