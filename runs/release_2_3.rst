@@ -196,7 +196,10 @@ The top's mutant item
 In this run, as in both release runs of 2.2, the command left mutant 18 of
 the top undecided (its proof log is empty at the 20 s CPU limit) and counted
 it as a survivor. The store read check (``make column-check``) stands in
-and passed. The top's verdict is therefore OPEN, not PASS, and release 2.3
+and passed. A trial top run on the same build with ``patience`` raised from
+3 to 10 (``--only lock,design,bench,mutants`` with its own ``--out``, the
+setting not committed) gave the proof the same 20 s CPU limit and left the
+mutant undecided again, so the setting does not reach that limit. The top's verdict is therefore OPEN, not PASS, and release 2.3
 cannot pass the release bars while the command does not decide that mutant.
 
 Open
