@@ -7,8 +7,9 @@ the testbench. `make signoff` from a clean checkout gave SIGNOFF PASS at the
 engine and SIGNOFF OPEN at the top, where the sign-off command left the
 store's read-enable mutant undecided again under the top's `tool:` row.
 Release 2.3 is therefore not declared. See "What is closed and what is
-open". CI (`.ci/run`) figures are from the last landing's run, named in
-"Build".
+open". CI (`.ci/run`) on a clean clone of 4d78988 with an empty home
+folder: 15 steps passed, 0 failed, in 17.5 minutes; its top function step
+read OPEN on the `tool:` row, with mutant 18 undecided again.
 
 Limestone-BIRA is the built-in redundancy analyzer of an SRAM compiler test
 die in IHP SG13G2. Four BIST controllers, one per quadrant, stream fail
