@@ -35,3 +35,4 @@ tb/bira_tb.sv
 tb/bira_front_check.sv
 tb/bira_fmt_check.sv
 tb/bira_store_check.sv
+tb/bira_latency_check.sv

@@ -694,6 +694,18 @@ module bira_tb;
     end
   endfunction
 
+  // The latency of a bank's final status, from its close to the read
+  // response that showed it, feeds the figures and the bound.
+  function automatic void judge_latency(int q, bira_bank b, int latency);
+    b.latency = latency;
+    if (latency > analysis_figure) analysis_figure = latency;
+    if (b.engine_idle && latency > idle_figure) idle_figure = latency;
+    if (!b.engine_idle && latency > waiting_figure) waiting_figure = latency;
+    if (latency > ANALYSIS_BOUND)
+      fail($sformatf("q%0d bank %0d: analysis took %0d cycles%s", q, b.bank, latency,
+                     b.engine_idle ? "" : ", closed behind another bank"));
+  endfunction
+
   // Reads the oldest closed bank of quadrant q until its final status shows,
   // then its four store words.
   task automatic check_bank(int q);
@@ -743,15 +755,6 @@ module bira_tb;
       status = int'(data[4 * (index % 8) +: 4]);
     end
     expected = b.result();
-    // An overrun test that found an earlier test of the bank waiting may end
-    // with that test's result, which the page allows to come last.
-    if (b.waiting_same != null && status != expected.status) begin
-      other = b.waiting_same.result();
-      if (status == other.status) begin
-        expected = other;
-        if (verbose) $display("bira_tb: q%0d bank %0d ends with the waiting test's result", q, b.bank);
-      end
-    end
     if (b.alt_valid) begin
       other = result_with(b, b.alt_cfg);
       if (status == other.status && status != expected.status) expected = other;
@@ -771,13 +774,7 @@ module bira_tb;
     if (latency < expected.passes * b.log_rows.size())
       fail($sformatf("q%0d bank %0d: final status %0d cycles after the close, before %0d passes over %0d fails", q, b.bank,
                      latency, expected.passes, b.log_rows.size()));
-    b.latency = latency;
-    if (latency > analysis_figure) analysis_figure = latency;
-    if (b.engine_idle && latency > idle_figure) idle_figure = latency;
-    if (!b.engine_idle && latency > waiting_figure) waiting_figure = latency;
-    if (latency > ANALYSIS_BOUND)
-      fail($sformatf("q%0d bank %0d: analysis took %0d cycles%s", q, b.bank, latency,
-                     b.engine_idle ? "" : ", closed behind another bank"));
+    judge_latency(q, b, latency);
     if (verbose)
       $display("bira_tb: q%0d bank %0d %s, closed at %0d, final status seen at %0d", q, b.bank, result_text(expected),
                b.close_cycle, b.close_cycle + latency);

@@ -666,10 +666,9 @@ package bira_tb_pkg;
         end
       end
       current[q] = new(q, bank, qcfg[q], overrun, cycle);
-      // Interface page, section Whole banks: the engine can send an overrun
-      // result ahead of the result of an earlier test of the same bank that
-      // waits for its analysis, so the bank's final result may be either.
-      // With two logs taken the later of the two tests waits.
+      // Interface page, section Whole banks: an overrun test that finds an
+      // earlier test of its bank waiting takes over that test's result. With
+      // two logs taken the later of the two tests waits.
       if (overrun && pending[q].size() >= 2 && pending[q][pending[q].size() - 1].bank == bank)
         current[q].waiting_same = pending[q][pending[q].size() - 1];
       status[q * 32 + bank] = STATUS_IN_TEST;

@@ -922,6 +922,9 @@
     for (int q = 0; q < 4; q++) overrun_then_chain(q);
     axi_expect(ADDR_STATUS, 32'h0, 32'hF);
     overrun_order_case();
+    owed_overrun_case();
+    overrun_storm(0);
+    overrun_storm(1);
     check_bank_table();
     check_fuse_image();
   endtask
@@ -978,12 +981,13 @@
     configure(q, 4, 4, 4, 4);
   endtask
 
-  // Three overrun banks close while bank 1 is analyzed and bank 2 waits, so
-  // their results must come between those two (interface page, section
-  // Whole banks). Bank 20 is then tested again in the log that bank 1 freed,
-  // and its repair must be the bank's last result. The bench reads BANKSTAT0
-  // and BANKSTAT2 back to back, and each read of BANKSTAT0 must show a state
-  // that the stated order passes through.
+  // Three overrun banks close while bank 1 is analyzed and bank 2 waits.
+  // Their results may come ahead of bank 1's, but bank 2's result must come
+  // after bank 1's (interface page, section Whole banks). Bank 20 is then
+  // tested again in the log that bank 1 freed, and its repair must be the
+  // bank's last result. The bench reads BANKSTAT0 and BANKSTAT2 back to back,
+  // and each read of BANKSTAT0 must show a state that the stated order passes
+  // through.
   task automatic overrun_order_case();
     int          rows[$];
     int          cols[$];
@@ -1030,10 +1034,10 @@
           bank2 = int'(data[11:8]);
           bank3 = int'(data[15:12]);
           bank4 = int'(data[19:16]);
-          if ((bank3 == STATUS_OVERRUN || bank4 == STATUS_OVERRUN) && bank1 != STATUS_UNREPAIRABLE)
-            fail($sformatf("overrun order case: BANKSTAT0 %08h shows an overrun result ahead of bank 1's", data));
-          if (bank2 == STATUS_REPAIRED && (bank3 != STATUS_OVERRUN || bank4 != STATUS_OVERRUN))
-            fail($sformatf("overrun order case: BANKSTAT0 %08h shows bank 2 repaired ahead of an overrun result", data));
+          if (bank2 == STATUS_REPAIRED && bank1 != STATUS_UNREPAIRABLE)
+            fail($sformatf("overrun order case: BANKSTAT0 %08h shows bank 2 repaired ahead of bank 1's result", data));
+          if (!(bank3 inside {STATUS_IN_TEST, STATUS_OVERRUN}) || !(bank4 inside {STATUS_IN_TEST, STATUS_OVERRUN}))
+            fail($sformatf("overrun order case: BANKSTAT0 %08h shows an overrun bank with another status", data));
           if (bank1 != STATUS_IN_TEST && model.closed[0].size() > 0 && model.closed[0][0] == tests[0])
             model.observed_final(0, model.closed[0].pop_front());
           axi_read(ADDR_BANKSTAT + 12'(4 * 2), data);
@@ -1083,6 +1087,160 @@
     poll_hold = 0;
     fuse_ready_percent = 70;
     configure(0, 4, 4, 4, 4);
+  endtask
+
+  // OWED OVERRUN RESULTS AHEAD OF A WAITING BANK
+  // The same 84 records go to all four quadrants in the same cycles. Bank 0
+  // has 53 fails, and each pass of its must-repair reduction marks one more
+  // line until it is unrepairable: row 100 (14 fails), row 200 (4), row 300
+  // (3), row 400 (2), column 10 (4), column 20 (3), column 30 (2), column 40
+  // (1) and 20 isolated fails. Bank 1, one fail, closes next and waits in the
+  // other log, and banks 2 to 31, one fail each, are all overrun and close
+  // while bank 0 is analyzed, so every engine owes 30 overrun results with all
+  // four engines sending. The only AXI traffic is BANKSTAT<4q>, read for each
+  // quadrant in turn until bank 1 shows its final status everywhere, then the
+  // other words of each quadrant until every bank does. Each bank's latency
+  // to the first read that shows its final status is held to the bound and
+  // feeds the figures. Banks 8 to 31 are first read in the second round, so
+  // their latencies can read later than their results were stored.
+  task automatic owed_overrun_case();
+    logic [33:0] records[$];
+    logic [31:0] data;
+    bira_bank    tests[4][$];
+    int          seen[4][32];
+    int          first_word;
+    int          remaining;
+    int          index;
+    int          status;
+    int          waited;
+    bit          stopped;
+    wait_engines_idle();
+    idle(64);
+    poll_hold = 1;
+    fuse_ready_percent = 100;
+    for (int q = 0; q < 4; q++) configure(q, 4, 4, 14, 14);
+    idle(4);
+    for (int c = 101; c <= 114; c++) records.push_back(make_record(0, 100, c, 0, 1, 0));
+    for (int c = 121; c <= 124; c++) records.push_back(make_record(0, 200, c, 0, 1, 0));
+    for (int c = 141; c <= 143; c++) records.push_back(make_record(0, 300, c, 0, 1, 0));
+    for (int c = 161; c <= 162; c++) records.push_back(make_record(0, 400, c, 0, 1, 0));
+    for (int r = 501; r <= 504; r++) records.push_back(make_record(0, r, 10, 0, 1, 0));
+    for (int r = 511; r <= 513; r++) records.push_back(make_record(0, r, 20, 0, 1, 0));
+    for (int r = 521; r <= 522; r++) records.push_back(make_record(0, r, 30, 0, 1, 0));
+    records.push_back(make_record(0, 531, 40, 0, 1, 0));
+    for (int i = 0; i < 20; i++) records.push_back(make_record(0, 600 + i, 180 + i, 0, 1, i == 19));
+    records.push_back(make_record(1, 5, 9, 0, 1, 1));
+    for (int b = 2; b < 32; b++) records.push_back(make_record(b, 100 + b, 50 + b, 0, 1, 1));
+    for (int q = 0; q < 4; q++) model.overrun_expected[q] = 30;
+    fork
+      stream_bank(0, records, 0, 0, stream_rng[0], stopped);
+      stream_bank(1, records, 0, 0, stream_rng[1], stopped);
+      stream_bank(2, records, 0, 0, stream_rng[2], stopped);
+      stream_bank(3, records, 0, 0, stream_rng[3], stopped);
+    join
+    for (int q = 0; q < 4; q++) begin
+      tests[q] = model.closed[q];
+      if (model.overrun_expected[q] != 0 || tests[q].size() != 32)
+        fail($sformatf("owed overrun case: q%0d banks not opened as planned", q));
+      for (int b = 0; b < 32; b++) seen[q][b] = -1;
+    end
+
+    // BANKSTAT<4q> in turn until bank 1 is final in every quadrant, then
+    // the other words in turn until every bank is
+    for (first_word = 1; first_word >= 0; first_word--) begin
+      for (waited = 0; waited < 4000; waited++) begin
+        remaining = 0;
+        for (int q = 0; q < 4; q++) begin
+          for (int w = first_word ? 0 : 1; w < (first_word ? 1 : 4); w++) begin
+            axi_read(ADDR_BANKSTAT + 12'(4 * (4 * q + w)), data);
+            for (int k = 0; k < 8; k++) begin
+              status = int'(data[4 * k +: 4]);
+              if (status != STATUS_IN_TEST && seen[q][8 * w + k] < 0)
+                seen[q][8 * w + k] = read_response_cycle;
+            end
+          end
+          if (first_word) remaining += (seen[q][1] < 0);
+          else for (int b = 0; b < 32; b++) remaining += (seen[q][b] < 0);
+        end
+        if (remaining == 0) break;
+      end
+      if (remaining != 0) fail($sformatf("owed overrun case: %0d banks never showed a final status", remaining));
+    end
+
+    for (int q = 0; q < 4; q++) begin
+      if (tests[q].size() != 32) continue;
+      for (int b = 0; b < 32; b++) begin
+        if (seen[q][b] >= 0) judge_latency(q, tests[q][b], seen[q][b] - tests[q][b].close_cycle);
+      end
+      $display("bira_tb: owed overrun case q%0d: bank 0 final %0d cycles after its close, bank 1 %0d, last overrun bank %0d",
+               q, tests[q][0].latency, tests[q][1].latency, tests[q][31].latency);
+      while (model.closed[q].size() > 0) model.observed_final(q, model.closed[q].pop_front());
+      expect_result(q, 0, STATUS_UNREPAIRABLE);
+      expect_result(q, 1, STATUS_REPAIRED, '{5});
+      for (int b = 2; b < 32; b++) expect_result(q, b, STATUS_OVERRUN);
+      for (int word = 0; word < 4; word++)
+        axi_expect(ADDR_STORE + 12'(4 * (4 * (32 * q + 1) + word)), store_word(model.stored[32 * q + 1], word));
+    end
+    check_bank_table();
+    poll_hold = 0;
+    fuse_ready_percent = 70;
+    for (int q = 0; q < 4; q++) configure(q, 4, 4, 4, 4);
+  endtask
+
+  // OVERRUN STORM
+  // One-record banks in every cycle on all four quadrants, bank numbers in
+  // turn, for STORM_BANKS cycles: every engine owes results for nearly all 32
+  // bank numbers, over and over, while short analyses (aborted at spares 0,
+  // repaired at spares 1) keep asking for the result port. The latency check
+  // bound into each engine (tb/bira_latency_check.sv) times every bank that
+  // closes; over AXI the bench can only hold each bank's final status to its
+  // last test: aborted or repaired if that test had a log, overrun if not.
+  localparam int STORM_BANKS = 3000;
+
+  task automatic overrun_storm(int spares);
+    logic [33:0] records[$];
+    logic [31:0] data;
+    bit          stopped;
+    int          status;
+    int          logged;
+    wait_engines_idle();
+    idle(64);
+    for (int q = 0; q < 4; q++) begin
+      configure(q, spares, spares, 4, 4);
+      model.unpolled[q] = 1;
+    end
+    idle(4);
+    for (int i = 0; i < STORM_BANKS; i++) records.push_back(make_record(i % 32, 10 + i % 7, 20 + i % 5, 0, 1, 1));
+    fork
+      stream_bank(0, records, 0, 0, stream_rng[0], stopped);
+      stream_bank(1, records, 0, 0, stream_rng[1], stopped);
+      stream_bank(2, records, 0, 0, stream_rng[2], stopped);
+      stream_bank(3, records, 0, 0, stream_rng[3], stopped);
+    join
+    // The owed results of all four engines take up to 37 slots of 48 cycles
+    wait_engines_idle(4'hF, 400);
+    idle(64);
+    logged = spares == 0 ? STATUS_ABORTED : STATUS_REPAIRED;
+    for (int i = 0; i < 16; i++) begin
+      axi_read(ADDR_BANKSTAT + 12'(4 * i), data);
+      for (int k = 0; k < 8; k++) begin
+        status = int'(data[4 * k +: 4]);
+        if (status != logged && status != STATUS_OVERRUN)
+          fail($sformatf("overrun storm: q%0d bank %0d ends with status %0d", (8 * i + k) / 32, (8 * i + k) % 32, status));
+        // The model cannot tell which tests had a log, so it takes the
+        // status read; a logged test's result is the model's own.
+        if (status == STATUS_OVERRUN) begin
+          model.status[8 * i + k] = STATUS_OVERRUN;
+          model.stored[8 * i + k].status = STATUS_OVERRUN;
+          model.stored[8 * i + k].rows.delete();
+          model.stored[8 * i + k].cols.delete();
+        end
+      end
+    end
+    $display("bira_tb: overrun storm at spares %0d, %0d one-record banks in each quadrant", spares, STORM_BANKS);
+    for (int q = 0; q < 4; q++) model.unpolled[q] = 0;
+    check_bank_table();
+    for (int q = 0; q < 4; q++) configure(q, 4, 4, 4, 4);
   endtask
 
   // RANDOM TRAFFIC
@@ -1196,7 +1354,7 @@
     check_bank_table();
 
     collision_cases();
-    overrun_ahead_case();
+    overrun_after_waiting_case();
   endtask
 
   // AN OVERFLOW STOP WITH LATER BANKS IN TEST
@@ -1265,22 +1423,18 @@
     poll_hold = 0;
   endtask
 
-  // A BANK'S FINAL STATUS FROM AN EARLIER TEST
+  // AN OVERRUN TEST AFTER A WAITING TEST OF ITS BANK
   // Three tests of bank 16 of quadrant 0: the first is analyzed, the second
   // waits in the other log and the third opens while both logs are taken, so
   // it is overrun. Its bare end marker closes it at once, while the first
-  // analysis runs, and the engine sends its overrun result ahead of the
-  // waiting test's. The store therefore receives results 1, 3 and 2, and the
-  // bank ends with the second test's repair. The interface page (section
-  // Whole banks) allows the bank to end with either the second or the third
-  // result: the bench accepts exactly these, holds the status, the store
-  // words and the image to the one that it reads, and requires the planned
-  // order, seen as the overrun status shown before the second test's.
-  task automatic overrun_ahead_case();
+  // analysis runs. The interface page (section Whole banks) sends a bank's
+  // results in the order of its tests, and the second test's result is sent
+  // as the third's overrun result. The store therefore receives the first
+  // repair and then the overrun result, and the bank must end overrun, with
+  // no other status shown after the overrun status.
+  task automatic overrun_after_waiting_case();
     logic [33:0] records[$];
     logic [31:0] data;
-    logic [1:0]  resp;
-    bit          done;
     bit          stopped;
     bit          streaming;
     bira_bank    tests[$];
@@ -1301,13 +1455,13 @@
         streaming = 0;
       end
       begin
-        // The bank's status word, read back to back until the engine is idle
+        // The bank's status word, read back to back until it reads overrun
         while (streaming) @(posedge clk);
-        for (int n = 0; n < 40; n++) begin
+        for (int n = 0; n < 60; n++) begin
           axi_read(ADDR_BANKSTAT + 12'(4 * 2), data);
           status = int'(data[3:0]);
           if (seen.size() == 0 || seen[seen.size() - 1] != status) seen.push_back(status);
-          if (seen.size() >= 2 && seen[seen.size() - 2] == STATUS_OVERRUN) break;
+          if (status == STATUS_OVERRUN) break;
         end
       end
     join
@@ -1319,23 +1473,25 @@
 
     tests = model.closed[0];
     if (tests.size() != 3 || !tests[2].overrun || tests[2].waiting_same != tests[1]) begin
-      fail("overrun ahead case: the bench model does not hold the three tests as planned");
+      fail("overrun after waiting case: the bench model does not hold the three tests as planned");
       return;
     end
     while (model.closed[0].size() > 0) model.observed_final(0, model.closed[0].pop_front());
-    if (status == STATUS_OVERRUN) outcome = tests[2].result();
-    else outcome = tests[1].result();
-    if (status != outcome.status)
-      fail($sformatf("overrun ahead case: final status %0d, the page allows %0d (second test) or %0d (overrun)",
-                     status, tests[1].result().status, STATUS_OVERRUN));
+    outcome = tests[2].result();
     begin
       string text;
       text = "";
       foreach (seen[i]) text = {text, $sformatf(" %0d", seen[i])};
-      $display("bira_tb: overrun ahead case: statuses seen%s", text);
+      $display("bira_tb: overrun after waiting case: statuses seen%s", text);
     end
-    if (status != STATUS_REPAIRED || seen.find_first_index(x) with (x == STATUS_OVERRUN) .size() == 0)
-      fail("overrun ahead case not met as planned: the overrun result was not seen ahead of the second test's");
+    if (status != STATUS_OVERRUN)
+      fail($sformatf("overrun after waiting case: final status %0d, the overrun test's is %0d", status, STATUS_OVERRUN));
+    if (seen.find_first_index(x) with (x == STATUS_OVERRUN) .size() == 0)
+      fail("overrun after waiting case: the polls never showed the overrun status");
+    foreach (seen[i]) begin
+      if (seen[i] == STATUS_OVERRUN && i + 1 < seen.size())
+        fail($sformatf("overrun after waiting case: status %0d shown after the overrun result", seen[i + 1]));
+    end
     model.status[16] = outcome.status;
     model.stored[16] = outcome;
     for (int word = 0; word < 4; word++) axi_expect(ADDR_STORE + 12'(4 * (4 * 16 + word)), store_word(outcome, word));
@@ -1355,7 +1511,7 @@
   localparam int CASE_TWO     = 5;     // two collisions in one visit: an analyzed result, then an overrun one
   localparam int START_EDGE   = 160;
   localparam int TWO_LEAD     = 26;    // two collisions: first record, edges after the round's base
-  localparam int TWO_CLOSE    = 120;   // two collisions: the overrun test's last record, edges after the first
+  localparam int TWO_CLOSE    = 152;   // two collisions: the overrun test's last record, edges after the first
 
   function automatic void first_repair(int bank, ref logic [33:0] records[$]);
     int rows[$] = '{300, 301, 302, 303, 304, 305};
@@ -1583,13 +1739,15 @@
   // Tests of bank 16: the first is analyzed, the second waits in the other
   // log, and the third opens while both logs are taken (overrun). The third
   // stays open while the first result is sent and the second test's analysis
-  // starts, and its last record comes before the second result's first beat,
-  // so its overrun result follows the second result. The first result is
-  // stored before the run, so the status reads repaired at the bank's turn;
-  // the second result's window opens during the load (first collision); the
-  // reread at b+13 reads its code, repaired, and the overrun result's window
-  // opens during the second load (second collision); the next reread reads
-  // overrun and the bank is left out.
+  // runs, and its last record comes just after the second result's first
+  // beat is formed, so its overrun result follows the second result. (Had it
+  // closed before that beat, the second result would have been sent as its
+  // overrun result instead.) The first result is stored before the run, so
+  // the status reads repaired at the bank's turn; the second result's window
+  // opens during the load (first collision); the reread at b+13 reads its
+  // code, repaired, and the overrun result's window opens during the second
+  // load (second collision); the next reread reads overrun and the bank is
+  // left out.
   task automatic two_collision_stream(int q, int bank, int at);
     logic [33:0] records[$];
     bit stopped;
@@ -2380,9 +2538,9 @@
     records.push_back(make_record(bank, 0, 0, 3, 0, 1));
   endfunction
 
-  task automatic wait_engines_idle(logic [3:0] quadrants = 4'hF);
+  task automatic wait_engines_idle(logic [3:0] quadrants = 4'hF, int reads = 100);
     logic [31:0] data;
-    for (int n = 0; n < 100; n++) begin
+    for (int n = 0; n < reads; n++) begin
       axi_read(ADDR_STATUS, data);
       if ((data[3:0] & quadrants) == 4'h0) return;
     end

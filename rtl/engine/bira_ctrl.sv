@@ -45,8 +45,8 @@ module bira_ctrl (
   output logic [3:0]  ana_mr_col_en,
   output logic [31:0] ana_mr_cols,
   input  logic        ana_busy,
-  input  logic        ana_active,
-  input  logic        ana_sending,
+  input  logic        ana_fixed,
+  output logic        ana_overrun,
   input  logic        ana_log_release,
   output logic        ovr_valid,
   output logic [4:0]  ovr_bank,
@@ -204,6 +204,8 @@ module bira_ctrl (
   for (genvar index = 0; index < 2; index++) begin : g_log
     logic is_new;
     logic closes;
+    logic frees;
+    logic release_due;
     logic slot_clk;
     logic slot_write;
 
@@ -219,8 +221,25 @@ module bira_ctrl (
         log_state[index] <= LOG_WAITING;
       end else if (start_now && start_log == 1'(index)) begin
         log_state[index] <= LOG_ANALYZED;
-      end else if (ana_log_release && ana_log == 1'(index) && log_state[index] == LOG_ANALYZED) begin
+      end else if (frees) begin
         log_state[index] <= LOG_FREE;
+      end
+    end
+
+    // The analyzed log is freed when its must-repair passes end, unless a
+    // bank waits in the other log then: it stays taken until that bank's
+    // analysis starts, so that no more than one bank waits behind an
+    // analysis (specification, Cycle budgets).
+    assign frees = log_state[index] == LOG_ANALYZED && (release_due || (ana_log_release && ana_log == 1'(index)))
+                && log_state[1 - index] != LOG_WAITING;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        release_due <= 1'b0;
+      end else if (frees) begin
+        release_due <= 1'b0;
+      end else if (ana_log_release && ana_log == 1'(index) && log_state[index] == LOG_ANALYZED) begin
+        release_due <= 1'b1;
       end
     end
 
@@ -306,60 +325,138 @@ module bira_ctrl (
     assign ana_mr_col_en[entry] = slot_col_count[ana_log] > 3'(entry);
   end
 
-  // OVERRUN MASKS
-  // A bank that closes while an analysis waits or runs is held until that
-  // analysis result is collected, and only then owed. Its overrun result thus
-  // follows that result and comes ahead of the next one, which u_result
-  // collects only once no bank is owed.
+  // OVERRUN RESULTS
+  // A bank's results leave in the order of its tests. An overrun bank that
+  // closes while an earlier test of its number waits in a log, or is analyzed
+  // and its first beat is not yet formed, turns the youngest such test's
+  // result into its own overrun result, so the earlier test has no result of
+  // its own. Any other overrun bank is owed, and owed banks are sent in
+  // round-robin order of their numbers. A bank that opens in a log clears its
+  // owed bit, since its own result comes later.
   logic [31:0] ovr_owed;
-  logic [31:0] ovr_held;
   logic [31:0] ovr_set;
   logic [31:0] ovr_clear;
-  logic        overrun_ends;
-  logic        analysis_pending;
-  logic        set_owed;
-  logic        held_write;
-  logic        held_clk;
+  logic        close_open;      // the open overrun bank closes, replaced
+  logic        close_rec;       // the record's overrun bank closes
+  logic [1:0]  slot_hit_open;
+  logic [1:0]  slot_hit_rec;
+  logic        act_hit_open;
+  logic        act_hit_rec;
+  logic        owe_open;
+  logic        owe_rec;
+  logic [1:0]  slot_overrun;
+  logic [1:0]  slot_take;
+  logic        act_valid;
+  logic [4:0]  act_bank;
+  logic        act_overrun;
+  logic        act_open;
+  logic [4:0]  ovr_next;
 
   // An opening record with its last bit set can end two overrun banks at
   // once: the one it replaces and its own.
-  assign overrun_ends = rec_valid && rec_last && (opens ? !has_free : overrun_open);
-  assign ovr_set = ((change_close && overrun_open) ? (32'd1 << open_bank) : 32'd0) | (overrun_ends ? (32'd1 << rec_bank) : 32'd0);
-  assign ovr_clear = ovr_taken ? (32'd1 << ovr_bank) : 32'd0;
+  assign close_open = change_close && overrun_open;
+  assign close_rec  = rec_valid && rec_last && (opens ? !has_free : overrun_open);
 
-  assign analysis_pending = waiting0 || waiting1 || ana_start || ana_active;
-  assign set_owed = ana_sending || !analysis_pending;
+  // The analyzed test can still be turned until its first beat is formed.
+  assign act_open = act_valid && !ana_fixed;
+
+  // The youngest waiting test of the closing bank's number is found first:
+  // with both logs waiting, the one that closed last.
+  function automatic logic [1:0] youngest_hit(logic [1:0] hits, logic newer);
+    if (hits == 2'b11) begin
+      return newer ? 2'b10 : 2'b01;
+    end
+    return hits;
+  endfunction
+
+  always_comb begin
+    logic [1:0] hits_open;
+    logic [1:0] hits_rec;
+    for (int index = 0; index < 2; index++) begin
+      hits_open[index] = log_state[index] == LOG_WAITING && slot_bank[index] == open_bank;
+      hits_rec[index]  = log_state[index] == LOG_WAITING && slot_bank[index] == rec_bank;
+    end
+    slot_hit_open = close_open ? youngest_hit(hits_open, last_closed) : 2'b00;
+    slot_hit_rec  = close_rec ? youngest_hit(hits_rec, last_closed) : 2'b00;
+    act_hit_open  = close_open && slot_hit_open == 2'b00 && act_open && act_bank == open_bank;
+    act_hit_rec   = close_rec && slot_hit_rec == 2'b00 && act_open && act_bank == rec_bank;
+    owe_open      = close_open && slot_hit_open == 2'b00 && !act_hit_open;
+    owe_rec       = close_rec && slot_hit_rec == 2'b00 && !act_hit_rec;
+  end
+
+  for (genvar index = 0; index < 2; index++) begin : g_turn
+    assign slot_take[index] = start_now && start_log == 1'(index);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_overrun[index] <= 1'b0;
+      end else if (opens && has_free && new_log == 1'(index)) begin
+        slot_overrun[index] <= 1'b0;
+      end else if (slot_hit_open[index] || slot_hit_rec[index]) begin
+        slot_overrun[index] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      act_valid   <= 1'b0;
+      act_bank    <= '0;
+      act_overrun <= 1'b0;
+    end else if (start_now) begin
+      act_valid   <= 1'b1;
+      act_bank    <= slot_bank[start_log];
+      act_overrun <= slot_overrun[start_log] || slot_hit_open[start_log] || slot_hit_rec[start_log];
+    end else begin
+      if (ana_fixed) begin
+        act_valid <= 1'b0;
+      end
+      if (act_hit_open || act_hit_rec) begin
+        act_overrun <= 1'b1;
+      end
+    end
+  end
+
+  assign ana_overrun = act_overrun;
+
+  assign ovr_set = (owe_open ? (32'd1 << open_bank) : 32'd0) | (owe_rec ? (32'd1 << rec_bank) : 32'd0);
+  assign ovr_clear = (ovr_taken ? (32'd1 << ovr_bank) : 32'd0)
+                   | ((opens && has_free) ? (32'd1 << rec_bank) : 32'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ovr_owed <= '0;
     end else begin
-      ovr_owed <= (ovr_owed & ~ovr_clear) | (ana_sending ? ovr_held : 32'd0) | (set_owed ? ovr_set : 32'd0);
+      ovr_owed <= (ovr_owed & ~ovr_clear) | ovr_set;
     end
   end
 
-  assign held_write = ana_sending || (ovr_set != 32'd0);
-
-  bira_clock_gate u_held_gate (
-    .clk         (clk),
-    .enable      (held_write),
-    .test_enable (scan_en),
-    .gated_clk   (held_clk)
-  );
-
-  always_ff @(posedge held_clk or negedge rst_n) begin
+  // Round robin: the first owed bank at or after ovr_next, the number after
+  // the last bank sent.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ovr_held <= '0;
-    end else begin
-      ovr_held <= (ana_sending ? 32'd0 : ovr_held) | (set_owed ? 32'd0 : ovr_set);
+      ovr_next <= '0;
+    end else if (ovr_taken && ovr_valid) begin
+      ovr_next <= ovr_bank + 5'd1;
     end
   end
 
   always_comb begin
+    logic [31:0] ahead;
+    logic        found;
+    ahead = ovr_owed & ~((32'd1 << ovr_next) - 32'd1);
     ovr_bank = '0;
-    for (int bit_index = 31; bit_index >= 0; bit_index--) begin
-      if (ovr_owed[bit_index]) begin
+    found = 1'b0;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      if (ahead[bit_index] && !found) begin
         ovr_bank = 5'(bit_index);
+        found = 1'b1;
+      end
+    end
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      if (ovr_owed[bit_index] && !found) begin
+        ovr_bank = 5'(bit_index);
+        found = 1'b1;
       end
     end
   end
@@ -369,7 +466,8 @@ module bira_ctrl (
   // OUTPUT REGISTERS
   logic busy_next;
 
-  assign busy_next = log_state[0] inside {LOG_WAITING, LOG_ANALYZED} || log_state[1] inside {LOG_WAITING, LOG_ANALYZED} || ana_busy;
+  assign busy_next = log_state[0] inside {LOG_WAITING, LOG_ANALYZED} || log_state[1] inside {LOG_WAITING, LOG_ANALYZED} || ana_busy
+                  || ovr_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

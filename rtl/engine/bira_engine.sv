@@ -124,8 +124,8 @@ module bira_engine #(
   logic [3:0]  ana_mr_col_en;
   logic [31:0] ana_mr_cols;
   logic        ana_busy;
-  logic        ana_active;
-  logic        ana_sending;
+  logic        ana_fixed;
+  logic        ana_overrun;
   logic        ana_log_release;
   logic        ovr_valid;
   logic [4:0]  ovr_bank;
@@ -167,8 +167,8 @@ module bira_engine #(
     .ana_mr_col_en   (ana_mr_col_en),
     .ana_mr_cols     (ana_mr_cols),
     .ana_busy        (ana_busy),
-    .ana_active      (ana_active),
-    .ana_sending     (ana_sending),
+    .ana_fixed       (ana_fixed),
+    .ana_overrun     (ana_overrun),
     .ana_log_release (ana_log_release),
     .ovr_valid       (ovr_valid),
     .ovr_bank        (ovr_bank),
@@ -350,8 +350,8 @@ module bira_engine #(
     .ana_start        (ana_start),
     .ana_bank         (ana_bank),
     .ana_busy         (ana_busy),
-    .ana_active       (ana_active),
-    .ana_sending      (ana_sending),
+    .ana_fixed        (ana_fixed),
+    .ana_overrun      (ana_overrun),
     .ovr_valid        (ovr_valid),
     .ovr_bank         (ovr_bank),
     .ovr_taken        (ovr_taken),

@@ -10,8 +10,8 @@ module bira_result #(
   input  logic                ana_start,
   input  logic [4:0]          ana_bank,
   output logic                ana_busy,
-  output logic                ana_active,
-  output logic                ana_sending,
+  output logic                ana_fixed,
+  input  logic                ana_overrun,
   input  logic                ovr_valid,
   input  logic [4:0]          ovr_bank,
   output logic                ovr_taken,
@@ -41,6 +41,9 @@ module bira_result #(
   localparam logic [2:0] STATUS_REPAIRED = 3'd2;
   localparam logic [2:0] STATUS_OVERRUN  = 3'd5;
   localparam logic [3:0] LAST_BEAT       = 4'd10;
+  // While banks are owed, an analysis result is collected only after this
+  // many overrun results since the last one (specification, Cycle budgets).
+  localparam logic [3:0] OVERRUN_SHARE   = 4'd8;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -53,6 +56,8 @@ module bira_result #(
   logic       analysis_active;
   logic       analysis_waiting;
   logic       sending_analysis;
+  logic       send_lists;
+  logic [3:0] overrun_count;
   logic [4:0] analysis_bank;
   logic [3:0] beat;
 
@@ -61,13 +66,13 @@ module bira_result #(
   logic       take;
   logic       collected;
 
-  // Owed overrun results go first, also while the next analysis runs, and
-  // an analysis result that is ready waits for them.
-  assign collect_start = (state == IDLE) && analysis_waiting && !ovr_valid;
-  assign overrun_start = (state == IDLE) && ovr_valid;
+  // A finished analysis is collected when no overrun bank is owed, or once
+  // OVERRUN_SHARE overrun results have started since the last analysis
+  // result; owed overrun results go whenever the unit is otherwise idle.
+  assign collect_start = (state == IDLE) && analysis_waiting && (!ovr_valid || overrun_count == OVERRUN_SHARE);
+  assign overrun_start = (state == IDLE) && ovr_valid && !collect_start;
   assign take          = res_valid && res_ready;
-  assign ana_active    = analysis_active;
-  assign ana_sending   = sending_analysis && (state == COLLECT || state == SEND);
+  assign ana_fixed     = sending_analysis && (state == SEND || (state == COLLECT && collected));
 
   // LINE SOURCES
   logic [3:0]          pending_mr_rows;
@@ -109,7 +114,7 @@ module bira_result #(
       row_tag_ready      <= 1'b0;
       col_tag_ready      <= 1'b0;
     end else if (collect_start) begin
-      if (cover_status == STATUS_REPAIRED) begin
+      if (cover_status == STATUS_REPAIRED && !ana_overrun) begin
         pending_mr_rows    <= repair_row_valid;
         pending_mr_cols    <= repair_col_valid;
         pending_cover_rows <= cover_rows;
@@ -178,7 +183,7 @@ module bira_result #(
 
   bira_clock_gate u_list_gate (
     .clk         (clk),
-    .enable      (collect_start || overrun_start || row_insert || col_insert),
+    .enable      (collect_start || row_insert || col_insert),
     .test_enable (scan_en),
     .gated_clk   (list_clk)
   );
@@ -189,7 +194,7 @@ module bira_result #(
       cols       <= '0;
       row_enable <= '0;
       col_enable <= '0;
-    end else if (collect_start || overrun_start) begin
+    end else if (collect_start) begin
       rows       <= '0;
       cols       <= '0;
       row_enable <= '0;
@@ -226,8 +231,12 @@ module bira_result #(
   assign row_field = {rows[3], rows[2], rows[1], rows[0]};
   assign next_beat = beat + 4'd1;
 
+  // An overrun result, and an analysis result turned into one, sends zeros
+  // after its first beat.
   always_comb begin
-    case (next_beat)
+    if (!send_lists) begin
+      next_byte = 8'd0;
+    end else case (next_beat)
       4'd1:    next_byte = {col_enable, row_enable};
       4'd2:    next_byte = row_field[7:0];
       4'd3:    next_byte = row_field[15:8];
@@ -251,6 +260,8 @@ module bira_result #(
       analysis_active  <= 1'b0;
       analysis_waiting <= 1'b0;
       sending_analysis <= 1'b0;
+      send_lists       <= 1'b0;
+      overrun_count    <= '0;
       analysis_bank    <= '0;
       beat             <= '0;
       res_valid        <= 1'b0;
@@ -269,30 +280,43 @@ module bira_result #(
           if (collect_start) begin
             analysis_waiting <= 1'b0;
             sending_analysis <= 1'b1;
+            overrun_count    <= '0;
             state            <= COLLECT;
           end else if (overrun_start) begin
             sending_analysis <= 1'b0;
             ovr_taken        <= 1'b1;
             ana_busy         <= 1'b1;
-            state            <= OVERRUN;
+            if (overrun_count != OVERRUN_SHARE) begin
+              overrun_count <= overrun_count + 4'd1;
+            end
+            state <= OVERRUN;
           end
         end
 
         // The bank is read in the cycle of ovr_taken, which is the cycle in
-        // which bank control clears the bit of the bank on ovr_bank.
+        // which bank control clears the bit of the bank on ovr_bank. A bank
+        // that opened in a log since then has cleared its bit; with none left
+        // owed, nothing is sent.
         OVERRUN: begin
-          res_valid <= 1'b1;
-          res_data  <= {ovr_bank, STATUS_OVERRUN};
-          beat      <= '0;
-          state     <= SEND;
+          if (ovr_valid) begin
+            res_valid  <= 1'b1;
+            res_data   <= {ovr_bank, STATUS_OVERRUN};
+            send_lists <= 1'b0;
+            beat       <= '0;
+            state      <= SEND;
+          end else begin
+            ana_busy <= analysis_active;
+            state    <= IDLE;
+          end
         end
 
         COLLECT: begin
           if (collected) begin
-            res_valid <= 1'b1;
-            res_data  <= {analysis_bank, cover_status};
-            beat      <= '0;
-            state     <= SEND;
+            res_valid  <= 1'b1;
+            res_data   <= {analysis_bank, ana_overrun ? STATUS_OVERRUN : cover_status};
+            send_lists <= !ana_overrun;
+            beat       <= '0;
+            state      <= SEND;
           end
         end
 
