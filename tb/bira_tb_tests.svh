@@ -922,6 +922,13 @@
     for (int q = 0; q < 4; q++) overrun_then_chain(q);
     axi_expect(ADDR_STATUS, 32'h0, 32'hF);
     overrun_order_case();
+    fork
+      held_log_case(0);
+      held_log_case(1);
+      held_log_case(2);
+      held_log_case(3);
+    join
+    drain();
     owed_overrun_case();
     overrun_storm(0);
     overrun_storm(1);
@@ -1185,6 +1192,34 @@
     poll_hold = 0;
     fuse_ready_percent = 70;
     for (int q = 0; q < 4; q++) configure(q, 4, 4, 4, 4);
+  endtask
+
+  // A LOG HELD FOR THE WAITING BANK
+  // Bank 3 (68 fails, four in each of 17 rows and columns) has a single
+  // must-repair pass and then a matching, and bank 4 waits in the other log.
+  // Bank 5 opens 115 edges after bank 4's record, after bank 3's pass has
+  // ended (about 90 edges after its close) but before its result is sent
+  // (about 145): bank 3's log is still taken, because bank 4 waits, so bank 5
+  // is overrun instead of waiting behind two analyses (interface page,
+  // section Timing of the analysis). The edges follow the design's latencies.
+  task automatic held_log_case(int q);
+    logic [33:0] records[$];
+    bit stopped;
+    configure(q, 4, 4, 14, 14);
+    for (int i = 0; i < 17; i++)
+      for (int k = 0; k < 4; k++) records.push_back(make_record(3, 100 + i, 10 + (i + k * 3) % 17, 0, 1, 0));
+    records[records.size() - 1][0] = 1'b1;
+    records.push_back(make_record(4, 5, 9, 0, 1, 1));
+    stream_bank(q, records, 0, 0, stream_rng[q], stopped);
+    idle(114);
+    model.overrun_expected[q] = 1;
+    send(q, make_record(5, 6, 9, 0, 1, 1));
+    wait_done(q);
+    if (model.overrun_expected[q] != 0) fail($sformatf("q%0d: held log case not opened as planned", q));
+    expect_result(q, 3, STATUS_UNREPAIRABLE);
+    expect_result(q, 4, STATUS_REPAIRED, '{5});
+    expect_result(q, 5, STATUS_OVERRUN);
+    configure(q, 4, 4, 4, 4);
   endtask
 
   // OVERRUN STORM
