@@ -79,7 +79,7 @@ power-breakdown:
 # view that those runs did not read. HANDOFF_UNJUDGED=allow hands them off
 # anyway and marks each such file in the manifest.
 HANDOFF = build/handoff
-HANDOFF_RELEASE = 2.3
+HANDOFF_RELEASE = 2.4
 HANDOFF_UNJUDGED ?=
 
 handoff:
@@ -149,7 +149,7 @@ strict-antenna:
 # Both levels from the committed sources to GDS, then the sign-off command on
 # the engine and on the top, each whole, and the project's own checks. The
 # RTL compare (make rtl-compare) checked release 2.2 against 2.1 and runs
-# at a0bebbc; release 2.3 changes the function, so it is not run here. The
+# at a0bebbc; releases 2.3 and 2.4 change the function, so it is not run here. The
 # strict antenna run (one core, about 20 minutes) goes beside the sign-off
 # runs. Each step runs even if one before it failed, and the target fails at
 # the end.
