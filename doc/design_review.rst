@@ -144,16 +144,18 @@ First review
      - A bank that ends while the previous one is analyzed can miss the
        2,000-cycle bound, and a third bank inside one analysis has no log.
      - medium
-     - Every bank is held to the bound, a bank that waits included. The
-       specification's cycle budgets put a waiting bank within about 1,700
-       cycles, and the interface names the one exception (a storm of owed
-       overrun results with every engine sending). A bank with no free log
-       is overrun.
+     - Every bank is held to the bound, a bank that waits and an overrun
+       bank included. The specification's cycle budgets put a waiting bank
+       within about 1,800 cycles and an owed overrun result within 1,776
+       cycles, with any number of owed overrun results and all four engines
+       sending. A bank with no free log is overrun, and the analyzed log
+       stays taken while a bank waits.
      - ``test=directed``: two eight-pass banks of 91 fails back to back
        (testbench notes, section Figures); ``test=overrun``:
        banks shorter than the analysis before them, three and four banks
-       inside one analysis; every run's FIGURE ``analysis_cycles`` over
-       every bank
+       inside one analysis, the owed overrun case, the held log case and
+       the overrun storm; every run's FIGURE ``analysis_cycles`` over
+       every bank, and the result latency check in the project's own runs
 
 Second review
 -------------
@@ -634,13 +636,13 @@ before it was mended, and release 2.3 carries the mends.
        stale overrun result overwrote a retest's repair (bank 20 read
        overrun, ``STORE`` 0x940 = 0xA5).
      - high
-     - An overrun bank that closes while an analysis waits or runs is held
-       until that analysis result is collected and is then owed. Owed
-       overrun results go out whenever the result unit is idle, and an
-       analysis result waits for them.
-     - ``test=overrun``: the directed order case (bank 1 unrepairable, the
-       overrun results of banks 20, 3 and 4, bank 2, then bank 20's retest
-       repaired), which fails on the 2.2 RTL
+     - A bank's results leave in the order of its tests: an overrun test
+       takes over the pending result of an earlier test of its bank, and a
+       bank that opens in a log cancels its owed overrun result (row K1
+       replaced release 2.3's mend).
+     - ``test=overrun``: the directed order case (bank 1 unrepairable,
+       bank 2 after it, the overrun results of banks 20, 3 and 4, then
+       bank 20's retest repaired), which fails on the 2.2 RTL
    * - J2
      - A bank that opened up to two clk edges before an AXI reset took
        effect (three in quadrant 3), or one edge before a ``QCFG3`` write,
@@ -674,3 +676,70 @@ before it was mended, and release 2.3 carries the mends.
        the directed run has two back-to-back cases near the worst.
      - every bench run's FIGURE ``analysis_cycles``; ``test=directed``: the
        back-to-back cases
+
+Release 2.4 findings
+--------------------
+
+These rows are faults found in the release 2.3 design after its sign-off
+run, the first in a case written against the requirements and the others
+while mending it. Each case named in the last column fails on the 2.3 RTL
+(K5 has none), and release 2.4 carries the mends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - A bank that waited behind owed overrun results was stored past
+       2,000 cycles: every owed overrun result went ahead of the next
+       analysis result, about 48 cycles each with all four engines sending
+       (bank 1 of the owed overrun case read final 2,088 to 2,130 cycles
+       after its close).
+     - high
+     - Owed overrun results go out while analyses run. While banks are
+       owed, an analysis result is sent once eight overrun results have
+       started since the previous one, so after a long analysis it waits
+       only for the one in flight.
+     - ``test=overrun``: the owed overrun case in all four quadrants
+   * - K2
+     - Owed overrun results went lowest bank number first, and the 2.3
+       order held analysis results for them, so a storm of short banks
+       kept overrun banks owed, and banks waiting in a log, for over 1,952
+       cycles.
+     - medium
+     - Owed banks are sent in round-robin order of their numbers, and the
+       share of eight gives an owed overrun result at most 37 slots.
+     - ``test=overrun``: the overrun storm at spares 0 and 1, timed by the
+       result latency check (testbench notes, section Owed overrun
+       results), which fails on the 2.3 RTL
+   * - K3
+     - A bank that closed in the log freed by an analysis still in its
+       matching, while another bank waited, waited behind two analyses,
+       which the cycle budgets put near the bound. Found by reasoning; no
+       case was built that takes such a bank past 2,000 cycles.
+     - medium
+     - The analyzed log stays taken while a bank waits, until that bank's
+       analysis starts; a bank that opens then is overrun.
+     - ``test=overrun``: the held log case (on the 2.3 RTL bank 5 took the
+       freed log)
+   * - K4
+     - An overrun test that found an earlier test of its bank waiting
+       could have its result stored first, so the bank could end with the
+       earlier test's result; the interface allowed either.
+     - low
+     - The overrun test takes over the waiting test's result, and a bank's
+       final status is always its last test's.
+     - ``test=fuse``: the case of an overrun test after a waiting test
+       (final status overrun, no other status after it)
+   * - K5
+     - ``STATUS`` showed an engine idle for one cycle between two overrun
+       results while more were owed.
+     - low
+     - An engine is busy while any overrun result is owed.
+     - not covered: AXI reads cannot see a single cycle, and no bench check
+       times ``STATUS`` inside the engine

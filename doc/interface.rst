@@ -248,17 +248,16 @@ Timing of the analysis
 
 The analysis latency counts from the edge that samples a bank's last record
 at the port to the edge at which the last word of its result is written into
-the solution store. It is at most 2,000 cycles for every bank. The two fail
-logs of an engine let a bank stream while the previous one is analyzed, and a
-bank that ends before that analysis is done waits for it, within the same
-bound. The one exception is a storm of overrun banks: an engine that owes
-more than about 23 overrun results while the other three engines also send
-results back to back can hold a waiting bank's result past 2,000 cycles,
-because those overrun results go first (section Whole banks).
+the solution store. It is at most 2,000 cycles for every bank, an overrun bank
+included, with all four engines sending results. The two fail logs of an
+engine let a bank stream while the previous one is analyzed, and a bank that
+ends before that analysis is done waits for it, within the same bound.
 
-A bank that opens while both logs are still taken, one analyzed and one
-waiting, is overrun: its records are ignored and it is reported with the status
-overrun and no repair.
+A log stays taken by the bank under analysis until the bank's must-repair
+passes end, or, if a bank waits in the other log at that moment, until the
+waiting bank's analysis starts. A bank that opens while both logs are taken,
+one analyzed and one waiting, is overrun: its records are ignored and it is
+reported with the status overrun and no repair.
 
 Bank status
 -----------
@@ -294,8 +293,11 @@ Bank status
 A bank tested again overwrites its earlier status and result. Each test
 writes in test when it opens and its code when its result is stored, so while
 a retest is open or waits for its result, the status can show the earlier
-test's code. The status and store words of a bank are final 64 cycles after
-``STATUS`` shows its quadrant's engine idle with no test of that bank open.
+test's code. A test whose result has not been sent when a later test of the
+same bank opens in a log, or ends overrun, can have no result of its own: the
+later test's result stands for both (section Whole banks). The status and
+store words of a bank are final 64 cycles after ``STATUS`` shows its
+quadrant's engine idle with no test of that bank open.
 
 Solution store
 --------------
@@ -427,23 +429,28 @@ beat comes by b+17, and results of one bank come only from its quadrant's
 engine, one at a time. Two analyzed or aborted results of one engine are at
 least 19 cycles apart at their first beats, so the second collision can only
 come from an overrun result, and after it the status reads overrun and the
-visit ends. Note that the engine can send a bank's overrun result ahead of
-the result of an earlier test of that bank that waits for its analysis, so
-the bank's final status can be that earlier test's.
+visit ends.
 
-An engine sends an overrun result between two analysis results: when an
-overrun bank closes while a result is being analyzed or sent, its overrun
-result follows that result and comes ahead of the result of the bank that
-waits in the other log. Whether the overrun bank closes before that result
-has been sent depends on cycles inside the engine that the ports do not
-show, so a bank whose earlier test waits when its overrun test opens can end
-with the result of either test.
+An engine sends the results of one bank in the order of its tests, and its
+analysis results in the order in which their banks closed; an aborted bank's
+result counts as an analysis result. Overrun results go out whenever the
+engine sends nothing else, so they can come ahead of the result of a bank
+that closed before them, but never ahead of an earlier test of their own
+bank:
 
-An overrun bank that closes while its engine analyzes nothing has its result
-sent ahead of the next analysis result. An aborted bank's result counts as an
-analysis result. Overrun results between the same two analysis results come
-in any order, and two overrun tests of one bank there can give a single
-result.
+- An overrun test that ends while an earlier test of its bank waits in a
+  log, or is analyzed and the first beat of its result is not yet sent,
+  takes over that test's result, which is sent with the status overrun and
+  no repair. With two such tests, it takes over the later one.
+- A bank that opens in a log cancels an overrun result of its own bank that
+  is still owed.
+- While overrun results are owed, an analysis result is sent only once
+  eight overrun results have been sent since the previous analysis result,
+  or once none is owed. Owed overrun results go out in round-robin order of
+  their bank numbers, and two overrun tests of one bank whose result is
+  still owed give a single result.
+
+A bank's final status is therefore always that of its last test.
 
 A collision adds at most 20 cycles to the formatter's run, and each result
 written during the run takes the store port for 4 more. With ``fuse_ready``
@@ -477,7 +484,7 @@ write with no strobe set changes nothing.
    * - 0x004
      - ``STATUS``
      - RO
-     - [3:0] engine q busy (analyzing or holding a closed bank)
+     - [3:0] engine q busy (analyzing, holding a closed bank or owing a result)
    * - 0x008
      - ``FUSE_CTRL``
      - RW

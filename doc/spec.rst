@@ -205,10 +205,11 @@ Engine ports
      - out
      - 1
      - east, north end
-     - a closed bank waits or is analyzed, registered like ``abort``: high
-       from the fourth edge after the edge that takes the closing record,
-       low from the edge after the one that takes a result's last beat when
-       no other bank waits
+     - a closed bank waits or is analyzed, or an overrun result is owed or
+       sent, registered like ``abort``: high from the fourth edge after the
+       edge that takes the closing record, low from the edge after the one
+       that takes a result's last beat when no other bank waits and no
+       overrun result is owed
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
@@ -302,13 +303,21 @@ Fail logs and bank control
 is free, filling, waiting or analyzed, and for the open bank its number, the
 configuration taken at its first record, the logged count and the must-repair
 lists. A bank that opens with no free log is overrun, and its records are
-ignored. When it closes, a bit for its bank number is set in the held mask if
-a closed bank waits or is analyzed and its result is not yet being collected,
-and in the owed mask otherwise. The held mask joins the owed mask while
-``u_result`` collects or sends an analysis result. ``u_result`` reports the
-owed banks and clears each one it sends. When both logs wait, the bank that
-closed first is analyzed first. An aborted bank is handed to the analysis like any other,
-which reports it aborted without analyzing it.
+ignored. When it closes, it takes over the result of the latest earlier test
+of its bank number that waits in a log, or that is analyzed while
+``ana_fixed`` is low: a flag of that log, or of the analysis, makes
+``u_result`` send that result with the status overrun and no repair.
+Otherwise a bit for its bank number is set in the owed mask. A bank that
+opens in a log clears its bit. ``u_result`` reports the owed banks in
+round-robin order of their numbers and clears each one it sends. When both
+logs wait, the bank that closed first is analyzed first. An aborted bank is
+handed to the analysis like any other, which reports it aborted without
+analyzing it.
+
+The analyzed log is freed when the must-repair passes end (``ana_log_release``),
+unless the other log waits then; it is then freed in the cycle after the
+waiting bank's analysis starts. So at most one bank waits behind an analysis,
+and a third bank meets both logs taken and is overrun.
 
 Analysis interface
 ~~~~~~~~~~~~~~~~~~
@@ -354,14 +363,15 @@ Analysis interface
      - in
      - 1
      - from ``ana_start`` until the result's last beat is taken
-   * - ``ana_active``
+   * - ``ana_fixed``
      - in
      - 1
-     - from the cycle after ``ana_start`` until the result's last beat is taken
-   * - ``ana_sending``
-     - in
+     - the analysis result's first beat is formed or being sent; it can no
+       longer be taken over
+   * - ``ana_overrun``
+     - out
      - 1
-     - ``u_result`` collects or sends an analysis result
+     - the analysis result is taken over by an overrun test of its bank
    * - ``ana_log_release``
      - in
      - 1
@@ -377,7 +387,8 @@ Analysis interface
    * - ``ovr_valid``, ``ovr_bank``
      - out
      - 1, 5
-     - the lowest bank number in the owed mask
+     - an owed bank: the first at or after the number that follows the last
+       one sent
    * - ``ovr_taken``
      - in
      - 1
@@ -414,8 +425,10 @@ Analysis units
   from the unmatched columns.
 - ``u_result`` merges the must-repair lines and the chosen cover, sorts rows
   and columns in ascending order, and sends the beats. It sends an owed
-  overrun result whenever it is idle, also while an analysis runs, and
-  collects a finished analysis only when no bank is owed.
+  overrun result whenever it has nothing else to send, also while an
+  analysis runs. It collects a finished analysis at once when no bank is
+  owed, and otherwise once eight overrun results have started since the
+  last analysis result (``OVERRUN_SHARE``).
 
 Cycle budgets
 ~~~~~~~~~~~~~
@@ -448,18 +461,44 @@ a bank's result is in the store within about 900 cycles of its last record.
 
 A bank that closes while the previous one is analyzed waits for the rest of
 that analysis, at most 900 cycles less the cycles its own records took, and
-then takes its own. Its result is thus in the store within about 1,700
-cycles. Overrun results owed when its analysis ends are sent first, while its
-analysis runs, and delay it only when they take longer. Each takes 15 cycles
-when its engine alone sends to the collector and up to 48 when all four
-engines send back to back, and an engine owes at most 32. With the collector
-free, 32 owed results (480 cycles) keep the bound. With all four engines
-sending back to back, more than about 23 owed overrun results can take a
-waiting bank past 2,000 cycles.
+then takes its own. The analyzed log is held while a bank waits (section
+Fail logs and bank control), so no bank waits behind two analyses. Without
+owed overrun results a waiting bank's result is thus in the store within
+about 1,700 cycles.
+
+Every result takes its engine's result port for one slot: 15 cycles when the
+engine alone sends to the collector, and up to S = 48 when all four engines
+send back to back (11 beats and a pick cycle for each engine). The figures
+below take S = 48. Overrun results use the slots that analysis results leave:
+
+- While banks are owed, an analysis result starts once the eighth overrun
+  result since the previous analysis result has ended, at most 9 S after
+  that result's start. An analysis that lasts 7 S (336 cycles) or more finds
+  the eight overrun results started when it ends, so its result waits only
+  for the one in flight, one slot. A shorter analysis can wait for the
+  eighth, but it waits no longer than 8 S less its own length.
+- A waiting bank and the bank before it are each delayed by at most one slot
+  when both analyses are long, so the waiting bank's result is in the store
+  within about 1,700 + 2 S, about 1,800 cycles, with any number of owed
+  overrun results. When either analysis is shorter than 7 S, its wait for
+  the eighth overrun result is shorter than the cycles that it did not take,
+  and the waiting bank stays within about 1,500 cycles.
+- An owed overrun result comes after at most the result in flight, 31 other
+  owed results (round robin reaches it before any other bank twice), four
+  analysis results (one per eight overrun results, and one at its start) and
+  then its own slot: 37 S = 1,776 cycles from the close of its bank. A result
+  taken over by an overrun test is sent as the analysis result of an earlier
+  bank, within that bank's bound.
+
+The share of eight overrun results per analysis result balances the two: a
+share of k gives an owed overrun result 31 + ceil(31 / k) + 2 slots, so four
+would allow 41 S = 1,968 cycles, too close to the bound, while a larger share
+lengthens only the wait of analyses shorter than k - 1 slots.
 
 The testbench's back-to-back cases of two eight-pass banks come close to
-these bounds, and the testbench notes give their measured latencies (section
-Figures).
+the bound without owed results, and its owed overrun case holds a waiting
+bank behind 30 owed overrun results in each engine with all four sending; the
+testbench notes give their measured latencies (section Figures).
 
 Top
 ---

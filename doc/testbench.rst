@@ -14,7 +14,9 @@ predicts every abort level, bank status, store word and fuse word.
 The bench of release 1.1 was held unchanged for release 2.0. Release 2.1
 adds the cases of section Release 2.1 cases to the ``fuse`` run, lets the
 bench model end a bank with the result of a waiting test (section Result
-checks) and adds the formatter collision check.
+checks) and adds the formatter collision check. Release 2.4 adds the owed
+overrun case, the held log case and the overrun storm to the ``overrun``
+run, and the result latency check (section Result latency check).
 
 Files
 -----
@@ -116,14 +118,13 @@ error in the bench.
 
 A later test of a bank overwrites an earlier one's status and words, so
 the polls compare only the last test of a bank, once its quadrant's engine
-is idle. One order is left free by the interface page (section Whole
-banks): an overrun test that opens while an earlier test of the same bank
-waits in the other log may have its result stored before or after that
-test's. The bench model keeps the waiting test with the overrun one, and a
-bank whose last test is overrun is accepted with the overrun result or with
-the waiting test's result, and with nothing else; its store words are then
-held to the result whose status it shows. Up to release 2.0 the model took
-the last test's result alone.
+is idle. The interface page (section Whole banks) sends a bank's results in
+the order of its tests, so a bank whose last test is overrun must end with
+the overrun result, also when that test found an earlier test of the bank
+waiting in the other log. The bench model keeps the waiting test with the
+overrun one, which the case of section An overrun test after a waiting test
+uses. From release 2.1 to 2.3 the page left that order free and the bench
+accepted either result.
 
 The counter sweep and the busy resets send too many banks to poll one by
 one. For these the model writes each bank's expected status into its bank
@@ -372,9 +373,10 @@ bench's own generator, so both simulators draw the same traffic.
    * - ``+test=overrun +phase=1``
      - three and four banks inside one analysis, a short bank that waits, an overrun on every quadrant after
        earlier results, ``STATUS`` busy during analysis and idle after it, a bank in the freed log while the
-       waiting bank is analyzed, and the order case: three overrun banks that close while bank 1 is analyzed
-       and bank 2 waits must be reported between those two, and a retest of one of them in the freed log
-       must end repaired
+       waiting bank is analyzed, the order case (three overrun banks close while bank 1 is analyzed and
+       bank 2 waits; bank 2's result must follow bank 1's, and a retest of one of the overrun banks in the
+       freed log must end repaired), the held log case, the owed overrun case and the overrun storm
+       (section Owed overrun results)
    * - ``+test=resets +phase=0``
      - the reset cases above
    * - ``+test=random +seed=1 +phase=1``, ``+test=random +seed=2 +phase=0``
@@ -650,6 +652,69 @@ fall in the logic around the changes, and both were caught: engine mutant 6 (a c
 bit of ``ovr_set``, by the abort run) and top mutant 21 (``q3_spare_cols[0]``
 stuck at 1, by the first random run).
 
+Owed overrun results
+--------------------
+
+Three cases of the ``overrun`` run hold the order and latency of overrun
+results (interface page, sections Timing of the analysis and Whole banks).
+Each fails on the release 2.3 RTL, as noted.
+
+- Owed overrun case. The same 84 records go to all four quadrants in the
+  same cycles at ``QCFG`` 0xEE44, with ``fuse_ready`` high and no AXI traffic
+  other than ``BANKSTAT`` reads: bank 0 with 53 fails, whose reduction adds
+  one line per pass until the bank is unrepairable (rows 100, 200, 300 and
+  400 with 14, 4, 3 and 2 fails, columns 10, 20, 30 and 40 with 4, 3, 2 and
+  1, and 20 isolated fails), bank 1 with one fail, which waits, and banks 2
+  to 31 with one fail each, all overrun while bank 0 is analyzed. The bench
+  reads ``BANKSTAT<4q>`` for each quadrant in turn until bank 1 is final
+  everywhere, then the other words until every bank is; each bank's
+  latency to the first read showing its final status is held to 2,000
+  cycles and feeds the figures. Banks 8 to 31 are first read in the second
+  round, so their latencies can read later than their stores. In the
+  ``overrun`` run on 1691b18 bank 0 read final 611 to 649 cycles after its
+  close, bank 1 1,058 to 1,096 and the last overrun bank 1,494 to 1,608.
+  On the 2.3 RTL bank 1 read 2,088 to 2,130 and the run failed on the
+  bound.
+- Held log case. On every quadrant, bank 3 (68 fails, four in each of 17
+  rows and columns: one pass, then a matching) and bank 4 (one fail, which
+  waits), then bank 5 (one fail) 115 edges after bank 4's record: after bank
+  3's pass has ended (about 90 edges after its close) but before its result
+  (about 145). Bank 3's log is held for bank 4, so bank 5 must be overrun.
+  On the 2.3 RTL bank 5 took the freed log and was repaired. The edges
+  follow the design's latencies, taken from a probe run.
+- Overrun storm. One-record banks in every cycle on all four quadrants,
+  bank numbers in turn, for 3,000 cycles, at spares 0 (every logged bank
+  aborted) and at spares 1 (every logged bank repaired): each engine owes
+  results for nearly all 32 bank numbers again and again while short
+  analyses ask for the port. Over AXI the bench holds each bank to the
+  status of its last test, aborted or repaired if it had a log and overrun
+  if not; the latency check below times every bank.
+
+Result latency check
+~~~~~~~~~~~~~~~~~~~~
+
+``tb/bira_latency_check.sv`` binds a checker into each engine's bank
+control, in the project's own simulator runs only (``tb/bira_tb.f``,
+``make column-check``), as the column counter check is bound into the
+engines. It times every bank that closes: an overrun bank from its close to
+the start of the overrun result that reports it (or to a test of its bank
+opening in a log, which cancels that result), and a bank in a log from its
+close to the last beat of its analysis result. It fails the run when either
+passes 1,952 cycles, the 2,000 of the interface page less one result slot
+of 48 cycles for the beats and the store, and when a bank stays owed, waits
+in a log or stays under analysis longer, so a result that never comes also
+fails. At the end of each run it prints the longest of both. In the
+``overrun`` run on 1691b18 the longest overrun wait was 1,712 cycles
+(engine 0, in the storm; the specification's bound to the result's start is
+36 slots, 1,728 cycles) and the longest analysis 628 cycles.
+
+It was seen to fail on a bad input: on the release 2.3 RTL, with the owed
+overrun case left out of a copy of the bench (its own failures stop that
+run early), the storm failed it in every engine with ``a bank has waited in
+log 1 for more than 1952 cycles`` and analysis results ending over 1,952
+cycles after their banks closed, and in engines 1 and 2 also with
+``overrun bank 22 owed for more than 1952 cycles`` and the like.
+
 Column counter check
 --------------------
 
@@ -921,8 +986,8 @@ in test; it says nothing about which of the later banks were in test. The
 first overflowing image of the run, with the programmer stalled, is taken
 at rest and still expects incomplete clear.
 
-A bank's final status from an earlier test
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+An overrun test after a waiting test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After the collision rounds the run resets the clk domain and sends three
 tests of bank 16 of quadrant 0 back to back:
@@ -936,20 +1001,18 @@ tests of bank 16 of quadrant 0 back to back:
    14 cycles that its first reduction pass reads (section Assumptions): it
    is overrun.
 
-The overrun test closes while the first result is analyzed, so the engine
-sends its result right after the first one and ahead of the second test's
-(interface page, section Whole banks). The store receives results 1, 3 and
-2, and the bank ends with the second test's repair. The bench reads the
-bank's status word back to back from the last record, then once more 64
-cycles after ``STATUS`` shows the engine idle. It checks:
-
-- that the final status is the second test's (repaired) or the third's
-  (overrun), the two outcomes that the page allows, and that the store
-  words are those of the result whose status shows;
-- that the case went as planned: the overrun status was read before the
-  second test's. The reads gave in test, repaired, overrun, repaired;
-- the whole status table, and a fuse image at rest with the programmer
-  always ready, in which the bank holds the second test's five lines.
+The overrun test closes while the second test waits, so it takes over the
+second test's result (interface page, section Whole banks): the store
+receives the first repair and then the overrun result, and the bank ends
+overrun. The bench reads the bank's status word back to back from the last
+record until it reads overrun, then once more 64 cycles after ``STATUS``
+shows the engine idle. It checks that the final status is overrun, that no
+other status was read after the overrun status, the store words of the
+overrun result, the whole status table, and a fuse image at rest with the
+programmer always ready, without the bank. The reads of the run on 1691b18
+gave in test, repaired, overrun. On the release 2.3 RTL the same reads gave
+in test, repaired, overrun, repaired, and the bank ended with the second
+repair, which the page then allowed.
 
 Two collisions in one visit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -963,7 +1026,7 @@ quadrant 0, and three tests of it:
    the first result; its result has its first beat at b;
 3. a record with ``fail`` = 0 and ``last`` = 0 right after the second test,
    which opens the bank again while both logs are taken (overrun), and a
-   bare end marker 120 edges after the first record.
+   bare end marker 152 edges after the first record.
 
 The construction follows from the interface page's cycles. The first
 collision needs the status read s, or the load after it, to meet the second
@@ -971,13 +1034,12 @@ result's window, b+2 to b+11, so b may lie from s-11 to s+4. The reread
 then reads the status at b+13 at the earliest and finds the second result's
 code, repaired, and loads the bank again. The overrun result must then be
 the one whose first beat comes by b+17, so the overrun test's last record
-must come after the second test's analysis has started, and so after the
-first result, and before the second result's first beat: the overrun result
-then follows the second result at once (section Whole banks). The
-overrun test must also stay open across the first result, since an overrun
-test that closes while the first result is analyzed sends its result ahead
-of the second test's, as in the case above; and it opens before the bank's
-turn, but the first result, stored later, shows repaired over its in test.
+must come once the second result's first beat is formed, and before its
+last beat: the overrun result then follows the second result at once
+(section Whole banks). An overrun test that ends earlier takes over the
+second result, as in the case above, and there is only one collision. The
+overrun test also opens before the bank's turn, but the first result, stored
+later, shows repaired over its in test.
 
 The lead puts b at s-4. Two design latencies that the page does not give
 set it: the first record to the first result's first beat, and the start of
@@ -997,7 +1059,7 @@ edges from the first record:
    * - first result's window opens (b0+2)
      - edge 85
    * - overrun test's last record
-     - edge 120
+     - edge 152
    * - second result's window opens (b+2)
      - run cycle 14
    * - status read, repaired: first collision
@@ -1009,10 +1071,13 @@ edges from the first record:
    * - status read at b+28, overrun: the bank is left out
      - run cycle 40
 
-The overrun test's last record may thus come from about 25 edges earlier
-to about 37 later, between the start of the second analysis (about edge 95)
-and the second result's first beat (edge 157), and b may come from 7 cycles
-earlier to 8 later, without changing the case. The bench checks that the bank is left out of the image with no line
+Copies of the bench on 1691b18 with the overrun test's last record at edges
+148, 156, 158, 160 and 162 met both collisions in the ``fuse`` run, and
+copies with it at 146 and 147 (the second result taken over) or at 164, 166,
+168 and 170 (the overrun result too late) met one; the lead of 152 keeps 4
+edges to the earlier end and 10 to the later one. b may come from 7 cycles
+earlier to 8 later without changing the case. The bench checks that the
+bank is left out of the image with no line
 of either repair, the status table word with the overrun status,
 ``FUSE_STATUS`` with incomplete set, and the round time against its run at
 rest: at most 20 x 2 + 4 x 3 cycles more, and at least 17. The lower bound
