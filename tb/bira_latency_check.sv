@@ -9,11 +9,13 @@
 // within LIMIT cycles, the 2,000 cycles of the interface page (section
 // Timing of the analysis) less one result slot of 48 cycles for the beats
 // and the store. It sees the overrun storms that the bench cannot time over
-// AXI. The project's own simulator runs hold it (tb/bira_tb.f, make
-// column-check); the sign-off command's bench may not reach inside the
-// design and leaves it out.
+// AXI. Each new longest wait of 1,000 cycles or more is printed, so the
+// last such line of a run gives its longest. The project's own simulator
+// runs hold it (tb/bira_tb.f, make column-check); the sign-off command's
+// bench may not reach inside the design and leaves it out.
 module bira_latency_check #(
-  parameter int LIMIT = 1952
+  parameter int LIMIT = 1952,
+  parameter int REPORT_FROM = 1000   // each new longest wait from here up is printed
 ) (
   input logic        clk,
   input logic        rst_n,
@@ -55,8 +57,10 @@ module bira_latency_check #(
     end else begin
       now++;
       if (ovr_taken && ovr_valid) begin
-        if (owed_since[ovr_bank] >= 0 && now - owed_since[ovr_bank] > longest_owed)
+        if (owed_since[ovr_bank] >= 0 && now - owed_since[ovr_bank] > longest_owed) begin
           longest_owed = now - owed_since[ovr_bank];
+          if (longest_owed >= REPORT_FROM) $display("%m: longest overrun wait now %0d cycles", longest_owed);
+        end
         owed_since[ovr_bank] = -1;
       end
       if (log_open) owed_since[rec_bank] = -1;
@@ -75,7 +79,10 @@ module bira_latency_check #(
         $error("%m: an analysis result has not ended %0d cycles after its bank closed", LIMIT);
       if (start_now) active_closed = log_closed[start_log];
       if (busy_q && !ana_busy && active_closed >= 0) begin
-        if (now - active_closed > longest_analysis) longest_analysis = now - active_closed;
+        if (now - active_closed > longest_analysis) begin
+          longest_analysis = now - active_closed;
+          if (longest_analysis >= REPORT_FROM) $display("%m: longest analysis now %0d cycles", longest_analysis);
+        end
         if (now - active_closed > LIMIT)
           $error("%m: analysis result ended %0d cycles after its bank closed, over %0d", now - active_closed, LIMIT);
         active_closed = -1;
@@ -84,9 +91,6 @@ module bira_latency_check #(
       busy_q <= ana_busy;
     end
   end
-
-  final $display("%m: longest overrun wait %0d cycles, longest analysis %0d cycles (limit %0d)", longest_owed,
-                 longest_analysis, LIMIT);
 
 endmodule
 
