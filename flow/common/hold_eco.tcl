@@ -19,8 +19,58 @@ write_spef $spef
 read_spef $spef
 report_stage_timing 5_2_route_before_eco
 
-# HOLD REPAIR
+# CLOCK NETS THAT DETOURED
+# Global routing can send a clock net, with its wide-spaced rule, far round a
+# full channel. In the top of 0f199e0 the branch of quadrant 3's second
+# stream stage gate that reaches its two northern leaf inverters, 450 um
+# away in the vertical channel, was routed 5,298 um round the die's northwest,
+# and sign-off read 1.44 ns of slew at those inverters. Routed again after
+# the rest, on its own, the same net took the direct way (global route
+# 1382 to 1440 um by 1498 to 1958 um). So every clock net whose wire is more
+# than three times its pins' half perimeter, and more than 300 um, is routed
+# again with the nets of the hold repair.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+set detoured {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set length [$wire getLength]
+  set span [pin_span $net]
+  if {$length > 300 * $dbu && $length > 3 * $span} {
+    dict set detoured [$net getName] $net
+    puts [format "Clock net %s detoured: %.1f um of wire for %.1f um between its pins" [$net getName] \
+      [expr {double($length) / $dbu}] [expr {double($span) / $dbu}]]
+  }
+}
+puts "[dict size $detoured] clock nets detoured"
+
+# HOLD REPAIR
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
@@ -55,12 +105,24 @@ dict for {name net} $touched {
   }
 }
 puts "Hold repair touched [dict size $touched] nets"
+dict for {name net} $detoured {
+  if {![dict exists $touched $name]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
 global_route -end_incremental
 global_connect
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
 if {![design_is_routed]} {
   error "hold_eco: unrouted nets after the repair"
+}
+
+dict for {name net} $detoured {
+  puts [format "Clock net %s routed again: %.1f um" $name [expr {double([[$net getWire] getLength]) / $dbu}]]
 }
 
 # TIMING AFTER THE REPAIR
