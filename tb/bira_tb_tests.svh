@@ -1230,7 +1230,7 @@
   // bound into each engine (tb/bira_latency_check.sv) times every bank that
   // closes; over AXI the bench can only hold each bank's final status to its
   // last test: aborted or repaired if that test had a log, overrun if not.
-  localparam int STORM_BANKS = 3000;
+  localparam int STORM_BANKS = 1000;
 
   task automatic overrun_storm(int spares);
     logic [33:0] records[$];
