@@ -671,10 +671,10 @@ Each fails on the release 2.3 RTL, as noted.
   latency to the first read showing its final status is held to 2,000
   cycles and feeds the figures. Banks 8 to 31 are first read in the second
   round, so their latencies can read later than their stores. In the
-  ``overrun`` run on 1691b18 bank 0 read final 611 to 649 cycles after its
-  close, bank 1 1,058 to 1,096 and the last overrun bank 1,494 to 1,608.
-  On the 2.3 RTL bank 1 read 2,088 to 2,130 and the run failed on the
-  bound.
+  ``overrun`` run on 348fbec bank 0 read final 611 to 649 cycles after its
+  close, bank 1 1,072 to 1,112 and the last overrun bank 1,540 to 1,652
+  (the run's FIGURE ``analysis_cycles``). On the 2.3 RTL bank 1 read 2,088 to 2,130 and the
+  run failed on the bound.
 - Held log case. On every quadrant, bank 3 (68 fails, four in each of 17
   rows and columns: one pass, then a matching) and bank 4 (one fail, which
   waits), then bank 5 (one fail) 115 edges after bank 4's record: after bank
@@ -683,7 +683,7 @@ Each fails on the release 2.3 RTL, as noted.
   On the 2.3 RTL bank 5 took the freed log and was repaired. The edges
   follow the design's latencies, taken from a probe run.
 - Overrun storm. One-record banks in every cycle on all four quadrants,
-  bank numbers in turn, for 3,000 cycles, at spares 0 (every logged bank
+  bank numbers in turn, for 1,000 cycles, at spares 0 (every logged bank
   aborted) and at spares 1 (every logged bank repaired): each engine owes
   results for nearly all 32 bank numbers again and again while short
   analyses ask for the port. Over AXI the bench holds each bank to the
@@ -703,17 +703,22 @@ close to the last beat of its analysis result. It fails the run when either
 passes 1,952 cycles, the 2,000 of the interface page less one result slot
 of 48 cycles for the beats and the store, and when a bank stays owed, waits
 in a log or stays under analysis longer, so a result that never comes also
-fails. At the end of each run it prints the longest of both. In the
-``overrun`` run on 1691b18 the longest overrun wait was 1,712 cycles
-(engine 0, in the storm; the specification's bound to the result's start is
-36 slots, 1,728 cycles) and the longest analysis 628 cycles.
+fails. It prints each new longest wait from 1,000 cycles up, so the last
+such line gives a run's longest; ``BENCH PASS`` must stay the last line for
+``make column-check``. In the ``overrun`` run on 348fbec the longest
+overrun wait was 1,712 cycles (engine 1, in the storm; the specification's
+bound to the result's start is 36 slots, 1,728 cycles).
 
 It was seen to fail on a bad input: on the release 2.3 RTL, with the owed
 overrun case left out of a copy of the bench (its own failures stop that
-run early), the storm failed it in every engine with ``a bank has waited in
-log 1 for more than 1952 cycles`` and analysis results ending over 1,952
-cycles after their banks closed, and in engines 1 and 2 also with
-``overrun bank 22 owed for more than 1952 cycles`` and the like.
+run early), the storm failed it with ``a bank has waited in log 1 for more
+than 1952 cycles``, analysis results ending up to 3,163 cycles after their
+banks closed, and ``overrun bank 20 owed for more than 1952 cycles``.
+
+The storm ran 3,000 cycles at first. That took the engine's bench time in
+the sign-off command to 39.7 s, against 40 s in the specification, while
+1,000 cycles reach the same longest wait (1,712 cycles) at a third of the
+run time (``overrun`` run 3.0 s against 6.1 s here).
 
 Column counter check
 --------------------
