@@ -930,7 +930,16 @@
     join
     drain();
     owed_overrun_case();
-    overrun_storm(0);
+    fork
+      owed_wrap_case(0);
+      owed_wrap_case(1);
+      owed_wrap_case(2);
+      owed_wrap_case(3);
+    join
+    drain();
+    check_bank_table();
+    for (int q = 0; q < 4; q++) second_log_case(q);
+    drain();
     overrun_storm(1);
     check_bank_table();
     check_fuse_image();
@@ -1222,11 +1231,65 @@
     configure(q, 4, 4, 4, 4);
   endtask
 
+  // OWED BANKS BELOW THE ROUND-ROBIN POINTER
+  // Bank 10 (120 fails) is analyzed and bank 11 waits. Overrun bank 19 is
+  // sent at once, which moves the round robin past it, and overrun bank 5
+  // closes 20 edges later, below the pointer, so the pick must wrap to it.
+  // Bank 0 must keep the status that it had: a pick that fails to wrap
+  // would send an overrun result for a bank number that nobody tested.
+  task automatic owed_wrap_case(int q);
+    logic [33:0] records[$];
+    bit stopped;
+    configure(q, 4, 4, 14, 14);
+    full_bank(10, 14, records);
+    stream_bank(q, records, 0, 0, stream_rng[q], stopped);
+    model.overrun_expected[q] = 2;
+    send_cells(q, 11, '{3}, '{4}, 1, 1);
+    send_cells(q, 19, '{5}, '{6}, 1, 1);
+    idle(20);
+    send_cells(q, 5, '{7}, '{8}, 1, 1);
+    wait_done(q);
+    if (model.overrun_expected[q] != 0) fail($sformatf("q%0d: owed wrap case not opened as planned", q));
+    expect_result(q, 10, STATUS_REPAIRED, '{100, 101, 102, 103}, '{200, 201, 202, 203});
+    expect_result(q, 19, STATUS_OVERRUN);
+    expect_result(q, 5, STATUS_OVERRUN);
+    configure(q, 4, 4, 4, 4);
+  endtask
+
+  // THE SECOND LOG UNDER ANALYSIS
+  // Bank 12 (one fail) takes log 0 and bank 13 (120 fails) log 1. Bank 12's
+  // log is freed at once, and bank 13's analysis starts with log 0 free.
+  // Bank 14 (one fail) opens at least 20 edges after bank 13's last record,
+  // once bank 12 has shown its final status, and waits in log 0, and bank 15
+  // must then be overrun: log 1 stays taken while its analysis reads it.
+  // Quadrants take turns, so that the polling sees bank 12 early.
+  task automatic second_log_case(int q);
+    logic [33:0] records[$];
+    bit stopped;
+    int stalls;
+    configure(q, 4, 4, 14, 14);
+    records.push_back(make_record(12, 9, 9, 0, 1, 1));
+    full_bank(13, 14, records);
+    stream_bank(q, records, 0, 0, stream_rng[q], stopped);
+    idle(20);
+    wait_for_log(q, 13, stalls);
+    model.overrun_expected[q] = 1;
+    send_cells(q, 14, '{3}, '{4}, 1, 1);
+    send_cells(q, 15, '{5}, '{6}, 1, 1);
+    wait_done(q);
+    if (model.overrun_expected[q] != 0) fail($sformatf("q%0d: second log case not opened as planned", q));
+    expect_result(q, 13, STATUS_REPAIRED, '{100, 101, 102, 103}, '{200, 201, 202, 203});
+    expect_result(q, 14, STATUS_REPAIRED, '{3});
+    expect_result(q, 15, STATUS_OVERRUN);
+    configure(q, 4, 4, 4, 4);
+  endtask
+
   // OVERRUN STORM
   // One-record banks in every cycle on all four quadrants, bank numbers in
   // turn, for STORM_BANKS cycles: every engine owes results for nearly all 32
   // bank numbers, over and over, while short analyses (aborted at spares 0,
-  // repaired at spares 1) keep asking for the result port. The latency check
+  // repaired at spares 1) keep asking for the result port. The overrun run
+  // takes spares 1, whose repaired analyses gave the longer overrun wait. The latency check
   // bound into each engine (tb/bira_latency_check.sv) times every bank that
   // closes; over AXI the bench can only hold each bank's final status to its
   // last test: aborted or repaired if that test had a log, overrun if not.
