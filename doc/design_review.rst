@@ -682,8 +682,9 @@ Release 2.4 findings
 
 These rows are faults found in the release 2.3 design after its sign-off
 run, the first in a case written against the requirements and the others
-while mending it. Each case named in the last column fails on the 2.3 RTL
-(K5 has none), and release 2.4 carries the mends.
+while mending it, and one (K6) in the layout that the new engine gave.
+Each bench case named in the last column fails on the 2.3 RTL (K5 has
+none), and release 2.4 carries the mends.
 
 .. list-table::
    :header-rows: 1
@@ -714,9 +715,9 @@ while mending it. Each case named in the last column fails on the 2.3 RTL
      - medium
      - Owed banks are sent in round-robin order of their numbers, and the
        share of eight gives an owed overrun result at most 37 slots.
-     - ``test=overrun``: the overrun storm at spares 0 and 1, timed by the
-       result latency check (testbench notes, section Owed overrun
-       results), which fails on the 2.3 RTL
+     - ``test=overrun``: the overrun storm, timed by the result latency
+       check (testbench notes, section Owed overrun results), which fails
+       on the 2.3 RTL, and the owed wrap case
    * - K3
      - A bank that closed in the log freed by an analysis still in its
        matching, while another bank waited, waited behind two analyses,
@@ -726,7 +727,7 @@ while mending it. Each case named in the last column fails on the 2.3 RTL
      - The analyzed log stays taken while a bank waits, until that bank's
        analysis starts; a bank that opens then is overrun.
      - ``test=overrun``: the held log case (on the 2.3 RTL bank 5 took the
-       freed log)
+       freed log) and the second log case
    * - K4
      - An overrun test that found an earlier test of its bank waiting
        could have its result stored first, so the bank could end with the
@@ -743,3 +744,13 @@ while mending it. Each case named in the last column fails on the 2.3 RTL
      - An engine is busy while any overrun result is owed.
      - not covered: AXI reads cannot see a single cycle, and no bench check
        times ``STATUS`` inside the engine
+   * - K6
+     - The top rebuilt with the 2.4 engine had one clock branch of quadrant
+       3's second stream stage gate routed 5,299 um round the die for pins
+       500 um apart, through a full channel; sign-off read 1.44 ns of slew
+       at its two leaf inverters and 173 ps at their registers' clock pins.
+     - medium
+     - The routed ECO stage routes again every clock net whose wire is over
+       three times its pins' half perimeter (654 um for that branch).
+     - ``make signoff`` of the release 2.4 commit (run record "Release
+       2.4"): electrical and clock checks of the top

@@ -375,8 +375,8 @@ bench's own generator, so both simulators draw the same traffic.
        earlier results, ``STATUS`` busy during analysis and idle after it, a bank in the freed log while the
        waiting bank is analyzed, the order case (three overrun banks close while bank 1 is analyzed and
        bank 2 waits; bank 2's result must follow bank 1's, and a retest of one of the overrun banks in the
-       freed log must end repaired), the held log case, the owed overrun case and the overrun storm
-       (section Owed overrun results)
+       freed log must end repaired), the held log case, the owed overrun case, the owed wrap case, the
+       second log case and the overrun storm (section Owed overrun results)
    * - ``+test=resets +phase=0``
      - the reset cases above
    * - ``+test=random +seed=1 +phase=1``, ``+test=random +seed=2 +phase=0``
@@ -655,9 +655,11 @@ stuck at 1, by the first random run).
 Owed overrun results
 --------------------
 
-Three cases of the ``overrun`` run hold the order and latency of overrun
+Five cases of the ``overrun`` run hold the order and latency of overrun
 results (interface page, sections Timing of the analysis and Whole banks).
-Each fails on the release 2.3 RTL, as noted.
+The first and the last fail on the release 2.3 RTL, the held log case too,
+as noted; the owed wrap and second log cases hold parts of the 2.4 design
+that 2.3 did not have.
 
 - Owed overrun case. The same 84 records go to all four quadrants in the
   same cycles at ``QCFG`` 0xEE44, with ``fuse_ready`` high and no AXI traffic
@@ -682,13 +684,31 @@ Each fails on the release 2.3 RTL, as noted.
   (about 145). Bank 3's log is held for bank 4, so bank 5 must be overrun.
   On the 2.3 RTL bank 5 took the freed log and was repaired. The edges
   follow the design's latencies, taken from a probe run.
+- Owed wrap case. On every quadrant bank 10 (120 fails) is analyzed and
+  bank 11 waits; overrun bank 19 is sent at once, which moves the round
+  robin past it, and overrun bank 5 closes 20 edges later, below the
+  pointer. Bank 0 must keep its status from the owed overrun case: a pick
+  that fails to wrap sends an overrun result for bank 0, which nobody
+  tested. It was added for the top's surviving mutant 6 of ``make signoff``
+  of 1c93b84 (``!found`` stuck at 0 in the wrapping pick of ``u_eng2``), and
+  a copy of the RTL with that change in every engine fails on it (bank 0 of
+  each quadrant read overrun).
+- Second log case. On each quadrant in turn bank 12 (one fail) takes log 0
+  and bank 13 (120 fails) log 1, so bank 13's analysis starts with log 0
+  free; bank 14 (one fail) waits in log 0 and bank 15 must be overrun. It
+  was added for the top's surviving mutant 105 of the same run (the held
+  log's ``release_due`` set instead of cleared when the log is freed, in
+  log 1 of ``u_eng2``, which frees that log at the start of its next
+  analysis), and a copy of the RTL with that change in ``u_eng2``'s log 1
+  alone fails on it (quadrant 2's bank 15 logged and repaired).
 - Overrun storm. One-record banks in every cycle on all four quadrants,
-  bank numbers in turn, for 1,000 cycles, at spares 0 (every logged bank
-  aborted) and at spares 1 (every logged bank repaired): each engine owes
-  results for nearly all 32 bank numbers again and again while short
-  analyses ask for the port. Over AXI the bench holds each bank to the
-  status of its last test, aborted or repaired if it had a log and overrun
-  if not; the latency check below times every bank.
+  bank numbers in turn, for 1,000 cycles at spares 1 (every logged bank
+  repaired): each engine owes results for nearly all 32 bank numbers again
+  and again while short analyses ask for the port. Over AXI the bench holds
+  each bank to the status of its last test, repaired if it had a log and
+  overrun if not; the latency check below times every bank. The same storm
+  at spares 0 (every logged bank aborted) gave a longest overrun wait of
+  1,630 cycles against 1,712 and was left out for the bench time.
 
 Result latency check
 ~~~~~~~~~~~~~~~~~~~~
@@ -715,10 +735,13 @@ run early), the storm failed it with ``a bank has waited in log 1 for more
 than 1952 cycles``, analysis results ending up to 3,163 cycles after their
 banks closed, and ``overrun bank 20 owed for more than 1952 cycles``.
 
-The storm ran 3,000 cycles at first. That took the engine's bench time in
-the sign-off command to 39.7 s, against 40 s in the specification, while
-1,000 cycles reach the same longest wait (1,712 cycles) at a third of the
-run time (``overrun`` run 3.0 s against 6.1 s here).
+The storm ran 3,000 cycles at spares 0 and 1 at first. That took the
+engine's bench time in the sign-off command to 39.7 s, against 40 s in the
+specification, while 1,000 cycles reach the same longest wait (1,712
+cycles) at a third of the run time (``overrun`` run 3.0 s against 6.1 s
+here). ``make signoff`` of 1c93b84, with both storms at 1,000 cycles, still
+read 39.2 s at the engine and 40.0 s at the top, so the storm at spares 0
+was then left out.
 
 Column counter check
 --------------------
