@@ -706,9 +706,10 @@ that 2.3 did not have.
   repaired): each engine owes results for nearly all 32 bank numbers again
   and again while short analyses ask for the port. Over AXI the bench holds
   each bank to the status of its last test, repaired if it had a log and
-  overrun if not; the latency check below times every bank. The same storm
-  at spares 0 (every logged bank aborted) gave a longest overrun wait of
-  1,630 cycles against 1,712 and was left out for the bench time.
+  overrun if not; the latency check below times every bank. On 348fbec the
+  same storm at spares 0 (every logged bank aborted) gave a longest overrun
+  wait of 1,630 cycles against 1,712 at spares 1, and it was then left out
+  for the bench time.
 
 Result latency check
 ~~~~~~~~~~~~~~~~~~~~
@@ -725,9 +726,10 @@ of 48 cycles for the beats and the store, and when a bank stays owed, waits
 in a log or stays under analysis longer, so a result that never comes also
 fails. It prints each new longest wait from 1,000 cycles up, so the last
 such line gives a run's longest; ``BENCH PASS`` must stay the last line for
-``make column-check``. In the ``overrun`` run on 348fbec the longest
-overrun wait was 1,712 cycles (engine 1, in the storm; the specification's
-bound to the result's start is 36 slots, 1,728 cycles).
+``make column-check``. In the ``overrun`` run on 0be3e14 the longest
+overrun wait was 1,680 cycles (engine 3, in the storm; the specification's
+bound to the result's start is 36 slots, 1,728 cycles), and on 348fbec,
+with the storm at both spares, 1,712 cycles (engine 1).
 
 It was seen to fail on a bad input: on the release 2.3 RTL, with the owed
 overrun case left out of a copy of the bench (its own failures stop that
