@@ -938,6 +938,7 @@
     join
     drain();
     check_bank_table();
+    for (int r = 0; r < 4; r++) owed_order_round(r);
     for (int q = 0; q < 4; q++) second_log_case(q);
     drain();
     overrun_storm(1);
@@ -1254,6 +1255,70 @@
     expect_result(q, 19, STATUS_OVERRUN);
     expect_result(q, 5, STATUS_OVERRUN);
     configure(q, 4, 4, 4, 4);
+  endtask
+
+  // ROUND-ROBIN ORDER OF OWED BANKS
+  // All four quadrants: bank 10 (120 fails) is analyzed and bank 11 waits.
+  // Overrun bank 27 is sent at once, which moves the round robin past 27,
+  // and overrun banks 23 and 3 close while its result is sent, so both are
+  // owed below the pointer. The pick wraps to the lowest: bank 3's result
+  // must come before bank 23's (interface page, section Whole banks). With
+  // all four engines sending, the two results come about 48 cycles apart.
+  // The bench reads quadrant r's words of banks 16 to 23, 0 to 7 and 16 to
+  // 23 again, back to back: bank 23 read overrun before bank 3 read in test
+  // is the wrong order, and bank 3 read overrun before bank 23 read in test
+  // must be seen once. Each quadrant is read in a round of its own.
+  task automatic owed_order_round(int r);
+    logic [33:0] records[$];
+    logic [31:0] first;
+    logic [31:0] low;
+    logic [31:0] last;
+    bit          stopped;
+    bit          between;
+    wait_engines_idle();
+    idle(64);
+    poll_hold = 1;
+    for (int q = 0; q < 4; q++) configure(q, 4, 4, 14, 14);
+    idle(4);
+    full_bank(10, 14, records);
+    records.push_back(make_record(11, 3, 4, 0, 1, 1));
+    records.push_back(make_record(27, 5, 6, 0, 1, 1));
+    for (int q = 0; q < 4; q++) model.overrun_expected[q] = 3;
+    fork
+      stream_bank(0, records, 0, 0, stream_rng[0], stopped);
+      stream_bank(1, records, 0, 0, stream_rng[1], stopped);
+      stream_bank(2, records, 0, 0, stream_rng[2], stopped);
+      stream_bank(3, records, 0, 0, stream_rng[3], stopped);
+    join
+    idle(8);
+    records.delete();
+    records.push_back(make_record(23, 7, 8, 0, 1, 1));
+    records.push_back(make_record(3, 9, 10, 0, 1, 1));
+    fork
+      stream_bank(0, records, 0, 0, stream_rng[0], stopped);
+      stream_bank(1, records, 0, 0, stream_rng[1], stopped);
+      stream_bank(2, records, 0, 0, stream_rng[2], stopped);
+      stream_bank(3, records, 0, 0, stream_rng[3], stopped);
+    join
+    between = 0;
+    for (int n = 0; n < 60; n++) begin
+      axi_read(ADDR_BANKSTAT + 12'(4 * (4 * r + 2)), first);
+      axi_read(ADDR_BANKSTAT + 12'(4 * (4 * r)), low);
+      axi_read(ADDR_BANKSTAT + 12'(4 * (4 * r + 2)), last);
+      if (first[31:28] == 4'(STATUS_OVERRUN) && low[15:12] == 4'(STATUS_IN_TEST))
+        fail($sformatf("owed order round %0d: bank 23's overrun result was stored ahead of bank 3's", r));
+      if (low[15:12] == 4'(STATUS_OVERRUN) && last[31:28] == 4'(STATUS_IN_TEST)) between = 1;
+      if (low[15:12] == 4'(STATUS_OVERRUN) && last[31:28] == 4'(STATUS_OVERRUN)) break;
+    end
+    if (!between) fail($sformatf("owed order round %0d: no reads showed bank 3's result alone", r));
+    poll_hold = 0;
+    drain();
+    for (int q = 0; q < 4; q++) begin
+      expect_result(q, 27, STATUS_OVERRUN);
+      expect_result(q, 23, STATUS_OVERRUN);
+      expect_result(q, 3, STATUS_OVERRUN);
+      configure(q, 4, 4, 4, 4);
+    end
   endtask
 
   // THE SECOND LOG UNDER ANALYSIS
