@@ -186,29 +186,29 @@ earlier by the insertion delay below.
      - Typical
      - Fast
    * - top registers on ``clk``
-     - 2.226
-     - 1.429
-     - 0.967
+     - 2.096
+     - 1.349
+     - 0.923
    * - top registers on ``axi_clk``
-     - 2.150
-     - 1.373
-     - 0.927
+     - 2.090
+     - 1.347
+     - 0.921
    * - engine ``clk`` pins, late
-     - 0.934 to 0.971
-     - 0.615 to 0.631
-     - 0.428 to 0.440
+     - 0.841 to 0.857
+     - 0.558 to 0.572
+     - 0.397 to 0.410
    * - engine registers, late
-     - 2.362 to 2.407
-     - 1.533 to 1.552
-     - 1.047 to 1.062
+     - 2.181 to 2.213
+     - 1.431 to 1.445
+     - 1.002 to 1.011
 
-All rows come from the flat timing runs (``make flat-timing``) of the 2.3
-layout at 8.00 ns, in the ``make signoff`` run of 2f50ff7 (run record
-"Release 2.3"): the top rows are the mean over the top's own registers that
+All rows come from the flat timing runs (``make flat-timing``) of the 2.4
+layout at 8.00 ns, in the ``make signoff`` run of ef98d2d (run record
+"Release 2.4"): the top rows are the mean over the top's own registers that
 the runs print, and the engine rows the engine clock table of each run.
 Each release rebuilds both trees, so a chip must take the table of the
-release that it places. The 2.3 top reaches its own registers about
-0.1 ns earlier than 2.2 did (2.335 ns at the slow corner).
+release that it places. The 2.4 top reaches its own registers about
+0.13 ns earlier than 2.3 did (2.226 ns at the slow corner).
 
 Resets
 ------

@@ -652,6 +652,42 @@ fall in the logic around the changes, and both were caught: engine mutant 6 (a c
 bit of ``ovr_set``, by the abort run) and top mutant 21 (``q3_spare_cols[0]``
 stuck at 1, by the first random run).
 
+Mutants with the release 2.4 RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.4 changes the engine's overrun results and log release (run
+record "Release 2.4"). In ``make signoff`` of ef98d2d the engine gave 26 of
+30 and 18 of 20 and proved the column counter mutant; its survivors are 0,
+3, 9 and 11 over all modules, the arguments of the table above, and in
+control logic 109 (``u_ctrl.stat_busy`` without reset: a registered copy of
+a busy term that is itself reset, so it is right from the first edge after
+the reset, before any read of ``STATUS`` returns) and 111
+(``u_ctrl.last_closed`` without reset: it is read only when both logs wait,
+and each of those two banks wrote it as it closed). Basis: reasoning.
+
+The top gave 24 of 30 and 17 of 20 in that run. Over all modules the
+survivors were 5, 10 and 24 (the table above), 18 (the store mutant, left
+undecided; the store read check stands in), 6 and 29:
+
+- 6: in ``u_eng2``'s round-robin pick, the search's state after bank 22
+  stuck at "not found", so bank 23, when owed, takes the pick ahead of the
+  round robin. The owed wrap case did not see it; the owed order rounds
+  (5e65edb) store banks 23 and 3 below the pointer, and a copy of the RTL
+  with the change fails round 2 on ``bank 23's overrun result was stored
+  ahead of bank 3's``. In the top's function checks of 5e65edb it was
+  caught, and the top gave 26 of 30 (mutant 18 set aside there).
+- 29: ``match_size + 4'd1`` read as ``match_size + 4'd0`` in ``u_eng1``'s
+  matching stop. The search then goes on one augmentation longer, until
+  the matching exceeds the spares by two, or ends at a maximum matching
+  whose covers cannot fit the spares; either way the bank is unrepairable,
+  so only the analysis time changes, within its bound. Basis: reasoning.
+
+In control logic the survivors were 92 (``u_reduce.pass_clear`` without
+reset), 99 (the formatter's load of a repaired bank) and 107
+(``u_front.logged1`` without reset), as in release 2.3's run. Mutant 105 of
+the 1c93b84 run (the held log's ``release_due`` set instead of cleared) is
+caught by the second log case.
+
 Owed overrun results
 --------------------
 
@@ -1263,6 +1299,9 @@ Figures
      - 2,000
    * - the same for banks that closed on an idle engine
      - 936 at most (directed, bank 7)
+     - 2,000
+   * - the same behind 30 owed overrun results, all four engines sending
+     - 1,652 at most (overrun, owed overrun case: last overrun bank; bank 1, which waited, 1,112)
      - 2,000
    * - ``fail_records_per_cycle``
      - 4.00 (25,200 records in 6,300 cycles, no stall)

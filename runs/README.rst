@@ -183,7 +183,9 @@ release 2.0 is closed in :doc:`closure_2_0` (8.51 ns up to that record).
 The power of release 2.1, broken down by unit and cell class, is in
 :doc:`power_2_1`, and the power recovery of release 2.2 with its runs in
 :doc:`release_2_2`. The mends of release 2.3 (overrun order, configuration
-edge, keep-out) and its runs are in :doc:`release_2_3`.
+edge, keep-out) and its runs are in :doc:`release_2_3`, and those of
+release 2.4 (overrun results within the analysis bound, the routed clock
+detour repair) with its runs in :doc:`release_2_4`.
 
 .. list-table::
    :header-rows: 1
@@ -419,3 +421,38 @@ edge, keep-out) and its runs are in :doc:`release_2_3`.
      - 17 of 20
      - 29.3
      - OPEN on mutants (mutant 18 undecided, tool: row)
+   * - :doc:`release_2_4` (make signoff, 8.00 ns)
+     - bira_engine
+     - 1c93b84
+     - 26 of 30
+     - 18 of 20
+     - 39.2
+     - PASS
+   * - :doc:`release_2_4` (make signoff, 8.00 ns)
+     - bira_top
+     - 1c93b84
+     - 25 of 30
+     - 16 of 20
+     - 40.0
+     - OPEN on mutants (survivors 6 and 29 new, mutant 18 set aside)
+   * - :doc:`release_2_4` (make signoff, 8.00 ns)
+     - bira_engine
+     - ef98d2d
+     - 26 of 30
+     - 18 of 20
+     - 40.9
+     - PASS
+   * - :doc:`release_2_4` (make signoff, 8.00 ns)
+     - bira_top
+     - ef98d2d
+     - 24 of 30
+     - 17 of 20
+     - 44.7
+     - OPEN on mutants (mutant 18 undecided, mutant 6 surviving; tool: row)
+   * - :doc:`release_2_4` (function checks)
+     - bira_top
+     - 5e65edb
+     - 26 of 30
+     - 17 of 20
+     - 43 (beside make signoff)
+     - PASS on mutants (mutant 18 set aside)

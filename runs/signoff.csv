@@ -2,33 +2,33 @@ name,figure,value
 bira_engine,bench_abort_cycles,0
 bira_engine,bench_analysis_cycles,336
 bira_engine,bench_fail_records_per_cycle,4
-bira_engine,cell_area_um2,875089
+bira_engine,cell_area_um2,865302
 bira_engine,core_area_um2,1.88168e+06
 bira_engine,die_area_um2,1.9196e+06
 bira_engine,excepted_endpoints,0
 bira_engine,exceptions,2
-bira_engine,hold_slack_ns,0.125303
+bira_engine,hold_slack_ns,0.137976
 bira_engine,period_ns,8
-bira_engine,power_mw,10.2607
-bira_engine,setup_slack_ns,0.366529
-bira_engine,synth_cells,31216
-bira_engine,timed_endpoints,46458
-bira_engine,wire_length_um,2.30628e+06
+bira_engine,power_mw,10.3592
+bira_engine,setup_slack_ns,0.470229
+bira_engine,synth_cells,31397
+bira_engine,timed_endpoints,46390
+bira_engine,wire_length_um,2.3871e+06
 bira_top,bench_abort_cycles,0
 bira_top,bench_analysis_cycles,336
 bira_top,bench_fail_records_per_cycle,4
-bira_top,cell_area_um2,156601
+bira_top,cell_area_um2,157263
 bira_top,core_area_um2,1.14917e+07
 bira_top,die_area_um2,1.16397e+07
 bira_top,excepted_endpoints,0
 bira_top,exceptions,4
-bira_top,hold_slack_ns,0.109825
+bira_top,hold_slack_ns,0.138943
 bira_top,period_ns,8
-bira_top,power_mw,46.5569
-bira_top,setup_slack_ns,0.187295
+bira_top,power_mw,46.9174
+bira_top,setup_slack_ns,0.258791
 bira_top,synth_cells,5128
 bira_top,timed_endpoints,7080
-bira_top,wire_length_um,958568
+bira_top,wire_length_um,970816
 bira_top_eco,bench_abort_cycles,0
 bira_top_eco,bench_analysis_cycles,336
 bira_top_eco,bench_fail_records_per_cycle,4
