@@ -10,8 +10,9 @@ of 5e65edb adds the owed order rounds for the top's surviving mutant 6, and
 the top's function checks of 5e65edb from a clean checkout pass that item
 (26 of 30); no whole top run was made on 5e65edb, so release 2.4 is not
 declared. See "What is closed and what is open". CI (`.ci/run`) on a clean
-clone of ef98d2d with an empty home folder: 15 steps passed, 0 failed, in
-25.3 minutes, beside the sign-off run.
+clone of 8e489f2 with an empty home folder: 15 steps passed, 0 failed, in
+21.0 minutes, its top function step PASS on mutants (26 of 30); on ef98d2d,
+beside the sign-off run, 15 passed in 25.3 minutes with that step OPEN.
 
 Limestone-BIRA is the built-in redundancy analyzer of an SRAM compiler test
 die in IHP SG13G2. Four BIST controllers, one per quadrant, stream fail
