@@ -92,11 +92,39 @@ module bira_ctrl (
   logic cur_log;
   logic blocked;
 
+  // ANALYSIS IN PROGRESS
+  // From ana_start until the last beat of the analysis result: ana_busy also
+  // covers overrun results, so it counts only after an analysis started.
+  logic waiting0;
+  logic waiting1;
+  logic ana_running_q;
+  logic ana_running;
+  logic queue_full;
+
+  assign waiting0 = log_state[0] == LOG_WAITING;
+  assign waiting1 = log_state[1] == LOG_WAITING;
+  assign ana_running = ana_start || (ana_running_q && ana_busy);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ana_running_q <= 1'b0;
+    end else if (ana_start) begin
+      ana_running_q <= 1'b1;
+    end else if (!ana_busy) begin
+      ana_running_q <= 1'b0;
+    end
+  end
+
+  // A bank takes a free log only while at most one bank is ahead of it:
+  // with a bank analyzed and another waiting it is overrun, even though the
+  // analyzed bank's log may be free (specification, Cycle budgets).
+  assign queue_full = ana_running && (waiting0 || waiting1);
+
   assign filling = log_state[0] == LOG_FILLING || log_state[1] == LOG_FILLING;
   assign fill_log = log_state[1] == LOG_FILLING;
   assign opens = rec_valid && rec_opens;
   assign change_close = opens && (filling || overrun_open);
-  assign has_free = log_state[0] == LOG_FREE || log_state[1] == LOG_FREE;
+  assign has_free = (log_state[0] == LOG_FREE || log_state[1] == LOG_FREE) && !queue_full;
   assign new_log = log_state[0] != LOG_FREE;
   assign cur_log = opens ? new_log : fill_log;
   assign blocked = opens ? !has_free : (overrun_open || abort_state);
@@ -168,13 +196,9 @@ module bira_ctrl (
   end
 
   // ANALYSIS START
-  logic waiting0;
-  logic waiting1;
   logic start_log;
   logic start_now;
 
-  assign waiting0 = log_state[0] == LOG_WAITING;
-  assign waiting1 = log_state[1] == LOG_WAITING;
   assign start_log = (waiting0 && waiting1) ? !last_closed : waiting1;
   assign start_now = (waiting0 || waiting1) && !ana_busy && !ana_start;
 
@@ -205,7 +229,6 @@ module bira_ctrl (
     logic is_new;
     logic closes;
     logic frees;
-    logic release_due;
     logic slot_clk;
     logic slot_write;
 
@@ -226,22 +249,8 @@ module bira_ctrl (
       end
     end
 
-    // The analyzed log is freed when its must-repair passes end, unless a
-    // bank waits in the other log then: it stays taken until that bank's
-    // analysis starts, so that no more than one bank waits behind an
-    // analysis (specification, Cycle budgets).
-    assign frees = log_state[index] == LOG_ANALYZED && (release_due || (ana_log_release && ana_log == 1'(index)))
-                && log_state[1 - index] != LOG_WAITING;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        release_due <= 1'b0;
-      end else if (frees) begin
-        release_due <= 1'b0;
-      end else if (ana_log_release && ana_log == 1'(index) && log_state[index] == LOG_ANALYZED) begin
-        release_due <= 1'b1;
-      end
-    end
+    // The analyzed log is freed when its must-repair passes end.
+    assign frees = log_state[index] == LOG_ANALYZED && ana_log_release && ana_log == 1'(index);
 
     // The bank record is written only when a record opens the bank or
     // changes its count, lists or abort flag.

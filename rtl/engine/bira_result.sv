@@ -41,9 +41,10 @@ module bira_result #(
   localparam logic [2:0] STATUS_REPAIRED = 3'd2;
   localparam logic [2:0] STATUS_OVERRUN  = 3'd5;
   localparam logic [3:0] LAST_BEAT       = 4'd10;
-  // While banks are owed, an analysis result is collected only after this
-  // many overrun results since the last one (specification, Cycle budgets).
-  localparam logic [3:0] OVERRUN_SHARE   = 4'd8;
+  // While banks are owed, an analysis result is collected only this many
+  // cycles or more after the previous one was (specification, Cycle
+  // budgets).
+  localparam logic [8:0] ANALYSIS_SPACING = 9'd384;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -57,19 +58,22 @@ module bira_result #(
   logic       analysis_waiting;
   logic       sending_analysis;
   logic       send_lists;
-  logic [3:0] overrun_count;
+  logic [8:0] spacing_left;     // cycles until the next analysis result may be collected
   logic [4:0] analysis_bank;
   logic [3:0] beat;
 
+  logic       spaced;
   logic       collect_start;
   logic       overrun_start;
   logic       take;
   logic       collected;
 
   // A finished analysis is collected when no overrun bank is owed, or once
-  // OVERRUN_SHARE overrun results have started since the last analysis
-  // result; owed overrun results go whenever the unit is otherwise idle.
-  assign collect_start = (state == IDLE) && analysis_waiting && (!ovr_valid || overrun_count == OVERRUN_SHARE);
+  // ANALYSIS_SPACING cycles have passed since the previous analysis result
+  // was collected; owed overrun results go whenever the unit is otherwise
+  // idle.
+  assign spaced        = spacing_left == '0;
+  assign collect_start = (state == IDLE) && analysis_waiting && (!ovr_valid || spaced);
   assign overrun_start = (state == IDLE) && ovr_valid && !collect_start;
   assign take          = res_valid && res_ready;
   assign ana_fixed     = sending_analysis && (state == SEND || (state == COLLECT && collected));
@@ -261,7 +265,7 @@ module bira_result #(
       analysis_waiting <= 1'b0;
       sending_analysis <= 1'b0;
       send_lists       <= 1'b0;
-      overrun_count    <= '0;
+      spacing_left     <= '0;
       analysis_bank    <= '0;
       beat             <= '0;
       res_valid        <= 1'b0;
@@ -275,21 +279,23 @@ module bira_result #(
         analysis_waiting <= 1'b1;
       end
 
+      if (collect_start) begin
+        spacing_left <= ANALYSIS_SPACING - 9'd1;
+      end else if (!spaced) begin
+        spacing_left <= spacing_left - 9'd1;
+      end
+
       case (state)
         IDLE: begin
           if (collect_start) begin
             analysis_waiting <= 1'b0;
             sending_analysis <= 1'b1;
-            overrun_count    <= '0;
             state            <= COLLECT;
           end else if (overrun_start) begin
             sending_analysis <= 1'b0;
             ovr_taken        <= 1'b1;
             ana_busy         <= 1'b1;
-            if (overrun_count != OVERRUN_SHARE) begin
-              overrun_count <= overrun_count + 4'd1;
-            end
-            state <= OVERRUN;
+            state            <= OVERRUN;
           end
         end
 
