@@ -77,7 +77,8 @@ module bira_latency_check #(
       end
       if (active_closed >= 0 && now - active_closed == LIMIT + 1)
         $error("%m: an analysis result has not ended %0d cycles after its bank closed", LIMIT);
-      if (start_now) active_closed = log_closed[start_log];
+      // The end of one analysis is taken before the start of the next, which
+      // can come in the same cycle.
       if (busy_q && !ana_busy && active_closed >= 0) begin
         if (now - active_closed > longest_analysis) begin
           longest_analysis = now - active_closed;
@@ -87,6 +88,7 @@ module bira_latency_check #(
           $error("%m: analysis result ended %0d cycles after its bank closed, over %0d", now - active_closed, LIMIT);
         active_closed = -1;
       end
+      if (start_now) active_closed = log_closed[start_log];
       waiting_q <= log_waiting;
       busy_q <= ana_busy;
     end

@@ -399,6 +399,7 @@ package bira_tb_pkg;
     int          bank;
     config_t     cfg;
     bit          overrun;
+    bit          overrun_unknown;  // may have opened overrun: logged as if not, until the test reads its status
     bit          aborted;
     int          open_cycle;
     int          close_cycle;
@@ -425,6 +426,7 @@ package bira_tb_pkg;
       this.bank = bank;
       this.cfg = cfg;
       this.overrun = overrun;
+      this.overrun_unknown = 0;
       this.aborted = 0;
       this.open_cycle = cycle;
       this.close_cycle = -1;
@@ -599,6 +601,7 @@ package bira_tb_pkg;
     result_t  stored[128];
     bit       stored_valid[128];
     int       overrun_expected[4];  // banks that the test knows will open with both logs taken
+    int       overrun_possible[4];  // banks that may open overrun; the test reads which did
     bit       skipped[128];         // banks that read in test at the formatter's turn
     bit       activity;             // a bank open, an engine busy or a result stored during the run
     bit       unpolled[4];          // closed banks go straight to the table, checked only at the end
@@ -609,6 +612,7 @@ package bira_tb_pkg;
         qcfg[q] = unpack_qcfg(QCFG_RESET);
         open[q] = 0;
         overrun_expected[q] = 0;
+        overrun_possible[q] = 0;
         unpolled[q] = 0;
       end
       for (int i = 0; i < 128; i++) begin
@@ -655,17 +659,23 @@ package bira_tb_pkg;
 
     function void open_bank(int q, int bank, int cycle);
       bit overrun;
+      bit unknown;
       overrun = 0;
+      unknown = 0;
       if (pending[q].size() >= 2) begin
         if (overrun_expected[q] > 0) begin
           overrun = 1;
           overrun_expected[q]--;
+        end else if (overrun_possible[q] > 0) begin
+          unknown = 1;
+          overrun_possible[q]--;
         end else begin
           $error("model: quadrant %0d bank %0d opens at cycle %0d with two logs possibly taken", q, bank, cycle);
           errors++;
         end
       end
       current[q] = new(q, bank, qcfg[q], overrun, cycle);
+      current[q].overrun_unknown = unknown;
       // Interface page, section Whole banks: an overrun test that finds an
       // earlier test of its bank waiting takes over that test's result. With
       // two logs taken the later of the two tests waits.

@@ -929,7 +929,9 @@
       held_log_case(3);
     join
     drain();
+    third_bank_case();
     owed_overrun_case();
+    late_overrun_case();
     fork
       owed_wrap_case(0);
       owed_wrap_case(1);
@@ -1204,14 +1206,200 @@
     for (int q = 0; q < 4; q++) configure(q, 4, 4, 4, 4);
   endtask
 
+  // OVERRUN BANKS LATE IN LONG ANALYSES
+  // A one-fail bank 19 goes first in every quadrant, so that the case starts
+  // as after reset, with an analysis result as each engine's last result.
+  // Then the same records go to all four quadrants in the same cycles,
+  // counted from 1. Banks 0 and 1 (cycles 1 to 91 and 92 to 182) are
+  // eight-pass banks of 91 fails each (eight_pass_bank above), and bank 1
+  // waits in the other log. Banks 2 to 9 (cycles 863 to 870, one fail each)
+  // find both logs taken and are overrun about 150 cycles before bank 0's
+  // analysis ends. Bank 0 is read until it shows its final status; bank 10
+  // (one fail, cycle 1,333) then takes bank 0's freed log and waits behind
+  // bank 1, and banks 11 to 18 (cycles 2,013 to 2,020, one fail each) close
+  // near the end of bank 1's analysis. Whether they find a log depends on how
+  // far bank 1's and bank 10's analyses have come, so the bench reads which
+  // of them were overrun. Bank 1 is then read in every quadrant in turn
+  // until it shows its final status, then every bank once all have closed.
+  // Each bank's latency to the first read that shows its final status is
+  // held to the bound and feeds the figures; banks 8 to 18 are first read in
+  // that last round, so their latencies can read later than their results
+  // were stored. The result latency check bound into each engine times
+  // every bank exactly.
+  task automatic late_overrun_case();
+    logic [33:0] records[$];
+    int          gaps[$];
+    int          at[$];
+    int          close_at[19];
+    int          seen[4][19];
+    int          final_status[4][19];
+    bira_bank    tests[4][$];
+    logic [31:0] data;
+    int          start;
+    int          read_start;
+    int          status;
+    int          remaining;
+    int          previous;
+    bit          streamed;
+    bit          stopped;
+    for (int q = 0; q < 4; q++) configure(q, 4, 4, 14, 14);
+    records.push_back(make_record(19, 9, 9, 0, 1, 1));
+    fork
+      stream_bank(0, records, 0, 0, stream_rng[0], stopped);
+      stream_bank(1, records, 0, 0, stream_rng[1], stopped);
+      stream_bank(2, records, 0, 0, stream_rng[2], stopped);
+      stream_bank(3, records, 0, 0, stream_rng[3], stopped);
+    join
+    drain();
+    wait_engines_idle();
+    idle(64);
+    poll_hold = 1;
+    fuse_ready_percent = 100;
+    records.delete();
+    eight_pass_bank(0, records);
+    eight_pass_bank(1, records);
+    for (int i = 1; i <= 182; i++) at.push_back(i);
+    for (int b = 2; b <= 9; b++) begin
+      records.push_back(make_record(b, 100 + b, 50 + b, 0, 1, 1));
+      at.push_back(861 + b);
+    end
+    records.push_back(make_record(10, 7, 7, 0, 1, 1));
+    at.push_back(1333);
+    for (int b = 11; b <= 18; b++) begin
+      records.push_back(make_record(b, 100 + b, 50 + b, 0, 1, 1));
+      at.push_back(2002 + b);
+    end
+    previous = 0;
+    foreach (at[i]) begin
+      gaps.push_back(at[i] - previous - 1);
+      previous = at[i];
+    end
+    close_at[0] = 91;
+    close_at[1] = 182;
+    for (int b = 2; b <= 9; b++) close_at[b] = 861 + b;
+    close_at[10] = 1333;
+    for (int b = 11; b <= 18; b++) close_at[b] = 2002 + b;
+    for (int q = 0; q < 4; q++) begin
+      model.overrun_expected[q] = 8;
+      model.overrun_possible[q] = 9;
+      for (int b = 0; b < 19; b++) begin
+        seen[q][b] = -1;
+        final_status[q][b] = STATUS_IN_TEST;
+      end
+    end
+    // The first record is sent in the cycle after start, cycle 1
+    start = cycle;
+    streamed = 0;
+    fork
+      begin
+        fork
+          replay_stream(0, records, gaps);
+          replay_stream(1, records, gaps);
+          replay_stream(2, records, gaps);
+          replay_stream(3, records, gaps);
+        join
+        streamed = 1;
+      end
+      begin
+        // Bank 0 in every quadrant until it is final, then bank 1, then,
+        // once every bank has closed, every bank
+        for (int phase = 0; phase < 3; phase++) begin
+          if (phase == 0) idle(100);
+          if (phase == 2) wait (streamed);
+          for (int n = 0; n < 4000; n++) begin
+            remaining = 0;
+            for (int q = 0; q < 4; q++) begin
+              for (int w = 0; w < (phase == 2 ? 3 : 1); w++) begin
+                read_start = cycle - start;
+                axi_read(ADDR_BANKSTAT + 12'(4 * (4 * q + w)), data);
+                for (int k = 0; k < 8; k++) begin
+                  int b;
+                  b = 8 * w + k;
+                  if (b > 18 || read_start <= close_at[b] + 4) continue;
+                  status = int'(data[4 * k +: 4]);
+                  if (status != STATUS_IN_TEST && seen[q][b] < 0) begin
+                    seen[q][b] = read_response_cycle;
+                    final_status[q][b] = status;
+                  end
+                end
+              end
+              if (phase < 2) remaining += (seen[q][phase] < 0);
+              else for (int b = 0; b < 19; b++) remaining += (seen[q][b] < 0);
+            end
+            if (remaining == 0) break;
+          end
+          if (remaining != 0) fail($sformatf("late overrun case: %0d banks never showed a final status", remaining));
+        end
+      end
+    join
+
+    for (int q = 0; q < 4; q++) begin
+      tests[q] = model.closed[q];
+      if (tests[q].size() != 19 || model.overrun_expected[q] != 0) begin
+        fail($sformatf("late overrun case: q%0d banks not opened as planned", q));
+        continue;
+      end
+      for (int b = 0; b < 19; b++) begin
+        if (tests[q][b].overrun_unknown) begin
+          tests[q][b].overrun = final_status[q][b] == STATUS_OVERRUN;
+          tests[q][b].overrun_unknown = 0;
+        end
+        if (seen[q][b] >= 0) judge_latency(q, tests[q][b], seen[q][b] - tests[q][b].close_cycle);
+      end
+      $display("bira_tb: late overrun case q%0d: bank 0 final %0d cycles after its close, bank 1 %0d, bank 10 %0d",
+               q, tests[q][0].latency, tests[q][1].latency, tests[q][10].latency);
+      while (model.closed[q].size() > 0) model.observed_final(q, model.closed[q].pop_front());
+      expect_result(q, 0, STATUS_UNREPAIRABLE);
+      expect_result(q, 1, STATUS_UNREPAIRABLE);
+      for (int b = 2; b <= 9; b++) expect_result(q, b, STATUS_OVERRUN);
+      expect_result(q, 10, STATUS_REPAIRED, '{7});
+      model.overrun_possible[q] = 0;
+    end
+    check_bank_table();
+    poll_hold = 0;
+    fuse_ready_percent = 70;
+    for (int q = 0; q < 4; q++) configure(q, 4, 4, 4, 4);
+  endtask
+
+  // A THIRD BANK BEHIND TWO
+  // All four quadrants at once: bank 1 (one fail) closes, and its
+  // must-repair pass ends while bank 2 (30 isolated fails) still streams, so
+  // bank 1's log is freed. Bank 3 (one fail) opens in the cycle after bank
+  // 2's last record, while bank 1 is still analyzed and bank 2 waits: it
+  // must be overrun, not wait behind two analyses (interface page, section
+  // Timing of the analysis).
+  task automatic third_bank_case();
+    logic [33:0] records[$];
+    bit          stopped;
+    for (int q = 0; q < 4; q++) configure(q, 4, 4, 14, 14);
+    records.push_back(make_record(1, 5, 5, 0, 1, 1));
+    for (int i = 0; i < 30; i++) records.push_back(make_record(2, 100 + i, 10 + i, 0, 1, i == 29));
+    records.push_back(make_record(3, 7, 7, 0, 1, 1));
+    for (int q = 0; q < 4; q++) model.overrun_expected[q] = 1;
+    fork
+      stream_bank(0, records, 0, 0, stream_rng[0], stopped);
+      stream_bank(1, records, 0, 0, stream_rng[1], stopped);
+      stream_bank(2, records, 0, 0, stream_rng[2], stopped);
+      stream_bank(3, records, 0, 0, stream_rng[3], stopped);
+    join
+    drain();
+    for (int q = 0; q < 4; q++) begin
+      if (model.overrun_expected[q] != 0) fail($sformatf("q%0d: third bank case not opened as planned", q));
+      expect_result(q, 1, STATUS_REPAIRED, '{5});
+      expect_result(q, 2, STATUS_UNREPAIRABLE);
+      expect_result(q, 3, STATUS_OVERRUN);
+      configure(q, 4, 4, 4, 4);
+    end
+  endtask
+
   // A LOG HELD FOR THE WAITING BANK
   // Bank 3 (68 fails, four in each of 17 rows and columns) has a single
   // must-repair pass and then a matching, and bank 4 waits in the other log.
   // Bank 5 opens 115 edges after bank 4's record, after bank 3's pass has
   // ended (about 90 edges after its close) but before its result is sent
-  // (about 145): bank 3's log is still taken, because bank 4 waits, so bank 5
-  // is overrun instead of waiting behind two analyses (interface page,
-  // section Timing of the analysis). The edges follow the design's latencies.
+  // (about 145): bank 3 is still analyzed and bank 4 waits, so bank 5 is
+  // overrun instead of waiting behind two analyses (interface page, section
+  // Timing of the analysis). The edges follow the design's latencies.
   task automatic held_log_case(int q);
     logic [33:0] records[$];
     bit stopped;
@@ -1263,11 +1451,12 @@
   // and overrun banks 23 and 3 close while its result is sent, so both are
   // owed below the pointer. The pick wraps to the lowest: bank 3's result
   // must come before bank 23's (interface page, section Whole banks). With
-  // all four engines sending, the two results come about 48 cycles apart.
-  // The bench reads quadrant r's words of banks 16 to 23, 0 to 7 and 16 to
-  // 23 again, back to back: bank 23 read overrun before bank 3 read in test
-  // is the wrong order, and bank 3 read overrun before bank 23 read in test
-  // must be seen once. Each quadrant is read in a round of its own.
+  // all four engines sending, the two results come up to about 48 cycles
+  // apart. The bench reads quadrant r's words of banks 0 to 7 and 16 to 23
+  // in turn, back to back, about 13 cycles a read: bank 23 read overrun
+  // before bank 3 read in test is the wrong order, and bank 3 read overrun
+  // before bank 23 read in test must be seen once. Each quadrant is read in
+  // a round of its own.
   task automatic owed_order_round(int r);
     logic [33:0] records[$];
     logic [31:0] first;
@@ -1301,11 +1490,12 @@
       stream_bank(3, records, 0, 0, stream_rng[3], stopped);
     join
     between = 0;
-    for (int n = 0; n < 60; n++) begin
-      axi_read(ADDR_BANKSTAT + 12'(4 * (4 * r + 2)), first);
+    last = '0;
+    for (int n = 0; n < 90; n++) begin
+      first = last;
       axi_read(ADDR_BANKSTAT + 12'(4 * (4 * r)), low);
       axi_read(ADDR_BANKSTAT + 12'(4 * (4 * r + 2)), last);
-      if (first[31:28] == 4'(STATUS_OVERRUN) && low[15:12] == 4'(STATUS_IN_TEST))
+      if (n > 0 && first[31:28] == 4'(STATUS_OVERRUN) && low[15:12] == 4'(STATUS_IN_TEST))
         fail($sformatf("owed order round %0d: bank 23's overrun result was stored ahead of bank 3's", r));
       if (low[15:12] == 4'(STATUS_OVERRUN) && last[31:28] == 4'(STATUS_IN_TEST)) between = 1;
       if (low[15:12] == 4'(STATUS_OVERRUN) && last[31:28] == 4'(STATUS_OVERRUN)) break;
