@@ -79,7 +79,7 @@ power-breakdown:
 # view that those runs did not read. HANDOFF_UNJUDGED=allow hands them off
 # anyway and marks each such file in the manifest.
 HANDOFF = build/handoff
-HANDOFF_RELEASE = 2.4
+HANDOFF_RELEASE = 2.5
 HANDOFF_UNJUDGED ?=
 
 handoff:

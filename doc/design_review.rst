@@ -704,8 +704,8 @@ none), and release 2.4 carries the mends.
      - high
      - Owed overrun results go out while analyses run. While banks are
        owed, an analysis result is sent once eight overrun results have
-       started since the previous one, so after a long analysis it waits
-       only for the one in flight.
+       started since the previous one. Release 2.5 replaces this share with
+       a spacing in cycles (L1).
      - ``test=overrun``: the owed overrun case in all four quadrants
    * - K2
      - Owed overrun results went lowest bank number first, and the 2.3
@@ -725,7 +725,8 @@ none), and release 2.4 carries the mends.
        case was built that takes such a bank past 2,000 cycles.
      - medium
      - The analyzed log stays taken while a bank waits, until that bank's
-       analysis starts; a bank that opens then is overrun.
+       analysis starts; a bank that opens then is overrun. It left the case
+       of L2 open; release 2.5 replaces the held log with the rule of L2.
      - ``test=overrun``: the held log case (on the 2.3 RTL bank 5 took the
        freed log) and the second log case
    * - K4
@@ -754,3 +755,68 @@ none), and release 2.4 carries the mends.
        three times its pins' half perimeter (654 um for that branch).
      - ``make signoff`` of the release 2.4 commit (run record "Release
        2.4"): electrical and clock checks of the top
+
+Release 2.5 findings
+--------------------
+
+These rows are faults found in the release 2.4 design after its sign-off
+run, in cases written against the requirements' 2,000-cycle bound. Each
+bench case named in the last column fails on the 2.4 RTL, and release 2.5
+carries the mends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - An analysis result waited for eight overrun results however long its
+       analysis ran: overrun banks that closed late in an eight-pass
+       analysis held its result for up to eight slots, and a bank waiting
+       behind it paid this twice (bank 1 of the late overrun case read
+       final 2,244 to 2,280 cycles after its close).
+     - high
+     - While banks are owed, an analysis result is collected no sooner
+       than 384 cycles after the previous one (``ANALYSIS_SPACING``), so a
+       long analysis's result waits only for the one in flight; an owed
+       overrun result keeps its bound (38 slots, specification, section
+       Cycle budgets).
+     - ``test=overrun``: the late overrun case in all four quadrants, and
+       the result latency check, which on the 2.4 RTL fails it too
+   * - L2
+     - A bank that opened in the log freed at the end of an analysis's
+       passes, while the next bank had still been streaming then and now
+       waited, waited behind the rest of that analysis, the next bank's
+       whole analysis and its own: up to about 340 cycles of the first
+       after its passes (matching, covers and result) and two analyses of
+       up to about 900 each, which reaches the bound. The specification
+       said such a bank was overrun. No case was built that takes such a
+       bank past 2,000 cycles.
+     - medium
+     - The analyzed log is freed at the end of its passes, and a bank takes
+       a free log only while at most one bank is ahead of it: with a bank
+       analyzed and another waiting, it is overrun.
+     - ``test=overrun``: the third bank case in all four quadrants (on the
+       2.4 RTL bank 3 waited and ended repaired), the held log case and the
+       second log case
+   * - L3
+     - The result latency check lost the waiting bank's analysis when it
+       started in the cycle after the previous result's last beat, so it
+       timed only the wait of such a bank and not its analysis.
+     - medium
+     - The check takes the end of an analysis before the start of the next.
+     - The late overrun case on the 2.4 RTL: the check now fails it (an
+       analysis result not ended 1,952 cycles after its close), and did not
+       before
+   * - L4
+     - The owed order rounds read three status words a turn, about 39
+       cycles, and could miss the state with bank 3's result alone when the
+       two results came less than 48 cycles apart; round 0 missed it once
+       the late overrun case ran before it.
+     - low
+     - The two words are read in turn, about 13 cycles a read.
+     - ``test=overrun``: the four owed order rounds

@@ -254,10 +254,10 @@ engine let a bank stream while the previous one is analyzed, and a bank that
 ends before that analysis is done waits for it, within the same bound.
 
 A log stays taken by the bank under analysis until the bank's must-repair
-passes end, or, if a bank waits in the other log at that moment, until the
-waiting bank's analysis starts. A bank that opens while both logs are taken,
-one analyzed and one waiting, is overrun: its records are ignored and it is
-reported with the status overrun and no repair.
+passes end. A bank that opens while both logs are taken, or while one bank
+is analyzed (until the last beat of its result) and another waits, is
+overrun: its records are ignored and it is reported with the status overrun
+and no repair. So no bank waits behind more than one other.
 
 Bank status
 -----------
@@ -444,11 +444,13 @@ bank:
   no repair. With two such tests, it takes over the later one.
 - A bank that opens in a log cancels an overrun result of its own bank that
   is still owed.
-- While overrun results are owed, an analysis result is sent only once
-  eight overrun results have been sent since the previous analysis result,
-  or once none is owed. Owed overrun results go out in round-robin order of
-  their bank numbers, and two overrun tests of one bank whose result is
-  still owed give a single result.
+- While overrun results are owed, an engine begins to form an analysis
+  result no sooner than 384 cycles after it began the previous one, and
+  sends owed overrun results meanwhile; with none owed, it begins at once.
+  The first beat follows within a few cycles of the beginning. Owed
+  overrun results go out in round-robin order of their bank numbers, and
+  two overrun tests of one bank whose result is still owed give a single
+  result.
 
 A bank's final status is therefore always that of its last test.
 

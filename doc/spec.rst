@@ -314,10 +314,13 @@ logs wait, the bank that closed first is analyzed first. An aborted bank is
 handed to the analysis like any other, which reports it aborted without
 analyzing it.
 
-The analyzed log is freed when the must-repair passes end (``ana_log_release``),
-unless the other log waits then; it is then freed in the cycle after the
-waiting bank's analysis starts. So at most one bank waits behind an analysis,
-and a third bank meets both logs taken and is overrun.
+The analyzed log is freed when the must-repair passes end
+(``ana_log_release``). A bank takes a free log only while at most one bank is
+ahead of it: while a bank is analyzed (from ``ana_start`` until the last beat
+of its result is taken) and another waits in a log, a bank that opens is
+overrun, even though the analyzed bank's log is free. So a bank waits for the
+rest of at most one analysis besides its own, or, when it opens with no
+analysis running and a bank waiting, for that bank's whole analysis.
 
 Analysis interface
 ~~~~~~~~~~~~~~~~~~
@@ -362,7 +365,8 @@ Analysis interface
    * - ``ana_busy``
      - in
      - 1
-     - from ``ana_start`` until the result's last beat is taken
+     - from ``ana_start`` until the analysis result's last beat is taken,
+       and while an overrun result is sent
    * - ``ana_fixed``
      - in
      - 1
@@ -427,8 +431,8 @@ Analysis units
   and columns in ascending order, and sends the beats. It sends an owed
   overrun result whenever it has nothing else to send, also while an
   analysis runs. It collects a finished analysis at once when no bank is
-  owed, and otherwise once eight overrun results have started since the
-  last analysis result (``OVERRUN_SHARE``).
+  owed, and otherwise no sooner than 384 cycles after it collected the
+  previous one (``ANALYSIS_SPACING``).
 
 Cycle budgets
 ~~~~~~~~~~~~~
@@ -459,46 +463,60 @@ about 250 cycles, after one or two passes. With the covers (about 40
 cycles), the result's 11 beats and a few cycles in the collector and store,
 a bank's result is in the store within about 900 cycles of its last record.
 
-A bank that closes while the previous one is analyzed waits for the rest of
-that analysis, at most 900 cycles less the cycles its own records took, and
-then takes its own. The analyzed log is held while a bank waits (section
-Fail logs and bank control), so no bank waits behind two analyses. Without
-owed overrun results a waiting bank's result is thus in the store within
-about 1,700 cycles.
-
 Every result takes its engine's result port for one slot: 15 cycles when the
 engine alone sends to the collector, and up to S = 48 when all four engines
 send back to back (11 beats and a pick cycle for each engine). The figures
-below take S = 48. Overrun results use the slots that analysis results leave:
+below take S = 48. Overrun results use the slots that analysis results
+leave: an analysis result waits for at most the result in flight, one slot,
+and, while banks are owed, until T = 384 cycles (8 S) have passed since the
+previous analysis result was collected (``ANALYSIS_SPACING``). An analysis
+starts only after the previous analysis result's last beat, so the spacing
+delays an analysis result only when its analysis lasted less than T, and
+then by less than T less its length; overrun banks that close late in a
+long analysis do not delay its result.
 
-- While banks are owed, an analysis result starts once the eighth overrun
-  result since the previous analysis result has ended, at most 9 S after
-  that result's start. An analysis that lasts 7 S (336 cycles) or more finds
-  the eight overrun results started when it ends, so its result waits only
-  for the one in flight, one slot. A shorter analysis can wait for the
-  eighth, but it waits no longer than 8 S less its own length.
-- A waiting bank and the bank before it are each delayed by at most one slot
-  when both analyses are long, so the waiting bank's result is in the store
-  within about 1,700 + 2 S, about 1,800 cycles, with any number of owed
-  overrun results. When either analysis is shorter than 7 S, its wait for
-  the eighth overrun result is shorter than the cycles that it did not take,
-  and the waiting bank stays within about 1,500 cycles.
-- An owed overrun result comes after at most the result in flight, 31 other
-  owed results (round robin reaches it before any other bank twice), four
-  analysis results (one per eight overrun results, and one at its start) and
-  then its own slot: 37 S = 1,776 cycles from the close of its bank. A result
-  taken over by an overrun test is sent as the analysis result of an earlier
-  bank, within that bank's bound.
+A bank W that closes behind another, P, waits as follows. When W opened, P
+was either analyzed or waiting with no analysis running (section Fail logs
+and bank control), so no third bank is ahead of W:
 
-The share of eight overrun results per analysis result balances the two: a
-share of k gives an owed overrun result 31 + ceil(31 / k) + 2 slots, so four
-would allow 41 S = 1,968 cycles, too close to the bound, while a larger share
-lengthens only the wait of analyses shorter than k - 1 slots.
+- the rest of P's analysis, or, if P was waiting, one overrun slot before P
+  starts and then all of P's analysis;
+- P's result: the slot in flight, any wait for the spacing, and its own
+  slot;
+- W's own analysis, then the same for W's result.
+
+With both analyses long (about 850 cycles each, eight passes over about 90
+entries, which W also takes about 90 cycles to stream), this is at most the
+rest of P's 850 cycles after W's close, plus 850, plus four slots: about
+1,800 cycles, and the spacing adds nothing. With either analysis shorter
+than T, its result waits at most until T after the previous collection,
+which came before W opened, so the chain stays within about T + 850 + 4 S,
+about 1,450 cycles, and within 2 T + 4 S, about 960, when both are short.
+Overrun banks that close at any moment of either analysis add only the slot
+in flight at each of the two results, counted above. The late overrun case
+of the testbench (two eight-pass banks, overrun banks near the end of each
+analysis) measures this worst case.
+
+An owed overrun result X, from the close of its bank, comes after at most
+the result in flight, 31 other owed overrun results (round robin reaches X
+before any other bank twice) and A analysis results. Analysis results are
+collected at least T apart while X is owed, so A <= 1 + L / T, where L <=
+(32 + A) S is X's wait. With T = 8 S this gives A <= 5, so X starts within
+37 S = 1,776 cycles of its bank's close and ends within 38 S = 1,824 cycles.
+A result taken over by an overrun test is sent as the analysis result of an
+earlier bank, within that bank's bound.
+
+The spacing balances the two: a spacing of 6 S would allow seven analysis
+results in X's wait (40 S, 1,920 cycles), too close to the bound, while a
+longer spacing only delays analyses shorter than it, which are then far
+from the bound.
 
 The testbench's back-to-back cases of two eight-pass banks come close to
-the bound without owed results, and its owed overrun case holds a waiting
-bank behind 30 owed overrun results in each engine with all four sending; the
-testbench notes give their measured latencies (section Figures).
+the bound without owed results, its owed overrun case holds a waiting bank
+behind 30 owed overrun results in each engine with all four sending, and its
+late overrun case puts overrun banks near the end of two eight-pass
+analyses; the testbench notes give their measured latencies (section
+Figures).
 
 Top
 ---

@@ -16,7 +16,9 @@ adds the cases of section Release 2.1 cases to the ``fuse`` run, lets the
 bench model end a bank with the result of a waiting test (section Result
 checks) and adds the formatter collision check. Release 2.4 adds the owed
 overrun case, the held log case and the overrun storm to the ``overrun``
-run, and the result latency check (section Result latency check).
+run, and the result latency check (section Result latency check). Release
+2.5 adds the third bank case and the late overrun case to the ``overrun``
+run (section Owed overrun results).
 
 Files
 -----
@@ -375,8 +377,9 @@ bench's own generator, so both simulators draw the same traffic.
        earlier results, ``STATUS`` busy during analysis and idle after it, a bank in the freed log while the
        waiting bank is analyzed, the order case (three overrun banks close while bank 1 is analyzed and
        bank 2 waits; bank 2's result must follow bank 1's, and a retest of one of the overrun banks in the
-       freed log must end repaired), the held log case, the owed overrun case, the owed wrap case, the
-       second log case and the overrun storm (section Owed overrun results)
+       freed log must end repaired), the held log case, the third bank case, the owed overrun case, the
+       late overrun case, the owed wrap case, the owed order rounds, the second log case and the overrun
+       storm (section Owed overrun results)
    * - ``+test=resets +phase=0``
      - the reset cases above
    * - ``+test=random +seed=1 +phase=1``, ``+test=random +seed=2 +phase=0``
@@ -691,11 +694,14 @@ caught by the second log case.
 Owed overrun results
 --------------------
 
-Five cases of the ``overrun`` run hold the order and latency of overrun
+Eight cases of the ``overrun`` run hold the order and latency of overrun
 results (interface page, sections Timing of the analysis and Whole banks).
-The first and the last fail on the release 2.3 RTL, the held log case too,
-as noted; the owed wrap and second log cases hold parts of the 2.4 design
-that 2.3 did not have.
+The owed overrun case and the storm fail on the release 2.3 RTL, the held
+log case too, as noted; the owed wrap and second log cases and the owed
+order rounds hold parts of the 2.4 design that 2.3 did not have; the third
+bank case and the late overrun case fail on the release 2.4 RTL. Figures
+below are from ``make column-check`` on a clean checkout of 730ed4e unless
+another run is named.
 
 - Owed overrun case. The same 84 records go to all four quadrants in the
   same cycles at ``QCFG`` 0xEE44, with ``fuse_ready`` high and no AXI traffic
@@ -708,18 +714,41 @@ that 2.3 did not have.
   everywhere, then the other words until every bank is; each bank's
   latency to the first read showing its final status is held to 2,000
   cycles and feeds the figures. Banks 8 to 31 are first read in the second
-  round, so their latencies can read later than their stores. In the
-  ``overrun`` run on 348fbec bank 0 read final 611 to 649 cycles after its
-  close, bank 1 1,072 to 1,112 and the last overrun bank 1,540 to 1,652
-  (the run's FIGURE ``analysis_cycles``). On the 2.3 RTL bank 1 read 2,088 to 2,130 and the
-  run failed on the bound.
+  round, so their latencies can read later than their stores. Bank 0 read
+  final 609 to 645 cycles after its close, bank 1 1,030 to 1,068 and the
+  last overrun bank 1,546 to 1,664. On the 2.3 RTL bank 1 read 2,088 to
+  2,130 and the run failed on the bound.
+- Late overrun case. A one-fail bank 19 first, so that each engine's last
+  result is an analysis result, as after reset. Then the same records go to
+  all four quadrants in the same cycles at ``QCFG`` 0xEE44, with
+  ``fuse_ready`` high and no AXI traffic other than ``BANKSTAT`` reads:
+  eight-pass banks 0 and 1 (91 fails each, cycles 1 to 91 and 92 to 182;
+  bank 1 waits), overrun banks 2 to 9 (cycles 863 to 870, about 150 cycles
+  before bank 0's analysis ends), bank 10 (one fail, cycle 1,333, in bank
+  0's freed log behind bank 1) and banks 11 to 18 (cycles 2,013 to 2,020,
+  near the end of bank 1's analysis). Banks 11 to 18 may find a log or
+  not, so the model takes them as possibly overrun and the case resolves
+  each from its status read. Bank 0 is read until final, then bank 1, then
+  every bank. Bank 0 read final 913 to 953 cycles after its close, bank 1
+  1,700 to 1,740 (the run's FIGURE ``analysis_cycles``) and bank 10 717 to
+  827. On the 2.4 RTL bank 1 read 2,244 to 2,280 and the run failed on the
+  bound and in the latency check. A probe with a copy of the bench that
+  moved banks 2 to 9 by -500 to +60 cycles and banks 11 to 18 by -400 to
+  +150 (77 runs of this case alone, not kept) gave the latency check's
+  longest analysis as 1,653 to 1,774 cycles.
+- Third bank case. All four quadrants at once at ``QCFG`` 0xEE44: bank 1
+  (one fail), bank 2 (30 isolated fails, unrepairable) and bank 3 (one
+  fail) in the cycle after bank 2's last record. Bank 1's pass ends while
+  bank 2 streams, so its log is free, but bank 1 is still analyzed and bank
+  2 waits, so bank 3 must be overrun. On the 2.4 RTL bank 3 took the freed
+  log and was repaired, and the run failed.
 - Held log case. On every quadrant, bank 3 (68 fails, four in each of 17
   rows and columns: one pass, then a matching) and bank 4 (one fail, which
   waits), then bank 5 (one fail) 115 edges after bank 4's record: after bank
   3's pass has ended (about 90 edges after its close) but before its result
-  (about 145). Bank 3's log is held for bank 4, so bank 5 must be overrun.
-  On the 2.3 RTL bank 5 took the freed log and was repaired. The edges
-  follow the design's latencies, taken from a probe run.
+  (about 145). Bank 3 is still analyzed and bank 4 waits, so bank 5 must
+  be overrun. On the 2.3 RTL bank 5 took the freed log and was repaired.
+  The edges follow the design's latencies, taken from a probe run.
 - Owed wrap case. On every quadrant bank 10 (120 fails) is analyzed and
   bank 11 waits; overrun bank 19 is sent at once, which moves the round
   robin past it, and overrun bank 5 closes 20 edges later, below the
@@ -729,6 +758,15 @@ that 2.3 did not have.
   of 1c93b84 (``!found`` stuck at 0 in the wrapping pick of ``u_eng2``), and
   a copy of the RTL with that change in every engine fails on it (bank 0 of
   each quadrant read overrun).
+- Owed order rounds. In all four quadrants bank 10 (120 fails) is analyzed
+  and bank 11 waits; overrun bank 27 is sent at once, and overrun banks 23
+  and 3 close while its result is sent, so both are owed below the
+  round-robin pointer and bank 3's result must come first. Each round reads
+  one quadrant's words of banks 0 to 7 and 16 to 23 in turn, about 13
+  cycles a read: bank 23 read overrun before bank 3 read in test fails, and
+  bank 3 read overrun with bank 23 in test must be seen once. Reading three
+  words a turn, round 0 missed that state once the late overrun case ran
+  before it, the two results then coming less than 48 cycles apart.
 - Second log case. On each quadrant in turn bank 12 (one fail) takes log 0
   and bank 13 (120 fails) log 1, so bank 13's analysis starts with log 0
   free; bank 14 (one fail) waits in log 0 and bank 15 must be overrun. It
