@@ -800,12 +800,18 @@ of 48 cycles for the beats and the store, and when a bank stays owed, waits
 in a log or stays under analysis longer, so a result that never comes also
 fails. It prints each new longest wait from 1,000 cycles up, so the last
 such line gives a run's longest; ``BENCH PASS`` must stay the last line for
-``make column-check``. In the ``overrun`` run on 0be3e14 the longest
-overrun wait was 1,680 cycles (engine 3, in the storm; the specification's
-bound to the result's start is 36 slots, 1,728 cycles), and on 348fbec,
-with the storm at both spares, 1,712 cycles (engine 1).
+``make column-check``. In the ``overrun`` run on 730ed4e the longest
+overrun wait was 1,724 cycles (engine 1, in the storm; the specification's
+bound to the result's start is 37 slots, 1,776 cycles), and the longest
+analysis 1,694 cycles (engine 0, bank 1 of the late overrun case). The end
+of an analysis is taken before the start of the next, which can come in
+the same cycle; until 730ed4e the check took the start first and so lost
+the analysis of a bank that started in the cycle after the previous
+result's last beat, timing only its wait (review row L3).
 
-It was seen to fail on a bad input: on the release 2.3 RTL, with the owed
+It was seen to fail on bad inputs: on the release 2.4 RTL the late
+overrun case fails it (``an analysis result has not ended 1952 cycles
+after its bank closed``), and on the release 2.3 RTL, with the owed
 overrun case left out of a copy of the bench (its own failures stop that
 run early), the storm failed it with ``a bank has waited in log 1 for more
 than 1952 cycles``, analysis results ending up to 3,163 cycles after their
@@ -1323,6 +1329,8 @@ follows:
 Figures
 -------
 
+From ``make column-check`` on a clean checkout of 730ed4e.
+
 .. list-table::
    :header-rows: 1
 
@@ -1333,13 +1341,13 @@ Figures
      - 9 in every run with an abort
      - 11
    * - ``analysis_cycles``, every bank
-     - 1,691 at most (directed, bank 8 behind bank 7), 336 at most in the workload
+     - 1,740 at most (overrun, late overrun case: bank 1 behind bank 0 with overrun banks late in both analyses), 1,691 in the directed run (bank 8 behind bank 7), 336 at most in the workload
      - 2,000
    * - the same for banks that closed on an idle engine
-     - 936 at most (directed, bank 7)
+     - 953 at most (overrun, late overrun case: bank 0)
      - 2,000
    * - the same behind 30 owed overrun results, all four engines sending
-     - 1,652 at most (overrun, owed overrun case: last overrun bank; bank 1, which waited, 1,112)
+     - 1,664 at most (overrun, owed overrun case: last overrun bank; bank 1, which waited, 1,068)
      - 2,000
    * - ``fail_records_per_cycle``
      - 4.00 (25,200 records in 6,300 cycles, no stall)
