@@ -47,5 +47,9 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_FLOW_DIR)/common/placed_timi
 # extracts, and the engines' outputs land on it exactly.
 export SLEW_MARGIN = 30
 
+# Ports that the layout mode holds by case analysis, with their values: the
+# routed ECO stage repairs their nets for slew once more without it.
+export ECO_CASE_PORTS = test_mode 0
+
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/bira_top/edge_diodes.tcl

@@ -81,6 +81,26 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -skip_p
 # A delay cell can land far from its load, and one broke the slew limit on
 # the routed wire, so the new nets are repaired for slew as at placement.
 repair_design_helper
+
+# PORTS HELD BY CASE ANALYSIS
+# The layout mode holds test_mode low. The timer gives the nets of a constant
+# no slew, so no repair has looked at them, while sign-off's slew check reads
+# them in every mode. In the top of 5eb6409 one buf_4 drove test_mode to
+# u_eng0, u_eng1 and u_eng2 over about 1,750 um, and sign-off read 0.866 ns
+# at u_eng0 at the slow corner (limit 0.75). ECO_CASE_PORTS lists each such
+# port with its value; the case analysis is lifted for one more repair of
+# the nets, on the routed parasitics, and set again.
+if {[info exists ::env(ECO_CASE_PORTS)]} {
+  foreach {port value} $::env(ECO_CASE_PORTS) {
+    unset_case_analysis [get_ports $port]
+  }
+  puts "Slew with the case analysis lifted:"
+  report_check_types -max_slew -violators
+  repair_design_helper
+  foreach {port value} $::env(ECO_CASE_PORTS) {
+    set_case_analysis $value [get_ports $port]
+  }
+}
 detailed_placement
 check_placement -verbose
 
