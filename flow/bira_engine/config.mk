@@ -3,6 +3,17 @@ export DESIGN_NICKNAME = bira_engine
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/platform.mk
 
+# Clock tree
+# The tree keeps skew on purpose only while its planned skew is within
+# -max_skew. For the release 2.5 netlist, at 0.2 the nearest such tree passed
+# it by 28 ps, and the balanced tree built instead keeps to one buffer
+# family: sign-off read a mean register arrival of 1.809 ns (target 1.4 ns,
+# Engine port budgets, section Clock latency target) and 11.10 mW. At 0.25
+# the tree keeps skew on purpose within 136 ps; sign-off's clock, slack, electrical and power checks read
+# 1.403 ns, clock skew 0.199 ns (0.204 at 0.2), port registers within
+# 0.114 ns of the mean, setup +0.385 and hold +0.130 ns, and 10.51 mW.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25
+
 # Floorplan
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 1.1       # height over width, for the corridor at the top level
