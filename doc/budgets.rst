@@ -324,14 +324,14 @@ levels of ``sg13g2_buf_8`` at a fan-out of 8 for about 8,200 registers
 the latencies in its timing views replace this target at each corner, and the
 top is balanced to those.
 
-Issued again for release 2.4 from the ``make signoff`` run of ef98d2d: the
-engine's mean register arrival is 1.366 ns at the slow corner (0.887 ns
-typical, 0.617 ns fast; 1.571, 0.997 and 0.668 ns in 2.3), within the
-1.4 ns target, and its port registers are within 0.105 ns of it (sign-off
+Issued again for release 2.5 from the ``make signoff`` run of f24fee0: the
+engine's mean register arrival is 1.403 ns at the slow corner (0.914 ns
+typical, 0.637 ns fast; 1.366, 0.887 and 0.617 ns in 2.4), at the 1.4 ns
+target, and its port registers are within 0.114 ns of it (sign-off
 ``port_skew_ns``). The top, rebuilt on these views, delivers ``clk`` to the
-engine pins 0.841 to 0.857 ns after its own ``clk`` pin and reaches its own
-registers at 2.096 ns (slow), so the engine registers see the edge 2.181 to
-2.213 ns after the top's pin. The budget check passed at 8.00 and 8.51 ns on
+engine pins 1.565 to 1.616 ns after its own ``clk`` pin and reaches its own
+registers at 2.820 ns (slow), so the engine registers see the edge 2.899 to
+2.957 ns after the top's pin. The budget check passed at 8.00 and 8.51 ns on
 these trees.
 
 Constraint files and modes

@@ -760,9 +760,10 @@ Release 2.5 findings
 --------------------
 
 These rows are faults found in the release 2.4 design after its sign-off
-run, in cases written against the requirements' 2,000-cycle bound. Each
-bench case named in the last column fails on the 2.4 RTL, and release 2.5
-carries the mends.
+run, in cases written against the requirements' 2,000-cycle bound (L1 to
+L4), and two in the layouts that the new engine gave (L5, L6). Each bench
+case named in the last column fails on the 2.4 RTL, and release 2.5 carries
+the mends.
 
 .. list-table::
    :header-rows: 1
@@ -820,3 +821,26 @@ carries the mends.
      - low
      - The two words are read in turn, about 13 cycles a read.
      - ``test=overrun``: the four owed order rounds
+   * - L5
+     - The top rebuilt on the 2.5 engine had one ``sg13g2_buf_4`` driving
+       ``test_mode`` to three engines over about 1,750 um; sign-off read
+       0.866 ns of slew at ``u_eng0``'s pin (limit 0.75). The layout mode
+       holds ``test_mode`` low by case analysis, and the flow's repair gave
+       that constant net no slew.
+     - medium
+     - The routed ECO stage repairs the nets of the ports in
+       ``ECO_CASE_PORTS`` once more with their case analysis lifted (11
+       buffers in 7 nets in that layout).
+     - ``make signoff`` of the release 2.5 commit (run record "Release
+       2.5"): electrical checks of the top
+   * - L6
+     - The engine's clock tree for the 2.5 netlist came out balanced in one
+       buffer family, because no tree with skew on purpose stayed within
+       ``-max_skew`` 0.2 (the nearest passed it by 28 ps): mean register
+       arrival 1.809 ns against the 1.4 ns that the top is balanced to, and
+       0.74 mW more clock power than release 2.4.
+     - medium
+     - The engine's tree takes ``-max_skew`` 0.25 and keeps its skew on
+       purpose within 136 ps: 1.403 ns, clock skew 0.199 ns.
+     - ``make signoff`` of the release 2.5 commit: clock checks of the
+       engine, budget check and flat timing

@@ -186,29 +186,31 @@ earlier by the insertion delay below.
      - Typical
      - Fast
    * - top registers on ``clk``
-     - 2.096
-     - 1.349
-     - 0.923
+     - 2.820
+     - 1.790
+     - 1.189
    * - top registers on ``axi_clk``
-     - 2.090
-     - 1.347
-     - 0.921
+     - 2.801
+     - 1.775
+     - 1.171
    * - engine ``clk`` pins, late
-     - 0.841 to 0.857
-     - 0.558 to 0.572
-     - 0.397 to 0.410
+     - 1.565 to 1.616
+     - 0.998 to 1.030
+     - 0.661 to 0.684
    * - engine registers, late
-     - 2.181 to 2.213
-     - 1.431 to 1.445
-     - 1.002 to 1.011
+     - 2.899 to 2.957
+     - 1.874 to 1.909
+     - 1.274 to 1.299
 
-All rows come from the flat timing runs (``make flat-timing``) of the 2.4
-layout at 8.00 ns, in the ``make signoff`` run of ef98d2d (run record
-"Release 2.4"): the top rows are the mean over the top's own registers that
+All rows come from the flat timing runs (``make flat-timing``) of the 2.5
+layout at 8.00 ns, in the ``make signoff`` run of f24fee0 (run record
+"Release 2.5"): the top rows are the mean over the top's own registers that
 the runs print, and the engine rows the engine clock table of each run.
 Each release rebuilds both trees, so a chip must take the table of the
-release that it places. The 2.4 top reaches its own registers about
-0.13 ns earlier than 2.3 did (2.226 ns at the slow corner).
+release that it places. The 2.5 top reaches its own registers 0.72 ns later
+than 2.4 did (2.096 ns at the slow corner): its balanced tree kept to one
+buffer family, which the tree builder's log puts at 20% more latency, and
+the engines' pins are reached 0.7 ns later too.
 
 Resets
 ------

@@ -691,6 +691,26 @@ reset), 99 (the formatter's load of a repaired bank) and 107
 the 1c93b84 run (the held log's ``release_due`` set instead of cleared) is
 caught by the second log case.
 
+Mutants with the release 2.5 RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.5 changes the engine's result unit and bank control (run record
+"Release 2.5"). In ``make signoff`` of f24fee0 the engine gave 26 of 30 and
+18 of 20; the command set the column counter mutant (25) aside by rule,
+without proof, and its survivors are 0, 3, 8 and 11 over all modules (the
+table above) and in control logic 109 and 112 (``stat_busy`` and
+``last_closed`` without reset, argued under release 2.4). The top gave 25
+of 30 and 17 of 20: survivors 5, 10, 24 and 29 (the table above and the
+release 2.4 notes), and the store mutant 18, left undecided again (the
+store read check stands in), so its item reads OPEN under its ``tool:``
+row; in control logic 92, 100 (the formatter's load of a repaired bank, 99
+in the earlier draws) and 107. The round-robin mutant 6 of the 2.4 run is
+caught by the owed order rounds. Two control draws fell in the new logic
+and were caught: engine 110 (bit 0 of ``spacing_left`` stuck at 1 in its
+decrement, by the ``overrun`` run) and top 96 (``ana_running`` inverted in
+``u_eng3``, by the ``abort`` run). The function checks of 730ed4e gave the
+same scores and survivors.
+
 Owed overrun results
 --------------------
 

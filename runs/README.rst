@@ -185,7 +185,9 @@ The power of release 2.1, broken down by unit and cell class, is in
 :doc:`release_2_2`. The mends of release 2.3 (overrun order, configuration
 edge, keep-out) and its runs are in :doc:`release_2_3`, and those of
 release 2.4 (overrun results within the analysis bound, the routed clock
-detour repair) with its runs in :doc:`release_2_4`.
+detour repair) with its runs in :doc:`release_2_4`, and those of release 2.5
+(the analysis-result spacing and the one-bank-ahead rule, the engine's
+clock tree and the top's ``test_mode`` slew) in :doc:`release_2_5`.
 
 .. list-table::
    :header-rows: 1
@@ -456,3 +458,38 @@ detour repair) with its runs in :doc:`release_2_4`.
      - 17 of 20
      - 43 (beside make signoff)
      - PASS on mutants (mutant 18 set aside)
+   * - :doc:`release_2_5` (function checks)
+     - bira_engine
+     - 730ed4e
+     - 26 of 30
+     - 18 of 20
+     - 44.1 (beside the top's and a layout run)
+     - PASS on mutants
+   * - :doc:`release_2_5` (function checks)
+     - bira_top
+     - 730ed4e
+     - 25 of 30
+     - 17 of 20
+     - 43.1 (beside the engine's and a layout run)
+     - OPEN on mutants (mutant 18 undecided; tool: row)
+   * - :doc:`release_2_5` (make signoff, 8.00 ns, stopped in the top's run)
+     - bira_engine
+     - 5eb6409
+     - 26 of 30
+     - 18 of 20
+     - 43.0
+     - PASS (the top's run failed on slew and was stopped)
+   * - :doc:`release_2_5` (make signoff, 8.00 ns)
+     - bira_engine
+     - f24fee0
+     - 26 of 30
+     - 18 of 20
+     - 48.4 (beside a layout run and a partial sign-off run of the working tree)
+     - PASS
+   * - :doc:`release_2_5` (make signoff, 8.00 ns)
+     - bira_top
+     - f24fee0
+     - 25 of 30
+     - 17 of 20
+     - 37.7
+     - OPEN on mutants (mutant 18 undecided; tool: row)

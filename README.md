@@ -1,18 +1,14 @@
 # Limestone-BIRA
 
-**State:** release 2.1 (ca10d38) stands as the declared release. Release 2.4
-(ef98d2d) holds every bank to the 2,000-cycle analysis bound, a bank that
-waits behind any number of owed overrun results included, and sends a
-bank's results in the order of its tests. `make signoff` from a clean
-checkout of ef98d2d gave SIGNOFF PASS at the engine and SIGNOFF OPEN at the
-top, whose mutant item read 24 of 30 under its `tool:` row. The testbench
-of 5e65edb adds the owed order rounds for the top's surviving mutant 6, and
-the top's function checks of 5e65edb from a clean checkout pass that item
-(26 of 30); no whole top run was made on 5e65edb, so release 2.4 is not
-declared. See "What is closed and what is open". CI (`.ci/run`) on a clean
-clone of 8e489f2 with an empty home folder: 15 steps passed, 0 failed, in
-21.0 minutes, its top function step PASS on mutants (26 of 30); on ef98d2d,
-beside the sign-off run, 15 passed in 25.3 minutes with that step OPEN.
+**State:** release 2.1 (ca10d38) stands as the declared release. Release 2.5
+(f24fee0) holds every bank to the 2,000-cycle analysis bound also when
+overrun banks close late in long analyses, and lets no bank wait behind two
+analyses. `make signoff` from a clean checkout of f24fee0 gave SIGNOFF PASS
+at the engine and SIGNOFF OPEN at the top, whose mutant item read 25 of 30
+under its `tool:` row (the store mutant 18 undecided); every own check
+passed. So release 2.5 is not declared. See "What is closed and what is
+open". CI (`.ci/run`) on a clean clone of f24fee0 with an empty home
+folder: CIRESULT.
 
 Limestone-BIRA is the built-in redundancy analyzer of an SRAM compiler test
 die in IHP SG13G2. Four BIST controllers, one per quadrant, stream fail
@@ -28,97 +24,99 @@ while banks are still tested. The block is one hardened engine partition
 two SRAMs), 14 memories in all. The specification asks for 117.5 MHz;
 release 2.0 is a speed grade at 125 MHz, release 2.1 the same design with a
 stronger testbench, release 2.2 the same function with 30% less power,
-release 2.3 the 2.2 design with three faults mended (not declared), and
-release 2.4 the 2.3 design with the result order of overrun banks mended.
+release 2.3 the 2.2 design with three faults mended (not declared),
+release 2.4 the 2.3 design with the result order of overrun banks mended
+(not declared), and release 2.5 the 2.4 design with the analysis bound
+mended again (not declared).
 
 <img src="doc/bira_top_small.png" width="480" alt="Routed release 2.0 top: four engines, the top logic in the east strip, the keep-out in the northeast corner">
 
 The release 2.0 top at 8.00 ns (3888.00 x 2993.76 um, run record "Closure
 at 8.00 ns"); the 2.2 engine is pictured in run record "Release 2.2", the
-2.3 keep-out corner in run record "Release 2.3", and the 2.4 engine and top
-in run record "Release 2.4".
+2.3 keep-out corner in run record "Release 2.3", and the 2.4 and 2.5
+engines and tops in run records "Release 2.4" and "Release 2.5".
 
 ## Targets
 
-| Target | Specification | Grade | Release 2.1 (ca10d38, declared) | Release 2.4 (ef98d2d, make signoff; not declared) |
+| Target | Specification | Grade | Release 2.1 (ca10d38, declared) | Release 2.5 (f24fee0, make signoff; not declared) |
 |---|---|---|---|---|
-| power, workload at 8.00 ns | reported | 2.2: engine 13.40, top 58.75 mW | engine 14.91, top 65.30 mW (make signoff) | engine 10.36, top 46.92 mW |
+| power, workload at 8.00 ns | reported | 2.2: engine 13.40, top 58.75 mW | engine 14.91, top 65.30 mW (make signoff) | engine 10.51, top 47.48 mW |
 | workload_ns | | equal to 2.1 | 57,484 | 57,484 |
 | clk, func, slow corner | 8.51 ns | 8.00 ns | period_ns 8.0 | period_ns 8.0 |
-| setup / hold at sign-off | met | met | engine +0.250 / +0.130, top +0.289 / +0.090 ns | engine +0.470 / +0.138, top +0.259 / +0.139 ns |
-| flat timing, budget check, 8.00 ns | met | met | setup +0.259, hold +0.097 ns; passes | setup +0.245, hold +0.081 ns; passes |
-| the same at 8.51 ns | met | | setup +0.769, hold +0.097 ns; passes | setup +0.755, hold +0.081 ns; passes |
+| setup / hold at sign-off | met | met | engine +0.250 / +0.130, top +0.289 / +0.090 ns | engine +0.385 / +0.130, top +0.280 / +0.143 ns |
+| flat timing, budget check, 8.00 ns | met | met | setup +0.259, hold +0.097 ns; passes | setup +0.271, hold +0.093 ns; passes |
+| the same at 8.51 ns | met | | setup +0.769, hold +0.097 ns; passes | setup +0.781, hold +0.093 ns; passes |
 | abort latency | 11 cycles | | 9 cycles | 9 cycles |
-| analysis latency, every bank | 2,000 cycles | | 506 cycles, idle engine only (waiting banks not held) | 1,691 cycles for a bank that waited (directed run); 1,652 behind 30 owed overrun results with all four engines sending (overrun run) |
+| analysis latency, every bank | 2,000 cycles | | 506 cycles, idle engine only (waiting banks not held) | 1,740 cycles for a bank behind an eight-pass analysis with overrun banks late in both (overrun run, late overrun case); 1,664 behind 30 owed overrun results, all four engines sending |
 | fail records per cycle | 4 | 4 | 4.00 | 4.00 |
-| testbench time | 40 s | 36 s | engine 28.9, top 27.3 s | engine 40.9, top 44.7 s (CI running beside it; over 40 s at the engine) |
-| cells | engine 34,000 | 34,000 | engine 30,668, top 5,145 | engine 31,397, top 5,128 |
+| testbench time | 40 s | 36 s | engine 28.9, top 27.3 s | engine 48.4 s (host shared with other runs), top 37.7 s |
+| cells | engine 34,000 | 34,000 | engine 30,668, top 5,145 | engine 31,386, top 5,128 |
 | engine start utilization | 52 +/- 1% | | 51.9% | 52.1% (floorplan check) |
-| static IR drop | 1.5% per level | | engine 0.018%, top 0.151% | engine 0.018%, top 0.106% |
+| engine mean clock arrival, slow | 1.4 ns (budget) | | not in this table for 2.1 | 1.403 ns, port registers within 0.114 ns |
+| static IR drop | 1.5% per level | | engine 0.018%, top 0.151% | engine 0.017%, top 0.126% |
 | DRC, LVS, strict antenna deck | clean | clean | clean; 0 markers | clean; 0 markers |
 | keep-out free of signal routing | required | | not checked in the 1 um band | free but for the fuse pins' 0.32 um gaps (floorplan check) |
-| coverage, lines / branches | 90% | 90% | engine 99.40/99.32%, top 99.61/99.17% | engine 99.01/98.47%, top 99.33/98.64% |
-| mutants, all / control | 85% / 70% | 26 of 30 / 14 of 20 | 26/30 both; control 19 and 17 | engine 26/30, 18/20; top 24/30 (mutant 18 undecided, mutant 6 surviving) and 17/20 in make signoff (OPEN under its tool: row), 26/30 and 17/20 in the function checks of 5e65edb |
+| coverage, lines / branches | 90% | 90% | engine 99.40/99.32%, top 99.61/99.17% | engine 99.01/98.48%, top 99.33/98.65% |
+| mutants, all / control | 85% / 70% | 26 of 30 / 14 of 20 | 26/30 both; control 19 and 17 | engine 26/30, 18/20; top 25/30 (mutant 18 undecided; OPEN under its tool: row) and 17/20 |
 
 Release 2.1 figures come from its `make signoff` run except where run record
-"Release 2.1" gives the release run. Release 2.4 figures come from `make
-signoff` on a clean checkout of ef98d2d (run record "Release 2.4"), except
-the top's mutants of 5e65edb. Release 2.3's are in run record "Release 2.3"
-and release 2.2's in run record "Release 2.2".
+"Release 2.1" gives the release run. Release 2.5 figures come from `make
+signoff` on a clean checkout of f24fee0 (run record "Release 2.5"), the
+analysis latencies from the bench runs in it. Release 2.4's are in run
+record "Release 2.4", release 2.3's in "Release 2.3" and release 2.2's in
+"Release 2.2".
 
 ## State
 
-Release 2.4 (ef98d2d) is built. From a clean checkout, with CI running
-beside it at low priority and the sign-off command at the pinned 6 cores,
-`make signoff` gave SIGNOFF PASS at the engine and SIGNOFF OPEN at the top,
-with workload_ns as in 2.1 and every own check passing (run record
-"Release 2.4"). The top's one open item was its mutant score, 24 of 30:
-the command left the store mutant 18 undecided again, and mutant 6, in the
-new round-robin pick, survived. The owed order rounds of 5e65edb kill
-mutant 6, and the top's function checks of 5e65edb from a clean checkout
-read 26 of 30 and 17 of 20 (PASS on that item, with mutant 18 set aside
-there); the engine's read 26 of 30 and 18 of 20. Only the testbench
-changed after ef98d2d, so the layouts and their figures stand, but no
-whole run of the top was made on 5e65edb.
+Release 2.5 (f24fee0) is built. From a clean checkout, with the sign-off
+command at the pinned 6 cores, `make signoff` gave SIGNOFF PASS at the
+engine and SIGNOFF OPEN at the top, with workload_ns as in 2.1 and every
+own check passing (run record "Release 2.5"). The top's one open item is
+its mutant score, 25 of 30: the command left the store mutant 18
+undecided, as in `make signoff` of 2.4, and its `tool:` row stands. The
+top's function checks of 730ed4e read the same.
 
-Release 2.4 changes, each with a bench case that failed on 2.3 except
-where noted:
+Release 2.5 changes, each with a bench case that fails on 2.4:
 
-- Overrun results (95c094b, 1691b18). Owed overrun results go out whenever
-  the result port is free, also while an analysis runs, in round-robin
-  order of their bank numbers. While any is owed, an analysis result goes
-  once eight overrun results have been sent since the one before. An
-  overrun test takes over the pending result of an earlier test of its
-  bank, and a bank that opens in a log clears its owed overrun result, so
-  a bank's results leave in the order of its tests. The analyzed log stays
-  taken while a bank waits in the other log. `STATUS` stays busy while a
-  result is owed (no bench case times this).
-- Bench (95c094b to 5e65edb). The overrun run gains the owed overrun case
-  of the requirement (a bank behind 30 owed overrun results in all four
-  quadrants: 2,088 to 2,130 cycles on 2.3, 1,072 to 1,112 now), the held
-  log case, the owed wrap case, the owed order rounds, the second log case
-  and an overrun storm. A result latency check bound into bank control
-  (`tb/bira_latency_check.sv`, in `make column-check`) times every bank
-  that closes and fails on 2.3 in the storm.
-- Routed ECO stage (6685317). Clock nets whose wire is over three times
-  their pins' half perimeter are routed again. In the 2.4 top one branch
-  of quadrant 3's stream-stage clock gate had been routed 5,299 um round
-  the die and broke the clock slew limits; it is now 654 um.
+- Analysis-result spacing (d0b7a25). While overrun results are owed, an
+  analysis result is collected no sooner than 384 cycles after the
+  previous one, in place of 2.4's wait for eight overrun results, which
+  held the result of a long analysis when overrun banks closed late in it.
+  The late overrun case (two eight-pass banks, overrun banks near the end
+  of both analyses, all four quadrants) read bank 1 final 2,244 to 2,280
+  cycles after its close on 2.4, and 1,700 to 1,740 now.
+- One bank ahead (d0b7a25). The analyzed log is freed when its passes end,
+  and a bank takes a free log only while at most one bank is ahead of it:
+  with a bank analyzed and another waiting, it is overrun. On 2.4 a third
+  bank could take the freed log and wait behind two analyses (third bank
+  case).
+- Bench (730ed4e). The late overrun and third bank cases; the result
+  latency check now times a bank whose analysis starts in the cycle after
+  the previous result's last beat (it missed those before); the owed order
+  rounds read their two words in turn.
+- Layout (09286d8, f24fee0). The routed ECO stage repairs the nets of
+  `test_mode`, which the layout mode holds by case analysis, for slew (the
+  rebuilt top had read 0.866 ns at an engine pin), and the engine's clock
+  tree takes `-max_skew` 0.25, so that it keeps its skew on purpose: the
+  balanced tree it built at 0.2 put the mean register arrival at 1.809 ns
+  against the 1.4 ns budget and cost 0.59 mW.
 
-The interface states the new order and the held log (sections Timing of
+The interface states the overrun rule and the spacing (sections Timing of
 the analysis and Whole banks), the specification derives about 1,800
-cycles for a waiting bank with any number of owed overrun results and
-1,776 for an owed overrun result, with all four engines sending (section
-Cycle budgets), and review rows K1 to K6 give the faults.
+cycles for a waiting bank behind two long analyses with overrun banks
+closing at any moment, and 37 slots (1,776 cycles) to the start of an owed
+overrun result, with all four engines sending (section Cycle budgets), and
+review rows L1 to L6 give the faults.
 
 Earlier releases: 2.1 on ca10d38 (stronger testbench on the 2.0 layout),
 2.0 on 113e37a (125 MHz), 1.1 on d89a9f2 (functional ECO of the 1.0 top,
 rebuilt in whole on cfb979c), 1.0 on eb49f91, and the undeclared 2.2 on
-a0bebbc (30% less power, run record "Release 2.2") and the undeclared 2.3
-on 2f50ff7 (run record "Release 2.3"). To rebuild a release, clone the
+a0bebbc (30% less power, run record "Release 2.2"), the undeclared 2.3
+on 2f50ff7 (run record "Release 2.3") and the undeclared 2.4 on ef98d2d
+(run record "Release 2.4"). To rebuild a release, clone the
 repository (the RTL compare of 2.2 reads 2.1's RTL from its history) and
-check out its commit: ef98d2d (or 5e65edb, with the owed order rounds) for
-2.4, 2f50ff7 for 2.3, a0bebbc for 2.2,
+check out its commit: f24fee0 for 2.5, ef98d2d (or 5e65edb, with the owed
+order rounds) for 2.4, 2f50ff7 for 2.3, a0bebbc for 2.2,
 ca10d38 for 2.1, 113e37a for 2.0, cfb979c for 1.1, eb49f91 for 1.0. Place
 it beside a lock folder with the two limits files of `signoff/` (for 2.2,
 also the bench files that were locked then). Then run `make signoff` and
@@ -129,8 +127,9 @@ the ECO level `bira_top_eco`.
 
 Closed: specification and interface; review tables (R1 to R13, S1 to S5,
 C1 to C5, E1 to E5, F1 to F8, I1 to I6, G1 to G3, H1 to H5, the release
-2.3 findings J1 to J4 and the release 2.4 findings K1 to K6, each with its
-test or run except K5); RTL of both levels; the
+2.3 findings J1 to J4, the release 2.4 findings K1 to K6 and the release
+2.5 findings L1 to L6, each with its test or run except K5); RTL of both
+levels; the
 self-checking testbench and the reference model; both levels routed to GDS
 at 8.00 ns; the power goals at both levels, met in `make signoff`;
 equivalence, flat timing with the budget check at 8.00 and 8.51 ns, scan
@@ -142,52 +141,50 @@ column counter, formatter collision, store read and result latency checks.
 
 Open, and weaknesses:
 
-- Release 2.4 is not declared. `make signoff` of ef98d2d read OPEN at the
-  top on its mutant item (24 of 30, with mutant 18 undecided and mutant 6
-  of the new round-robin pick surviving); the top's function checks of
-  5e65edb read 26 of 30, but no whole top run and no `make release` were
-  made on 5e65edb.
+- Release 2.5 is not declared. `make signoff` of f24fee0 read OPEN at the
+  top on its mutant item (25 of 30, the store mutant 18 undecided); no
+  `make release` was run. Release 2.4 was not declared either.
 - tool: the top's mutant item keeps its `tool:` row. Of the same top
   design the command set the store mutant 18 aside in the CI run of
   ef98d2d, in the function checks of 5e65edb and in one `make signoff` of
-  1c93b84, and left it undecided in `make signoff` of ef98d2d, as in both
-  release runs of 2.2 and in `make signoff` of 2.3. The store read check (`tb/bira_store_check.sv`, in `make
-  column-check`) stands in; it fails on the top's fault
-  `bridge_takes_store_data_early`.
-- tool: the engine's mutant score depends on one proof (column 254's
-  counter without its reset). The sign-off command decides it in some runs
-  and not in others with the same inputs; it was proved in every run of
-  2.4. Undecided, the engine reads OPEN at 25 of 30. `make column-check`
-  stands in.
-- Mutant scores over all modules are 26 of 30 at both levels in the runs
-  above, the least that 85% allows. The top's survivors 5, 10, 24 and 29
-  and the engine's 0, 3, 9 and 11 are argued in the testbench notes.
-- The engine's testbench time in `make signoff` of ef98d2d was 40.9 s,
-  over the specification's 40 s and the 36 s grade; the new overrun cases
-  add about 10,000 cycles with all four engines busy, and the run shared
-  the host with CI.
-- No bench case puts two eight-pass banks back to back behind owed overrun
-  results, the worst waiting case of the cycle budgets (about 1,800
-  cycles). A probe run outside the bench measured 1,673 cycles at the
-  engine. The held log mend (review row K3) answers a case found by
-  reasoning; no case was built that takes a bank past 2,000 cycles on 2.3
-  that way.
+  1c93b84, and left it undecided in `make signoff` of ef98d2d and of
+  f24fee0 and in the function checks of 730ed4e, as in both release runs
+  of 2.2 and in `make signoff` of 2.3. The store read check
+  (`tb/bira_store_check.sv`, in `make column-check`) stands in; it fails
+  on the top's fault `bridge_takes_store_data_early`.
+- tool: the engine's mutant item keeps its `tool:` row (column 254's
+  counter without its reset). The command proved that mutant in every run
+  of 2.4, left it undecided in earlier runs, and set it aside by rule in
+  every run of 2.5, printing that nothing fails under the row; undecided,
+  the engine reads OPEN at 25 of 30. `make column-check` stands in.
+- Mutant scores over all modules are 26 of 30 at the engine, the least
+  that 85% allows, and 25 of 30 at the top with mutant 18 counted. The
+  top's survivors 5, 10, 24 and 29 and the engine's 0, 3, 8 and 11 are
+  argued in the testbench notes.
+- The testbench time is over the specification's 40 s and the 36 s grade
+  at the engine: 48.4 s in `make signoff` of f24fee0, with a layout run
+  and a partial sign-off run sharing the host, and 44.1 s in the engine's
+  function checks of 730ed4e beside the top's (43.1 s there; 37.7 s in
+  `make signoff`). The late overrun case adds about 2,700 cycles with all
+  four engines busy.
+- The three-bank case of review row L2 is held by the third bank's status
+  (overrun); no case was built that takes such a bank past 2,000 cycles
+  on 2.4. A probe that moved the late overrun case's bursts (77 runs, not
+  kept) gave at most 1,774 cycles at the engine.
 - `STATUS` busy while overrun results are owed has no bench case: AXI
   reads cannot see a single cycle.
 - The random runs open no overrun bank, so the order of overrun results is
   judged in the directed overrun and fuse cases.
-- Flat hold is +0.081 ns at the fast corner, on the reset removal path
-  into `u_seq` (+0.020 ns at `q3_fail_data[31]` in 2.3). The engine's mean
-  clock arrival is 1.366 ns at the slow corner, within the 1.4 ns planning
-  target (1.571 ns in 2.3).
+- The top's clock tree is balanced in one buffer family, and its own
+  registers see `clk` 2.820 ns after its pin at the slow corner, 0.72 ns
+  later than in 2.4; the top's tree was not worked on. Flat hold is
+  +0.093 ns at the fast corner.
 - The RTL compare (`make rtl-compare`) checked release 2.2 against 2.1 and
-  runs at a0bebbc; releases 2.3 and 2.4 change the function, so `make
+  runs at a0bebbc; releases 2.3 to 2.5 change the function, so `make
   signoff` does not run it.
-- The engine's clock tree and its flops on the free-running clock were not
-  worked on. The collision and held log cases rest on design latencies
-  that the interface page does not give. The column counter, collision,
-  store read and result latency checks run only in the project's own
-  simulator runs.
+- The collision and held log cases rest on design latencies that the
+  interface page does not give. The column counter, collision, store read
+  and result latency checks run only in the project's own simulator runs.
 - Hold margins are fixed (0.1 ns routed, 0.2 ns on the engine's inputs).
   The engine is 1.92 mm2 against the first estimate of 1.1 to 1.3 mm2.
 
