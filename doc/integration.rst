@@ -209,8 +209,8 @@ the runs print, and the engine rows the engine clock table of each run.
 Each release rebuilds both trees, so a chip must take the table of the
 release that it places. The 2.5 top reaches its own registers 0.72 ns later
 than 2.4 did (2.096 ns at the slow corner): its balanced tree kept to one
-buffer family, which the tree builder's log puts at 20% more latency, and
-the engines' pins are reached 0.7 ns later too.
+buffer family (run record "Release 2.5"), and the engines' pins are reached
+0.7 ns later too.
 
 Resets
 ------

@@ -80,30 +80,19 @@ runs, and each has its own fix in the flow.
 - Engine clock tree (review row L6, f24fee0). With the 2.5 netlist the
   clock tree builder found no tree with skew on purpose within
   ``-max_skew`` 0.2 (the nearest passed it by 28 ps) and built a balanced
-  tree of one buffer family, which its log says adds 16% to the latency:
-
-  .. code-block:: text
-
-     [INFO CTS-0911] The tree is balanced: no tree with skew on purpose kept to its limit of 200 ps (the nearest passed it by 28 ps, with what routing may add).
-     [INFO CTS-0901]  Latency 1716.8 - 1821.3 ps, skew 104.5 ps, largest slew at a register 102.7 ps, wire 284498 um
-     [INFO CTS-0934] Sign-off wants the ways from a clock to its registers alike, so the tree keeps to the families of sg13g2_buf_1. -buf_list names other cells.
-
-  Sign-off of that engine (run 1 below) read a mean register arrival of
-  1.809 ns at the slow corner, against the 1.4 ns that the top is balanced
-  to, and 11.10 mW, 0.74 mW over release 2.4, all of it in the clock tree
-  (4.49 mW in clock buffers against 3.83: the 2.4 tree was built of
-  inverters). The engine now takes ``-max_skew`` 0.25; the tree keeps skew
-  on purpose within 136 ps:
-
-  .. code-block:: text
-
-     [INFO CTS-0920] The tree has skew on purpose, planned within 136 ps; -max_skew 0 asks for none. Hold is left to repair_timing.
-     [INFO CTS-0901]  Latency 1338.0 - 1506.4 ps, skew 168.4 ps, largest slew at a register 77.8 ps, wire 301594 um
-
-  Sign-off's clock figures of the final engine: mean arrival 1.403 ns,
-  clock skew 0.199 ns (0.204 ns with the balanced tree), port registers
-  within 0.114 ns of the mean. The top keeps 0.2; its tree came out
-  balanced in every release.
+  tree that keeps to one buffer family, which by its own log adds 16% to
+  the latency: 1,716.8 to 1,821.3 ps, 2,155 buffers, depth 8 to 10. Sign-off
+  of that engine (run 3 below) read a mean register arrival of 1.809 ns at
+  the slow corner, against the 1.4 ns that the top is balanced to, and
+  11.10 mW, 0.74 mW over release 2.4, all of it in the clock tree (4.49 mW
+  in clock buffers against 3.83: the 2.4 tree, with skew on purpose within
+  93 ps, was built of inverters). The engine now takes ``-max_skew`` 0.25;
+  the tree keeps skew on purpose within 136 ps: 1,338.0 to 1,506.4 ps,
+  2,615 buffers, depth 9 to 12. Sign-off's clock figures of the final
+  engine: mean arrival 1.403 ns, clock skew 0.199 ns (0.204 ns with the
+  balanced tree), port registers within 0.114 ns of the mean. The top
+  keeps 0.2; its tree came out balanced in every release. The builder's
+  log lines of these trees are kept with the tools' log excerpts.
 - ``test_mode`` slew in the top (L5, 09286d8). The top rebuilt on the new
   engine had one ``sg13g2_buf_4`` driving ``test_mode`` to ``u_eng0``,
   ``u_eng1`` and ``u_eng2`` over about 1,750 um, and sign-off's electrical
