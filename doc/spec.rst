@@ -495,7 +495,7 @@ about 1,450 cycles, and within 2 T + 4 S, about 960, when both are short.
 Overrun banks that close at any moment of either analysis add only the slot
 in flight at each of the two results, counted above. The late overrun case
 of the testbench (two eight-pass banks, overrun banks near the end of each
-analysis) measures this worst case.
+analysis) comes near this worst case.
 
 An owed overrun result X, from the close of its bank, comes after at most
 the result in flight, 31 other owed overrun results (round robin reaches X
