@@ -8,7 +8,9 @@ at the engine and SIGNOFF OPEN at the top, whose mutant item read 25 of 30
 under its `tool:` row (the store mutant 18 undecided); every own check
 passed. So release 2.5 is not declared. See "What is closed and what is
 open". CI (`.ci/run`) on a clean clone of f24fee0 with an empty home
-folder: CIRESULT.
+folder: 15 steps passed, 0 failed, in 18.9 minutes, its top function step
+OPEN on mutants (25 of 30, the store mutant 18 undecided, under its
+`tool:` row).
 
 Limestone-BIRA is the built-in redundancy analyzer of an SRAM compiler test
 die in IHP SG13G2. Four BIST controllers, one per quadrant, stream fail
@@ -165,8 +167,8 @@ Open, and weaknesses:
   at the engine: 48.4 s in `make signoff` of f24fee0, with a layout run
   and a partial sign-off run sharing the host, and 44.1 s in the engine's
   function checks of 730ed4e beside the top's (43.1 s there; 37.7 s in
-  `make signoff`). The late overrun case adds about 2,700 cycles with all
-  four engines busy.
+  `make signoff`), and 40.0 s in CI's engine step of f24fee0. The late
+  overrun case adds about 2,700 cycles with all four engines busy.
 - The three-bank case of review row L2 is held by the third bank's status
   (overrun); no case was built that takes such a bank past 2,000 cycles
   on 2.4. A probe that moved the late overrun case's bursts (77 runs, not
