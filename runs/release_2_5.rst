@@ -150,7 +150,11 @@ the working tree).
    ``-max_skew`` 0.25 (clock, slack, electrical and power checks, own
    output folder) read 1.403 ns and 10.51 mW.
 5. ``make signoff`` of f24fee0 (07:53 to 09:08, exit 0), results below.
-6. CI (``.ci/run``) of f24fee0 with an empty home folder: 15 steps passed, 0 failed, in 18.9 minutes, its top function step OPEN on mutants (25 of 30, the store mutant 18 undecided, under its `tool:` row).
+6. CI (``.ci/run``) of f24fee0 with an empty home folder, after run 5:
+   15 passed, 0 failed, in 18.9 min; its top function step read OPEN on
+   mutants (25 of 30, the store mutant 18 undecided, under its ``tool:``
+   row) and its engine step PASS (26 of 30), with bench times of 40.0 s
+   (engine) and 39.4 s (top).
 
 Run 5:
 
